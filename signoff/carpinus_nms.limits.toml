@@ -1,0 +1,81 @@
+# Carpinus-NMS sign-off limits, from the specification
+kind = "block"
+kit = "asap7"
+
+# ceiling: 1.5 x 113,000 is twice the planned 85,000 cells
+cells = 113000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_64x256 = 3.0
+
+# functional clock
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.727
+uncertainty_ns = [0.008, 0.025]
+
+# scan shift
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+# box input, west edge: the decode heads abut
+[[timing.port]]
+name = ["box_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+
+# object output, east edge: the fabric port is across the die
+[[timing.port]]
+name = ["obj_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+# feature bus in, north edge
+[[timing.port]]
+name = ["fbus_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+
+# feature bus out, south edge
+[[timing.port]]
+name = ["fbus_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.330]
+
+# scan ports in functional mode: held to the tightest interface budget
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+
+# every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# drivers and loads, every port and mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_frame_cycles"
+max = 36000
