@@ -1,0 +1,115 @@
+Carpinus-NMS design review
+==========================
+
+The plan of Carpinus-NMS was reviewed against its requirements by reviewers
+who had no part in it, before any design work. The findings and their
+failing cases are those of *Carpinus-NMS design review*. The plan was changed
+for every finding, and the specification describes the result. The table
+gives each finding with the test or run that covers it. The testbench runs
+are named as in the testbench (``workload``, ``frames_mixed``, ``ties``,
+``tracks``, ``limits``, ``reset_mid`` and ``random_1`` to ``random_3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - At five lanes the next frame, ingested during the earlier frame's
+       loop, wrote keeps into the register file from about 2,125 cycles after
+       that loop ended, while the earlier frame's update ran until 3,960, and
+       the two frames met on the single-port cost matrix.
+     - serious
+     - One frame at a time. ``box_in_ready`` is low from a frame's end until
+       its status word is taken.
+     - ``frames_mixed``: back-to-back frames of different cameras and of one
+       camera, word for word against the model.
+   * - DR2
+     - With overlapped frames, a frame's status word left 45,000 cycles after
+       its start was taken, while the figure printed 26,570.
+     - serious
+     - The figure is the largest count over all frames from the frame start
+       taken to its status word taken. The worst case is derived in the
+       specification's frame budget, within the bound at five and at two
+       lanes.
+     - ``workload`` prints ``FIGURE frame_cycles`` and fails above the
+       bound.
+   * - DR3
+     - Two survivors at cost 105 to track 0 and 55 to track 1 have two
+       assignments of total 160, and the search and the survivor order gave
+       different answers.
+     - serious
+     - The result is defined as the minimum-total assignment that is
+       lexicographically least in the survivors' tracks. The Hungarian search
+       is followed by a tie pass. The model computes the result from the
+       definition.
+     - ``ties``: both cases of the review as directed tests, and random
+       matrices with many equal costs. ``random_1`` to ``random_3``.
+   * - DR4
+     - A camera clear after a frame end was decoded at ingest and ran before
+       that frame's cost build, so the frame saw 32 free tracks.
+     - serious
+     - Commands are taken only between frames, so a clear follows the earlier
+       frame's last track write. A clear inside a frame is rejected.
+     - ``frames_mixed``: frame end, clear and frame start back to back for
+       one camera. ``limits``: a clear inside a frame.
+   * - DR5
+     - A reset during the assignment left the idle cost build's registers
+       stale behind its closed clock gate.
+     - serious
+     - Every clock gate is enabled while reset is active, and the minimum
+       reset length counts the gate latch.
+     - ``reset_mid``: reset in every phase of a frame from random start
+       states, at the minimum length, then a full frame against the model.
+   * - DR6
+     - Two restoring divider steps in series take about 872 ps at SS against
+       about 570 ps of usable path.
+     - serious
+     - Radix-4 stages with three parallel subtractors (4R - U, 4R - 2U,
+       4R - 3U), 3U formed once, and a 4:1 select.
+     - Placed timing report at SS in runs/ (divider stages). The model's
+       width check compares the radix-4 quotient with exact division.
+   * - DR7
+     - An assignment step is a loop through the SRAM, in which the slack
+       update takes about 580 ps and the 32-input minimum tree about
+       1,275 ps.
+     - serious
+     - Six cycles a step, with the minimum tree over three. The assignment
+       budget is 3,700 cycles.
+     - Placed timing report at SS in runs/ (assignment step). ``workload``.
+   * - DR8
+     - A new track of score 1 has confidence 0 and read as free, and a new
+       object was assigned to a live unmatched track instead of starting one.
+     - minor
+     - A live flag in the track word. Unmatched survivors start the lowest
+       free tracks, and a live track unmatched for 4 frames of its camera is
+       freed.
+     - ``tracks``: a score-1 object over two frames, a new object while lower
+       tracks are live and unmatched, and freeing after 4 unmatched frames.
+   * - DR9
+     - With ``box_in_valid`` high, the ports completed transfers for up to
+       three edges after ``core_rst_n`` fell.
+     - minor
+     - The synchronizer asserts asynchronously, and its output forces
+       ``box_in_ready`` and ``obj_out_valid`` low.
+     - ``reset_mid``: reset with valid high on both ports, and no transfer
+       from the first edge after ``core_rst_n`` falls.
+   * - DR10
+     - Forming and ranking the next candidate's match vector takes about
+       770 ps, which the per-candidate count left out (2,048 cycles a frame).
+     - minor
+     - The match vector is ranked in two pipeline cycles, which the budget
+       includes.
+     - Placed timing report at SS in runs/ (``nms_control``). ``workload``.
+   * - DR11
+     - With the SRAM read registers, configuration registers and counters
+       ungated, the gated share stops at about 85%.
+     - minor
+     - The read registers are gated by the read enable one cycle late, and
+       the configuration registers and counters by their load strobes. The
+       estimate is about 97%.
+     - The gated-share script on the synthesized and final netlists.
