@@ -1,0 +1,42 @@
+# Carpinus-NMS flow settings
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export DESIGN_NAME = carpinus_nms
+export DESIGN_NICKNAME = carpinus_nms
+export PLATFORM = asap7
+
+# design
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell cat $(PROJECT_ROOT)/rtl/files.f))
+export SDC_FILE = $(PROJECT_ROOT)/flow/carpinus_nms.sdc
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# floorplan
+FLOORPLAN_DIR ?= $(PROJECT_ROOT)/build/floorplan
+export FLOORPLAN_GEOMETRY = $(FLOORPLAN_DIR)/geometry.tcl
+-include $(FLOORPLAN_DIR)/geometry.mk
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/route.tcl

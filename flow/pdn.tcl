@@ -1,0 +1,30 @@
+# Carpinus-NMS power grid
+
+# supply connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: rails on M1 and M2, straps on M5, mesh on M8 and M9
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
+
+# Space the via cuts of the stacks above M5 wider than pdngen's default, which breaks
+# the V6 spacing rule and the GDS wire check at M8 and M9.
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
+
+# macro grid: the M5 straps reach the macros' M4 supply pins
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro -default -halo 2.0
+add_pdn_connect -grid macro_grid -layers {M4 M5}
+
+# The platform gives M8 and M9 no resistance, which stops the power analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,5 @@
+# Routing layers
+
+set_routing_layers -signal M2-M7
+set_routing_layers -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
