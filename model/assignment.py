@@ -1,0 +1,133 @@
+"""Survivor to track assignment"""
+
+INFINITE = 1 << 40
+
+
+def minimum_total(cost, rows, columns):
+    """Return (total, chosen columns) of a least-cost assignment of rows to columns.
+
+    Every row gets a different column, so len(rows) must not exceed len(columns).
+    """
+    count = len(rows)
+    width = len(columns)
+    if count == 0:
+        return 0, []
+    if count > width:
+        raise ValueError("more rows than columns")
+
+    # shortest augmenting paths over a dense matrix, one row at a time
+    row_price = [0] * count
+    column_price = [0] * width
+    owner = [-1] * width
+    for start in range(count):
+        distance = [INFINITE] * width
+        previous = [-1] * width
+        done = [False] * width
+        row = start
+        reach = 0
+        while True:
+            costs = cost[rows[row]]
+            base = reach - row_price[row]
+            best = INFINITE
+            best_column = -1
+            for index in range(width):
+                if done[index]:
+                    continue
+                candidate = base + costs[columns[index]] - column_price[index]
+                if candidate < distance[index]:
+                    distance[index] = candidate
+                    previous[index] = row
+                if distance[index] < best:
+                    best = distance[index]
+                    best_column = index
+            done[best_column] = True
+            reach = best
+            if owner[best_column] < 0:
+                break
+            row = owner[best_column]
+
+        # move prices so that every settled edge stays tight
+        for index in range(width):
+            if done[index] and distance[index] < reach:
+                shift = reach - distance[index]
+                column_price[index] -= shift
+                if owner[index] >= 0:
+                    row_price[owner[index]] += shift
+        row_price[start] += reach
+
+        # flip the path back to the new row
+        column = best_column
+        while True:
+            row = previous[column]
+            swap = -1
+            for index in range(width):
+                if owner[index] == row:
+                    swap = index
+                    break
+            owner[column] = row
+            if row == start:
+                break
+            column = swap
+
+    chosen = [0] * count
+    for index in range(width):
+        if owner[index] >= 0:
+            chosen[owner[index]] = columns[index]
+    total = sum(cost[rows[row]][chosen[row]] for row in range(count))
+    return total, chosen
+
+
+def lexicographic_assignment(cost, count, width):
+    """Least-total assignment whose track list is lexicographically least.
+
+    Survivor s (0 to count - 1) gets the least track t such that the tracks
+    already fixed for survivors 0 to s - 1, plus s -> t, can still be
+    completed to an assignment of the least total.
+    """
+    if count == 0:
+        return []
+    all_rows = list(range(count))
+    all_columns = list(range(width))
+    best, current = minimum_total(cost, all_rows, all_columns)
+
+    fixed = []
+    fixed_total = 0
+    free = set(all_columns)
+    for survivor in range(count):
+        rest_rows = all_rows[survivor + 1:]
+        need = best - fixed_total
+        known = current[survivor]
+
+        # bound the rest from below by the row minima, which spares most solves
+        row_least = []
+        for row in rest_rows:
+            values = sorted((cost[row][column], column) for column in free)
+            row_least.append(values[:2])
+
+        chosen = known
+        for track in sorted(free):
+            if track >= known:
+                break
+            edge = cost[survivor][track]
+            bound = edge
+            for pair in row_least:
+                if pair[0][1] != track:
+                    bound += pair[0][0]
+                else:
+                    bound += pair[1][0]
+            if bound > need:
+                continue
+            rest_columns = sorted(free - {track})
+            rest_total, rest_chosen = minimum_total(cost, rest_rows, rest_columns)
+            if edge + rest_total == need:
+                chosen = track
+                current = current[:survivor] + [track] + rest_chosen
+                break
+
+        fixed.append(chosen)
+        fixed_total += cost[survivor][chosen]
+        free.discard(chosen)
+
+    if fixed_total != best:
+        raise AssertionError("lexicographic assignment lost the least total")
+    return fixed

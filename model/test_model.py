@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+"""Reference model self-test"""
+
+import glob
+import itertools
+import os
+import random
+import sys
+
+from assignment import minimum_total, lexicographic_assignment
+from carpinus_model import Engine, make_box, box_iou, object_word, status_word, replay
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+FRAME_END = 0x2 << 60
+results = {"passed": 0, "failed": 0}
+
+
+def check(name, got, want):
+    if got == want:
+        results["passed"] += 1
+        print("ok    %s" % name)
+    else:
+        results["failed"] += 1
+        print("FAIL  %s: got %r, want %r" % (name, got, want))
+
+
+def frame_start(camera, number=0):
+    return (0x1 << 60) | (number << 16) | camera
+
+
+def run_frame(engine, camera, boxes, number=0):
+    assert engine.feed(1, frame_start(camera, number)) == []
+    for word in boxes:
+        assert engine.feed(0, word) == []
+    return engine.feed(1, FRAME_END)
+
+
+def test_iou():
+    # I = 5 x 5 = 25, U = 100 + 100 - 25 = 175, 256 x 25 / 175 = 36.57
+    check("iou overlap by hand", box_iou((0, 0, 10, 10), (5, 5, 15, 15)), 36)
+    # I = 100 x 100, U = 170 x 100, 256 / 1.7 = 150.59
+    check("iou contained by hand", box_iou((1000, 500, 1100, 600), (1000, 500, 1170, 600)), 150)
+    check("iou identical saturates", box_iou((3, 4, 50, 60), (3, 4, 50, 60)), 255)
+    check("iou zero union", box_iou((5, 5, 5, 9), (7, 7, 2, 2)), 0)
+    check("iou touching edges", box_iou((0, 0, 10, 10), (10, 0, 20, 10)), 0)
+    check("iou zero-area inside a box", box_iou((2, 2, 2, 8), (0, 0, 10, 10)), 0)
+    # I = 255 x 1, U = 256: floor(256 x 255 / 256) = 255 without saturation
+    check("iou one pixel short", box_iou((0, 0, 256, 1), (0, 0, 255, 1)), 255)
+    # I = 127, U = 128: 254
+    check("iou below saturation", box_iou((0, 0, 128, 1), (1, 0, 128, 1)), 254)
+
+
+def test_review_ties():
+    cost = [[105, 55] + [255] * 30, [105, 55] + [255] * 30]
+    check("review tie matrix", lexicographic_assignment(cost, 2, 32), [0, 1])
+    cost = [[55, 105] + [255] * 30, [55, 105] + [255] * 30]
+    check("review tie matrix mirrored", lexicographic_assignment(cost, 2, 32), [0, 1])
+    cost = [[255] * 5 + [100] + [255] * 26, [255] * 5 + [100] + [255] * 26]
+    check("unmatched survivor takes the least track", lexicographic_assignment(cost, 2, 32), [0, 5])
+
+    # the review case through the engine: tracks 0 and 1, then S0 and S1
+    engine = Engine()
+    engine.feed(1, (0x3 << 60) | (1 << 8) | 200)
+    first = run_frame(engine, 0, [make_box(1000, 500, 1170, 600, 200, 1),
+                                  make_box(1000, 500, 1128, 600, 150, 1)], number=1)
+    check("review setup words", first, [
+        (0, object_word((1000, 500, 1170, 600), 100, 0, 0)),
+        (0, object_word((1000, 500, 1128, 600), 75, 1, 0)),
+        (1, status_word(1, 0, 2, 0, 2, 0, 0)),
+    ])
+    words = run_frame(engine, 0, [make_box(1000, 500, 1100, 600, 180, 1),
+                                  make_box(1028, 500, 1128, 600, 170, 1)], number=2)
+    check("review costs", [row[:3] for row in engine.log[-1]["cost"]], [[105, 55, 255], [105, 55, 255]])
+    # track 0 <- S0: c = 100 - 25 + 90 = 165, x1 = 1170 + floor(-70 / 4) = 1152
+    # track 1 <- S1: c = 75 - 18 + 85 = 142, x0 = 1000 + floor(28 / 4) = 1007
+    check("review tie words", words, [
+        (0, object_word((1000, 500, 1152, 600), 165, 0, 0)),
+        (0, object_word((1007, 500, 1128, 600), 142, 1, 0)),
+        (1, status_word(2, 0, 2, 2, 0, 0, 0)),
+    ])
+
+
+def test_update_by_hand():
+    engine = Engine()
+    run_frame(engine, 4, [make_box(100, 100, 200, 200, 201, 3)])
+    words = run_frame(engine, 4, [make_box(99, 103, 196, 205, 200, 3)])
+    # c = 100 - 25 + 100 = 175; x0 100 + floor(-1/4) = 99, y0 100 + 0 = 100,
+    # x1 200 + floor(-4/4) = 199, y1 200 + floor(5/4) = 201
+    check("confidence and coordinates by hand", words[0],
+          (0, object_word((99, 100, 199, 201), 175, 0, 4)))
+
+    engine = Engine()
+    for _ in range(3):
+        words = run_frame(engine, 1, [make_box(10, 10, 50, 50, 255, 0)])
+    # 127, then 127 - 31 + 127 = 223, then 223 - 55 + 127 = 295 saturated
+    check("confidence saturation by hand", (words[0][1] >> 8) & 0xFF, 255)
+
+
+def test_tracks():
+    engine = Engine()
+    run_frame(engine, 0, [make_box(0, 0, 100, 100, 1, 2)])
+    words = run_frame(engine, 0, [make_box(0, 0, 100, 100, 1, 2)])
+    check("score-1 track matched with confidence 0", words,
+          [(0, object_word((0, 0, 100, 100), 0, 0, 0)), (1, status_word(0, 0, 1, 1, 0, 0, 0))])
+
+    # free after four unmatched frames, started again one frame later
+    # track 1 confidence: 25, 44, 58, 69, then 69 - 17 + 25 = 77
+    for index in range(4):
+        words = run_frame(engine, 0, [make_box(1000, 1000, 1100, 1100, 50, 2)])
+    check("track 0 freed after four unmatched frames", engine.tracks[0][0], None)
+    check("track 1 live", engine.tracks[0][1] is not None, True)
+    words = run_frame(engine, 0, [make_box(1000, 1000, 1100, 1100, 50, 2), make_box(0, 0, 100, 100, 90, 2)])
+    check("freed track started again", words[-2:],
+          [(0, object_word((1000, 1000, 1100, 1100), 77, 1, 0)), (1, status_word(0, 0, 2, 1, 1, 0, 0))])
+
+    # camera clear between frames
+    engine.feed(1, (0x6 << 60) | 0)
+    words = run_frame(engine, 0, [make_box(1000, 1000, 1100, 1100, 50, 2)])
+    check("camera clear frees tracks", words[-1], (1, status_word(0, 0, 1, 0, 1, 0, 0)))
+
+
+def test_decoding():
+    engine = Engine()
+    engine.feed(0, make_box(1, 1, 2, 2, 3, 4))
+    engine.feed(1, FRAME_END)
+    engine.feed(1, 0x7 << 60)
+    engine.feed(1, (0x4 << 60) | (0 << 12) | 5)
+    engine.feed(1, frame_start(2, 77))
+    engine.feed(1, frame_start(3, 78))
+    engine.feed(1, (0x6 << 60) | 2)
+    engine.feed(1, (0x5 << 60) | 1)
+    words = engine.feed(1, FRAME_END)
+    check("rejected words counted", words, [(1, status_word(77, 2, 0, 0, 0, 0, 7))])
+    words = run_frame(engine, 2, [])
+    check("rejected count cleared by status", words, [(1, status_word(0, 2, 0, 0, 0, 0, 0))])
+    for _ in range(40):
+        engine.feed(1, 0xF << 60)
+    check("rejected count saturates", run_frame(engine, 2, [])[-1][1] >> 17 & 0xF, 15)
+
+    # banding: default rows 135 k, centre floor((y0 + y1) / 2)
+    rows = ((0, 1), (133, 136), (134, 136), (269, 271), (944, 945), (945, 945), (4094, 4095))
+    boxes = [make_box(10 * index, top, 10 * index + 5, bottom, 100, index)
+             for index, (top, bottom) in enumerate(rows)]
+    engine = Engine()
+    run_frame(engine, 0, boxes)
+    check("default bands", engine.log[-1]["band_counts"], [2, 1, 1, 0, 0, 0, 1, 2])
+    engine.reset()
+
+    # a full band drops and counts
+    boxes = [make_box(0, 10, 10, 20, 7, 1)] * 300
+    words = run_frame(engine, 1, boxes)
+    check("full band drops 44", (words[-1][1] >> 21) & 0x3FF, 44)
+
+    # reset restores defaults and loses the open frame
+    engine.feed(1, (0x3 << 60) | (1 << 8) | 0)
+    engine.feed(1, frame_start(1))
+    engine.reset()
+    words = run_frame(engine, 1, [make_box(0, 0, 100, 100, 9, 1), make_box(1, 1, 101, 101, 8, 1)])
+    check("reset restores threshold and frees tracks", words[-1], (1, status_word(0, 1, 1, 0, 1, 0, 0)))
+
+
+def brute_force(cost, count, width):
+    best = None
+    for tracks in itertools.permutations(range(width), count):
+        total = sum(cost[row][tracks[row]] for row in range(count))
+        if best is None or (total, tracks) < best:
+            best = (total, tracks)
+    return best
+
+
+def test_assignment_brute_force(trials=4000):
+    rng = random.Random(7)
+    wrong = 0
+    for trial in range(trials):
+        count = rng.randint(0, 5)
+        width = rng.randint(max(count, 1), 6)
+        values = rng.choice(([0, 255], [55, 105, 255], [0, 1, 2, 255], list(range(256)), [255]))
+        cost = [[rng.choice(values) for _ in range(width)] for _ in range(count)]
+        want_total, want = brute_force(cost, count, width)
+        total, _ = minimum_total(cost, list(range(count)), list(range(width)))
+        got = lexicographic_assignment(cost, count, width)
+        if total != want_total or tuple(got) != want:
+            wrong += 1
+            if wrong < 5:
+                print("      mismatch on %r: %r against %r" % (cost, got, want))
+    check("brute force on %d small matrices" % trials, wrong, 0)
+
+    # three survivors against all 32 tracks
+    wrong = 0
+    for trial in range(30):
+        values = rng.choice(([55, 105, 255], [0, 255], list(range(200, 256))))
+        cost = [[rng.choice(values) for _ in range(32)] for _ in range(3)]
+        want_total, want = brute_force(cost, 3, 32)
+        if tuple(lexicographic_assignment(cost, 3, 32)) != want:
+            wrong += 1
+    check("brute force on 3 x 32 matrices", wrong, 0)
+
+
+def test_committed_cases():
+    inputs = sorted(glob.glob(os.path.join(CASES, "*.in.hex")))
+    check("committed cases found", len(inputs) > 0, True)
+    for path in inputs:
+        name = os.path.basename(path)[:-len(".in.hex")]
+        with open(path) as handle:
+            want = replay(handle)
+        with open(path[:-len(".in.hex")] + ".out.hex") as handle:
+            got = [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+        check("case %s matches the model" % name, got == want, True)
+
+
+def main():
+    for test in (test_iou, test_review_ties, test_update_by_hand, test_tracks, test_decoding,
+                 test_assignment_brute_force, test_committed_cases):
+        print("-- %s" % test.__name__)
+        test()
+    print("%d passed, %d failed" % (results["passed"], results["failed"]))
+    sys.exit(1 if results["failed"] else 0)
+
+
+if __name__ == "__main__":
+    main()
