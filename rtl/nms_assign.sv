@@ -109,7 +109,9 @@ module nms_assign (
   logic [4:0]   next_column;
   logic [4:0]   next_row;
   logic         path_end;
-  potential_t   delta;
+  potential_t   row_delta;
+  potential_t   column_delta;
+  potential_t   slack_delta;
   logic [4:0]   augment_column;
 
   // Slack pipeline
@@ -153,19 +155,23 @@ module nms_assign (
   logic         last_row;
   logic [4:0]   match_row;
   logic [TRACKS-1:0] row_columns;
-  logic [TRACKS-1:0] own_tight;
   logic [TRACKS-1:0] lowest_tight;
   logic [TRACKS-1:0] reach [TRACKS];
   logic [TRACKS-1:0] grow;
   logic [TRACKS-1:0] earlier;
   logic [TRACKS-1:0] walk_choice;
   logic [TRACKS-1:0] walk_onehot;
-  logic [4:0]   walk_next_level;
-  logic         walk_owned;
-  logic [4:0]   walk_owner;
-  logic [TRACKS-1:0] walk_tight;
+  logic [TRACKS-1:0] column_select;
+  logic [4:0]   picked_level;
+  logic         picked_owned;
+  logic [4:0]   picked_owner;
+  logic [TRACKS-1:0] picked_tight;
+  potential_t   picked_potential;
+  logic [4:0]   potential_index;
+  potential_t   indexed_potential;
   logic [TRACKS-1:0] augment_onehot;
   logic [TRACKS-1:0] owner_load;
+  logic [TRACKS-1:0] survivor_onehot;
   slack_t       assigned_cost;
   logic         owner_owned;
   logic [4:0]   owner_data;
@@ -278,9 +284,7 @@ module nms_assign (
     end
   end
 
-  // ---------------------------------------------------------------------
   // Shortest augmenting path search
-  // ---------------------------------------------------------------------
 
   // Apply the step's delta to the potentials
   always_ff @(posedge clk)
@@ -288,14 +292,14 @@ module nms_assign (
       if (state == IDLE && start)
         u[r] <= '0;
       else if (apply_delta && visited[r])
-        u[r] <= u[r] + delta;
+        u[r] <= u[r] + row_delta;
 
   always_ff @(posedge clk)
     for (int j = 0; j < TRACKS; j++)
       if (state == IDLE && start)
         nv[j] <= '0;
       else if (apply_delta && used[j])
-        nv[j] <= nv[j] + delta;
+        nv[j] <= nv[j] + column_delta;
 
   // Mark the column and row that join the tree
   always_ff @(posedge clk)
@@ -315,11 +319,19 @@ module nms_assign (
     end
 
   // Select the row potential of the row being read
+  always_comb
+    if (building)
+      potential_index = build_row[4:0];
+    else if (state == STEP)
+      potential_index = next_row;
+    else
+      potential_index = row[4:0];
+
+  assign indexed_potential = u[potential_index];
+
   always_ff @(posedge clk)
-    if (state == STEP && phase == 3'd0)
-      row_potential <= u[next_row];
-    else if (building)
-      row_potential <= u[build_row[4:0]];
+    if ((state == STEP && phase == 3'd0) || building)
+      row_potential <= indexed_potential;
 
   // Form nv - u one cycle ahead of the cost row
   always_ff @(posedge clk)
@@ -339,7 +351,7 @@ module nms_assign (
       else if (extend_path && next_column == 5'(j))
         minv[j] <= INFINITE;
       else if (apply_delta && !used[j])
-        minv[j] <= minv[j] - slack_t'(delta);
+        minv[j] <= minv[j] - slack_t'(slack_delta);
       else if (state == STEP && phase == 3'd2 && !used[j] && reduced[j] < minv[j])
         minv[j] <= reduced[j];
 
@@ -371,10 +383,14 @@ module nms_assign (
 
   assign tree_last = tree_second[0].slack <= tree_second[1].slack ? tree_second[0] : tree_second[1];
 
-  // The least slack never exceeds the least total, so it fits a potential
+  // Hold the delta three times, one copy for each of u, nv and minv, to
+  // split the fanout of 96 adders. The least slack never exceeds the least
+  // total, so it fits a potential.
   always_ff @(posedge clk)
     if (state == STEP && phase == 3'd5) begin
-      delta <= potential_t'(tree_last.slack);
+      row_delta <= potential_t'(tree_last.slack);
+      column_delta <= potential_t'(tree_last.slack);
+      slack_delta <= potential_t'(tree_last.slack);
       next_column <= tree_last.column;
       next_row <= tree_last.owner;
       path_end <= ~tree_last.owned;
@@ -389,7 +405,6 @@ module nms_assign (
     else if (state == AUGMENT)
       augment_column <= way_column[augment_column];
 
-  // ---------------------------------------------------------------------
   // Tie pass
   //
   // The potentials left by the search are optimal, so an assignment has
@@ -409,7 +424,6 @@ module nms_assign (
   // to level 0, the column that s held, one move a cycle, each owner
   // carrying its tight row. Growth stops early once the lowest tight
   // column of s is good.
-  // ---------------------------------------------------------------------
 
   // Find the columns held by a row
   assign match_row = building ? build_row[4:0] : row[4:0];
@@ -417,12 +431,6 @@ module nms_assign (
   always_comb
     for (int j = 0; j < TRACKS; j++)
       row_columns[j] = owned[j] && owner[j] == match_row;
-
-  always_comb begin
-    own_tight = '0;
-    for (int j = 0; j < TRACKS; j++)
-      own_tight = own_tight | ({TRACKS{row_columns[j]}} & tight[j]);
-  end
 
   // Carry the column select along with the read
   always_ff @(posedge clk)
@@ -465,8 +473,8 @@ module nms_assign (
   always_ff @(posedge clk)
     if (state == TIE_START) begin
       root <= row_columns;
-      tight_own <= own_tight;
-      own_potential <= u[row[4:0]];
+      tight_own <= picked_tight;
+      own_potential <= indexed_potential;
     end
 
   // Take the lowest good tight column
@@ -484,34 +492,41 @@ module nms_assign (
   assign walk_choice = carry_tight & earlier;
   assign walk_onehot = walk_choice & (~walk_choice + 1'b1);
 
-  // Read the column that the carried owner moves into
+  // Read one column by a one-hot select
+  always_comb
+    case (state)
+      TIE_START: column_select = row_columns;
+      TIE_MOVE: column_select = target_onehot;
+      default: column_select = walk_onehot;
+    endcase
+
   always_comb begin
-    walk_next_level = '0;
-    walk_owned = 1'b0;
-    walk_owner = '0;
-    walk_tight = '0;
+    picked_level = '0;
+    picked_owned = 1'b0;
+    picked_owner = '0;
+    picked_tight = '0;
+    picked_potential = '0;
     for (int j = 0; j < TRACKS; j++) begin
-      walk_next_level = walk_next_level | ({5{walk_onehot[j]}} & level[j]);
-      walk_owned = walk_owned | (walk_onehot[j] & owned[j]);
-      walk_owner = walk_owner | ({5{walk_onehot[j]}} & owner[j]);
-      walk_tight = walk_tight | ({TRACKS{walk_onehot[j]}} & tight[j]);
+      picked_level = picked_level | ({5{column_select[j]}} & level[j]);
+      picked_owned = picked_owned | (column_select[j] & owned[j]);
+      picked_owner = picked_owner | ({5{column_select[j]}} & owner[j]);
+      picked_tight = picked_tight | ({TRACKS{column_select[j]}} & tight[j]);
+      picked_potential = picked_potential | ({POTENTIAL_BITS{column_select[j]}} & nv[j]);
     end
   end
 
   // Move the owners down the levels
   always_ff @(posedge clk)
-    if (state == TIE_MOVE) begin
-      carry_owned <= owned[target];
-      carry_owner <= owner[target];
-      carry_tight <= tight[target];
-      walk_level <= level[target];
-      target_potential <= nv[target];
-    end else if (state == TIE_WALK) begin
-      carry_owned <= walk_owned;
-      carry_owner <= walk_owner;
-      carry_tight <= walk_tight;
-      walk_level <= walk_next_level;
+    if (state == TIE_MOVE || state == TIE_WALK) begin
+      carry_owned <= picked_owned;
+      carry_owner <= picked_owner;
+      carry_tight <= picked_tight;
+      walk_level <= picked_level;
     end
+
+  always_ff @(posedge clk)
+    if (state == TIE_MOVE)
+      target_potential <= picked_potential;
 
   always_ff @(posedge clk)
     if (state == BUILD && build_row == '0)
@@ -577,14 +592,19 @@ module nms_assign (
   // Results
   assign assigned_cost = slack_t'(own_potential) - slack_t'(target_potential);
 
+  // Write the survivor's fields through a decoded select, not a part select
+  // at a variable offset, which other readers turn into an out-of-range read.
+  assign survivor_onehot = TRACKS'(1) << row[4:0];
+
   always_ff @(posedge clk)
-    if (state == IDLE && start) begin
-      assigned_track <= '0;
-      assigned_hit <= '0;
-    end else if (state == TIE_MOVE) begin
-      assigned_track[5*row[4:0] +: 5] <= target;
-    end else if (state == TIE_HIT) begin
-      assigned_hit[row[4:0]] <= assigned_cost < slack_t'(255);
-    end
+    for (int s = 0; s < TRACKS; s++)
+      if (state == IDLE && start) begin
+        assigned_track[5*s +: 5] <= '0;
+        assigned_hit[s] <= 1'b0;
+      end else if (state == TIE_MOVE && survivor_onehot[s]) begin
+        assigned_track[5*s +: 5] <= target;
+      end else if (state == TIE_HIT && survivor_onehot[s]) begin
+        assigned_hit[s] <= assigned_cost < slack_t'(255);
+      end
 
 endmodule
