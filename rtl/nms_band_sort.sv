@@ -20,6 +20,9 @@ module nms_band_sort (
   // Queue entry: no_right, last, word
   localparam int ENTRY = 66;
 
+  logic       starting;
+  logic [8:0] band_size;
+  logic [8:0] last_index;
   logic       running;
   logic       finishing;
   logic [2:0] pass;
@@ -31,6 +34,7 @@ module nms_band_sort (
   // Reader state
   logic       reading;
   logic [8:0] next_base;
+  logic [9:0] unpaired;
   logic [7:0] left_addr;
   logic [7:0] right_addr;
   logic [8:0] left_remain;
@@ -79,7 +83,7 @@ module nms_band_sort (
   logic [8:0] wide;
 
   assign wide = {1'b0, width};
-  assign avail = {1'b0, count} - {1'b0, next_base};
+  assign avail = unpaired;
   assign more_pairs = ~avail[9] & (avail != 10'd0);
   assign left_length = (avail[8:0] > wide) ? wide : avail[8:0];
   assign right_length = (avail[8:0] > {wide[7:0], 1'b0}) ? wide : ((avail[8:0] > wide) ? (avail[8:0] - wide) : 9'd0);
@@ -107,18 +111,45 @@ module nms_band_sort (
     end
   end
 
+  // Step the pair base and the words left to pair by two runs
+  logic [8:0] base_step;
+  logic [9:0] unpaired_step;
+
+  nms_prefix_adder #(
+    .WIDTH (9)
+  ) u_base_step (
+    .a         (next_base),
+    .b         ({width, 1'b0}),
+    .carry_in  (1'b0),
+    .sum       (base_step),
+    .carry_out ()
+  );
+
+  nms_prefix_adder #(
+    .WIDTH (10)
+  ) u_unpaired_step (
+    .a         (unpaired),
+    .b         (~{1'b0, width, 1'b0}),
+    .carry_in  (1'b1),
+    .sum       (unpaired_step),
+    .carry_out ()
+  );
+
   always_ff @(posedge clk) begin
     if (begin_pass) begin
       next_base <= 9'd0;
+      unpaired <= {1'b0, band_size};
     end else if (reading && pair_read) begin
-      next_base <= next_base + {width, 1'b0};
+      next_base <= base_step;
+      unpaired <= unpaired_step;
     end
   end
 
+  // A pair base is a multiple of two runs, so the right run starts at base | width.
   always_ff @(posedge clk) begin
     if (reading && pair_read) begin
       left_addr <= next_base[7:0];
-      right_addr <= next_base[7:0] + width;
+      right_addr <= next_base[7:0] | width;
       pair_no_right <= right_length == 9'd0;
     end else begin
       if (pick_left) begin
@@ -193,11 +224,12 @@ module nms_band_sort (
 
   // Move each run queue through a ring of entries
   for (genvar r = 0; r < 2; r++) begin : g_run
-    logic       pop;
-    logic       push;
-    logic       read;
-    logic [1:0] head_ptr;
-    logic [1:0] tail_ptr;
+    logic             pop;
+    logic             push;
+    logic             read;
+    logic [DEPTH-1:0] head_select;
+    logic [1:0]       tail_ptr;
+    logic [ENTRY-1:0] head_entry;
 
     assign pop = (r == 0) ? take_left : take_right;
     assign read = (r == 0) ? pick_left : pick_right;
@@ -207,12 +239,12 @@ module nms_band_sort (
       if (reset || begin_pass) begin
         used[r] <= 3'd0;
         landed[r] <= 3'd0;
-        head_ptr <= 2'd0;
+        head_select <= DEPTH'(1);
         tail_ptr <= 2'd0;
       end else begin
         used[r] <= used[r] + 3'(read) - 3'(pop);
         landed[r] <= landed[r] + 3'(push) - 3'(pop);
-        head_ptr <= head_ptr + 2'(pop);
+        head_select <= pop ? {head_select[DEPTH-2:0], head_select[DEPTH-1]} : head_select;
         tail_ptr <= tail_ptr + 2'(push);
       end
     end
@@ -225,7 +257,15 @@ module nms_band_sort (
       end
     end
 
-    assign head[r] = queue[r][head_ptr];
+    // Keep the head pointer one-hot, since the head feeds the merge compare
+    always_comb begin
+      head_entry = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head_entry = head_entry | (head_select[i] ? queue[r][i] : '0);
+      end
+    end
+
+    assign head[r] = head_entry;
   end
 
   // Register the merged word
@@ -245,9 +285,26 @@ module nms_band_sort (
     end
   end
 
+  // Take the band size at sort_start and begin the first pass a cycle later, so that
+  // the ingest's fill counters reach no sorter logic beyond these registers.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      starting <= 1'b0;
+    end else begin
+      starting <= sort_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sort_start) begin
+      band_size <= count;
+      last_index <= count - 9'd1;
+    end
+  end
+
   // Step through the passes
-  assign pass_end = take & (out_count == count - 9'd1);
-  assign begin_pass = (sort_start & (count != 9'd0)) | (pass_end & (pass != 3'd7));
+  assign pass_end = take & (out_count == last_index);
+  assign begin_pass = (starting & (band_size != 9'd0)) | (pass_end & (pass != 3'd7));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -267,11 +324,14 @@ module nms_band_sort (
       pass <= 3'd0;
       width <= 8'd1;
     end else if (sort_start) begin
-      running <= count != 9'd0;
+      running <= 1'b0;
       finishing <= 1'b0;
-      sort_done <= count == 9'd0;
+      sort_done <= 1'b0;
       pass <= 3'd0;
       width <= 8'd1;
+    end else if (starting) begin
+      running <= band_size != 9'd0;
+      sort_done <= band_size == 9'd0;
     end else if (pass_end) begin
       running <= pass != 3'd7;
       finishing <= pass == 3'd7;

@@ -70,7 +70,7 @@ module nms_control #(
     logic [63:0] cand_word;
     logic [2:0]  cand_band_q;
     logic [7:0]  band_mask;
-    logic [7:0]  threshold;
+    logic [7:0]  threshold [LANES];
 
     assign cand_take = cand_valid & cand_ready;
 
@@ -78,7 +78,10 @@ module nms_control #(
         if (cand_take) begin
             cand_word <= cand_data;
             cand_band_q <= cand_band;
-            threshold <= class_threshold[8*cand_data[7:4] +: 8];
+            // Give every lane a copy of the threshold to keep its compare local
+            for (int p = 0; p < LANES; p++) begin
+                threshold[p] <= class_threshold[8*cand_data[7:4] +: 8];
+            end
             for (int b = 0; b < 8; b++) begin
                 band_mask[b] <= (3'(b) == cand_band) | (3'(b) == cand_band + 3'd1 && cand_band != 3'd7)
                     | (3'(b) + 3'd1 == cand_band && cand_band != 3'd0);
@@ -163,19 +166,30 @@ module nms_control #(
         assign port_used[p] = target[p] < match_count_q;
 
         for (genvar e = 0; e < 32; e++) begin : g_entry
-            assign rf_lane_rd_select[32*p+e] = match_q[e] & ({1'b0, rank_q[e]} == target[p]);
+            assign rf_lane_rd_select[32*p+e] = issuing & match_q[e] & ({1'b0, rank_q[e]} == target[p]);
         end
 
-        // Park the target out of range outside ISSUE, so that no select or lane valid needs the state
+        // Park the target out of range outside ISSUE
+        logic [5:0] target_plan;
+
+        always_comb begin
+            if (state == RANK && any_match) begin
+                target_plan = 6'(p);
+            end else if (issuing && !last_group) begin
+                target_plan = target[p] + 6'(LANES);
+            end else begin
+                target_plan = 6'h3f;
+            end
+        end
+
+        // A suppression does not park the target, since the lane results arrive late in the
+        // cycle. The target then stays live for the one FINISH cycle, so the selects and
+        // lane_valid_q are gated by ISSUE.
         always_ff @(posedge clk) begin
             if (reset) begin
                 target[p] <= 6'h3f;
-            end else if (state == RANK && any_match) begin
-                target[p] <= 6'(p);
-            end else if (issuing && !last_group && !result_hit) begin
-                target[p] <= target[p] + 6'(LANES);
             end else begin
-                target[p] <= 6'h3f;
+                target[p] <= target_plan;
             end
         end
     end
@@ -190,7 +204,7 @@ module nms_control #(
             lane_valid_q <= '0;
         end else begin
             issued_q <= issuing;
-            lane_valid_q <= port_used;
+            lane_valid_q <= issuing ? port_used : '0;
         end
     end
 
@@ -228,81 +242,85 @@ module nms_control #(
         result_last = result_live & flight_last[RESULT_DELAY-1];
         result_hit = 1'b0;
         for (int p = 0; p < LANES; p++) begin
-            result_hit = result_hit | (lane_out_valid[p] & (lane_out_iou[8*p +: 8] > threshold));
+            result_hit = result_hit | (lane_out_valid[p] & (lane_out_iou[8*p +: 8] > threshold[p]));
         end
         result_hit = result_hit & result_live;
     end
 
     // Sequence the loop
+    // The plan leaves out suppressions, which the lanes report late in the cycle. A
+    // suppression in ISSUE or DRAIN then overrides the plan with FINISH and no keep.
+    state_t state_plan;
+    logic   keep_plan;
+    logic   stop_hit;
+
     assign last_keep = keep_q & (survivor_count == 6'd31);
 
     always_comb begin
-        state_next = state;
-        keep_next = keep_q;
+        state_plan = state;
+        keep_plan = keep_q;
         cand_ready = 1'b0;
         case (state)
             IDLE: begin
             end
             SETTLE: begin
-                state_next = WAIT;
+                state_plan = WAIT;
             end
             WAIT: begin
                 cand_ready = 1'b1;
                 if (cand_valid) begin
-                    state_next = MATCH;
+                    state_plan = MATCH;
                 end else if (cand_exhausted && flight_count == 4'd0) begin
-                    state_next = IDLE;
+                    state_plan = IDLE;
                 end
             end
             MATCH: begin
-                state_next = RANK;
+                state_plan = RANK;
             end
             RANK: begin
                 if (any_match) begin
-                    state_next = ISSUE;
+                    state_plan = ISSUE;
                 end else begin
-                    state_next = FINISH;
-                    keep_next = 1'b1;
+                    state_plan = FINISH;
+                    keep_plan = 1'b1;
                 end
             end
             ISSUE: begin
-                if (result_hit) begin
-                    state_next = FINISH;
-                    keep_next = 1'b0;
-                end else if (last_group) begin
-                    state_next = DRAIN;
+                if (last_group) begin
+                    state_plan = DRAIN;
                 end
             end
             DRAIN: begin
-                if (result_hit) begin
-                    state_next = FINISH;
-                    keep_next = 1'b0;
-                end else if (result_last) begin
-                    state_next = FINISH;
-                    keep_next = 1'b1;
+                if (result_last) begin
+                    state_plan = FINISH;
+                    keep_plan = 1'b1;
                 end
             end
             FINISH: begin
                 cand_ready = ~last_keep;
                 if (last_keep) begin
-                    state_next = IDLE;
+                    state_plan = IDLE;
                 end else if (cand_valid) begin
-                    state_next = MATCH;
+                    state_plan = MATCH;
                 end else begin
-                    state_next = WAIT;
+                    state_plan = WAIT;
                 end
             end
             default: begin
-                state_next = IDLE;
+                state_plan = IDLE;
             end
         endcase
         if (loop_start) begin
-            state_next = SETTLE;
+            state_plan = SETTLE;
         end
         if (reset) begin
             cand_ready = 1'b0;
         end
     end
+
+    assign stop_hit = result_hit & ~loop_start & ((state == ISSUE) | (state == DRAIN));
+    assign state_next = stop_hit ? FINISH : state_plan;
+    assign keep_next = keep_plan & ~stop_hit;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -331,7 +349,7 @@ module nms_control #(
             loop_done_q <= 1'b0;
             merge_stop_q <= 1'b0;
         end else begin
-            loop_done_q <= ~loop_start & (state != IDLE) & (state_next == IDLE);
+            loop_done_q <= ~loop_start & (state != IDLE) & (state_plan == IDLE);
             merge_stop_q <= ~loop_start & (state == FINISH) & last_keep;
         end
     end

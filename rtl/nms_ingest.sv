@@ -48,11 +48,16 @@ module nms_ingest (
   logic [11:0] band_row [1:7];
   logic [7:0]  threshold [0:15];
   logic [8:0]  band_fill [0:7];
+  logic [8:0]  band_copy [0:7];
 
   logic        box_valid;
-  logic [2:0]  box_band;
+  logic [12:0] box_row_sum;
   logic [63:0] box_data;
   logic        end_valid;
+  logic        bin_valid;
+  logic [7:0]  bin_select;
+  logic [63:0] bin_data;
+  logic        bin_end;
 
   // Ready comes from registers only
   assign box_in_ready = ready_q & ~reset;
@@ -113,7 +118,19 @@ module nms_ingest (
     end
   end
 
-  assign closed_next = (closed & ~frame_done) | accept_end;
+  // Register frame_done, which comes from the east port across the die, at the cost of
+  // one more cycle with the port closed after the status word.
+  logic frame_done_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_done_q <= 1'b0;
+    end else begin
+      frame_done_q <= frame_done;
+    end
+  end
+
+  assign closed_next = (closed & ~frame_done_q) | accept_end;
   assign clear_wait_next = (clear_wait & ~clear_busy) | accept_clear;
 
   always_ff @(posedge clk) begin
@@ -199,31 +216,14 @@ module nms_ingest (
   always_ff @(posedge clk) begin
     if (reset) begin
       rejected_count <= 4'd0;
-    end else if (frame_done) begin
+    end else if (frame_done_q) begin
       rejected_count <= 4'd0;
     end else if (reject && rejected_count != 4'd15) begin
       rejected_count <= rejected_count + 4'd1;
     end
   end
 
-  // Bin the box by its centre row
-  logic [12:0] row_sum;
-  logic [6:0]  at_or_below;
-  logic [2:0]  band;
-
-  assign row_sum = {1'b0, word_data[51:40]} + {1'b0, word_data[27:16]};
-
-  for (genvar k = 1; k < 8; k++) begin : g_compare
-    assign at_or_below[k-1] = row_sum >= {band_row[k], 1'b0};
-  end
-
-  always_comb begin
-    band = 3'd0;
-    for (int k = 0; k < 7; k++) begin
-      band = band + 3'(at_or_below[k]);
-    end
-  end
-
+  // Sum the box rows
   always_ff @(posedge clk) begin
     if (reset) begin
       box_valid <= 1'b0;
@@ -236,48 +236,112 @@ module nms_ingest (
 
   always_ff @(posedge clk) begin
     if (accept_box) begin
-      box_band <= band;
+      box_row_sum <= {1'b0, word_data[51:40]} + {1'b0, word_data[27:16]};
       box_data <= word_data;
     end
   end
 
+  // Bin the box by its centre row
+  logic [6:0] at_or_below;
+  logic [2:0] band;
+
+  for (genvar k = 1; k < 8; k++) begin : g_compare
+    assign at_or_below[k-1] = box_row_sum >= {band_row[k], 1'b0};
+  end
+
+  always_comb begin
+    band = 3'd0;
+    for (int k = 0; k < 7; k++) begin
+      band = band + 3'(at_or_below[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bin_valid <= 1'b0;
+      bin_end <= 1'b0;
+    end else begin
+      bin_valid <= box_valid;
+      bin_end <= end_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (box_valid) begin
+      bin_select <= 8'd1 << band;
+      bin_data <= box_data;
+    end
+  end
+
   // Write the box at its band's fill count
-  logic [8:0] fill;
-  logic       full;
+  logic [7:0] full;
+  logic [7:0] store_band;
+  logic [7:0] fill_addr;
   logic       store;
   logic       drop;
 
-  assign fill = band_fill[box_band];
-  assign full = fill[8];
-  assign store = box_valid & ~full;
-  assign drop = box_valid & full;
+  always_comb begin
+    fill_addr = 8'd0;
+    for (int b = 0; b < 8; b++) begin
+      fill_addr = fill_addr | (bin_select[b] ? band_fill[b][7:0] : 8'd0);
+    end
+  end
+
+  assign store_band = bin_valid ? (bin_select & ~full) : 8'd0;
+  assign store = |store_band;
+  assign drop = bin_valid & |(bin_select & full);
 
   for (genvar b = 0; b < 8; b++) begin : g_fill
+    assign full[b] = band_fill[b][8];
+
     always_ff @(posedge clk) begin
       if (reset) begin
         band_fill[b] <= 9'd0;
       end else if (accept_start) begin
         band_fill[b] <= 9'd0;
-      end else if (store && box_band == b) begin
-        band_fill[b] <= fill + 9'd1;
+      end else if (store_band[b]) begin
+        band_fill[b] <= band_fill[b] + 9'd1;
+      end
+    end
+  end
+
+  // Copy the fill counts to band_count one cycle late, so that the long wires to the
+  // sorters and the merge load the copy and not the counters. The last copy is taken at
+  // the edge that raises frame_end.
+  logic fill_changed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_changed <= 1'b0;
+    end else begin
+      fill_changed <= store | accept_start;
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_count
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        band_copy[b] <= 9'd0;
+      end else if (fill_changed) begin
+        band_copy[b] <= band_fill[b];
       end
     end
 
-    assign band_count[9*b +: 9] = band_fill[b];
+    assign band_count[9*b +: 9] = band_copy[b];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       band_we <= 8'd0;
     end else begin
-      band_we <= store ? (8'd1 << box_band) : 8'd0;
+      band_we <= store_band;
     end
   end
 
   always_ff @(posedge clk) begin
     if (store) begin
-      band_waddr <= fill[7:0];
-      band_wdata <= box_data;
+      band_waddr <= fill_addr;
+      band_wdata <= bin_data;
     end
   end
 
@@ -297,7 +361,7 @@ module nms_ingest (
     if (reset) begin
       frame_end <= 1'b0;
     end else begin
-      frame_end <= end_valid;
+      frame_end <= bin_end;
     end
   end
 

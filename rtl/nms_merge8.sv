@@ -65,11 +65,16 @@ module nms_merge8 (
     logic        fetch2;
     logic        fetch3;
     logic        push;
-    logic [1:0]  slot;
     logic [1:0]  landed_next;
     logic        has_head;
 
-    assign count = band_count[9*b +: 9];
+    // Hold the band size from start, so that the ingest's fill counters time into this register only
+    always_ff @(posedge clk) begin
+      if (start) begin
+        count <= band_count[9*b +: 9];
+      end
+    end
+
     assign want = active & (read_ptr != count) & (used != 2'(DEPTH));
 
     always_ff @(posedge clk) begin
@@ -99,11 +104,13 @@ module nms_merge8 (
     end
 
     assign push = fetch3;
-    assign slot = landed - 2'(pop[b]);
     assign landed_next = landed + 2'(push) - 2'(pop[b]);
 
+    // Prepare both outcomes of the pop, which comes late from the final compare
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
       logic [63:0] behind;
+      logic        fill_now;
+      logic        fill_shifted;
 
       if (i == DEPTH - 1) begin : g_tail
         assign behind = '0;
@@ -111,11 +118,14 @@ module nms_merge8 (
         assign behind = entry[i+1];
       end
 
+      assign fill_now = push & (landed == 2'(i));
+      assign fill_shifted = push & (landed == 2'(i + 1));
+
       always_ff @(posedge clk) begin
-        if (push && slot == i) begin
+        if (pop[b]) begin
+          entry[i] <= fill_shifted ? rd_data[64*b +: 64] : behind;
+        end else if (fill_now) begin
           entry[i] <= rd_data[64*b +: 64];
-        end else if (pop[b]) begin
-          entry[i] <= behind;
         end
       end
     end
@@ -128,46 +138,45 @@ module nms_merge8 (
   // Start a selection once every band with words left shows its head
   assign select_go = active & ~selecting & (&(head_valid | band_finished)) & (|head_valid) & ((out_used != 2'd2) | out_take);
 
-  // Reduce eight heads to two finalists
-  logic [7:0] score [0:7];
-  logic [3:0] semi_valid;
-  logic [2:0] semi_index [0:3];
-  logic [7:0] semi_score [0:3];
-  logic [1:0] final_valid;
-  logic [2:0] final_index [0:1];
-  logic [7:0] final_score [0:1];
-  logic       final_valid_q [0:1];
-  logic [2:0] final_index_q [0:1];
-  logic [7:0] final_score_q [0:1];
+  // Compare every pair of heads while the selection starts
+  // A tournament would leave its last compare in front of the pop and the word select,
+  // so all 28 compares are registered and the winner is a plain AND of their results.
+  localparam int PAIRS = 28;
+
+  function automatic int pair_bit(input int lower, input int upper);
+    return lower * (15 - lower) / 2 + upper - lower - 1;
+  endfunction
+
+  logic [7:0]       score [0:7];
+  logic [PAIRS-1:0] ahead;
+  logic [PAIRS-1:0] ahead_q;
+  logic [7:0]       valid_q;
 
   for (genvar b = 0; b < 8; b++) begin : g_score
     assign score[b] = head[b][15:8];
   end
 
-  // Prefer the lower band on equal scores
-  for (genvar p = 0; p < 4; p++) begin : g_semi
-    logic lower_wins;
+  // Set a pair's bit when the lower band's score is at least the upper band's
+  for (genvar lower = 0; lower < 8; lower++) begin : g_lower
+    for (genvar upper = lower + 1; upper < 8; upper++) begin : g_upper
+      localparam int BIT = lower * (15 - lower) / 2 + upper - lower - 1;
 
-    assign lower_wins = head_valid[2*p] & (~head_valid[2*p+1] | (score[2*p] >= score[2*p+1]));
-    assign semi_valid[p] = head_valid[2*p] | head_valid[2*p+1];
-    assign semi_index[p] = lower_wins ? 3'(2*p) : 3'(2*p+1);
-    assign semi_score[p] = lower_wins ? score[2*p] : score[2*p+1];
+      nms_prefix_adder #(
+        .WIDTH (8)
+      ) u_compare (
+        .a         (score[lower]),
+        .b         (~score[upper]),
+        .carry_in  (1'b1),
+        .sum       (),
+        .carry_out (ahead[BIT])
+      );
+    end
   end
 
-  for (genvar f = 0; f < 2; f++) begin : g_final
-    logic lower_wins;
-
-    assign lower_wins = semi_valid[2*f] & (~semi_valid[2*f+1] | (semi_score[2*f] >= semi_score[2*f+1]));
-    assign final_valid[f] = semi_valid[2*f] | semi_valid[2*f+1];
-    assign final_index[f] = lower_wins ? semi_index[2*f] : semi_index[2*f+1];
-    assign final_score[f] = lower_wins ? semi_score[2*f] : semi_score[2*f+1];
-
-    always_ff @(posedge clk) begin
-      if (select_go) begin
-        final_valid_q[f] <= final_valid[f];
-        final_index_q[f] <= final_index[f];
-        final_score_q[f] <= final_score[f];
-      end
+  always_ff @(posedge clk) begin
+    if (select_go) begin
+      ahead_q <= ahead;
+      valid_q <= head_valid;
     end
   end
 
@@ -179,15 +188,36 @@ module nms_merge8 (
     end
   end
 
-  // Pick the winner and pop its band
-  logic       low_half_wins;
-  logic [2:0] winner;
+  // Pick the winner, the highest score and the lowest band on equal scores
+  logic [7:0]  win;
+  logic [2:0]  winner;
+  logic [63:0] winner_head;
 
-  assign low_half_wins = final_valid_q[0] & (~final_valid_q[1] | (final_score_q[0] >= final_score_q[1]));
-  assign winner = low_half_wins ? final_index_q[0] : final_index_q[1];
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      win[b] = valid_q[b];
+      for (int other = 0; other < b; other++) begin
+        win[b] = win[b] & (~valid_q[other] | ~ahead_q[pair_bit(other, b)]);
+      end
+      for (int other = b + 1; other < 8; other++) begin
+        win[b] = win[b] & (~valid_q[other] | ahead_q[pair_bit(b, other)]);
+      end
+    end
+  end
+
+  always_comb begin
+    winner = 3'd0;
+    winner_head = 64'd0;
+    for (int b = 0; b < 8; b++) begin
+      winner = winner | (win[b] ? 3'(b) : 3'd0);
+      winner_head = winner_head | (win[b] ? head[b] : 64'd0);
+    end
+  end
+
+  // Pop the winner's band
   assign out_push = selecting & active;
-  assign pop = out_push ? (8'd1 << winner) : 8'd0;
-  assign out_word = {winner, head[winner]};
+  assign pop = out_push ? win : 8'd0;
+  assign out_word = {winner, winner_head};
 
   // Hold candidates for the loop
   assign out_take = cand_valid & cand_ready;

@@ -69,7 +69,6 @@ module nms_track_update (
     logic        surv_pending;
     logic [63:0] survivor_word;
 
-    logic [12:0] difference [4];
     logic [11:0] moved [4];
     logic [8:0]  confidence_sum;
     logic [7:0]  confidence_new;
@@ -267,11 +266,34 @@ module nms_track_update (
     end
 
     // Move a matched track a quarter of the way to its survivor
-    always_comb begin
-        for (int i = 0; i < 4; i++) begin
-            difference[i] = {1'b0, survivor_word[16+12*i +: 12]} - {1'b0, mem_rdata[16+12*i +: 12]};
-            moved[i]      = mem_rdata[16+12*i +: 12] + {difference[i][12], difference[i][12:2]};
-        end
+    // t + floor((d - t) / 4) equals floor((3t + d) / 4), which takes one carry chain
+    // after a carry-save row instead of a subtract followed by an add.
+    for (genvar i = 0; i < 4; i++) begin : g_move
+        logic [13:0] track_once;
+        logic [13:0] track_twice;
+        logic [13:0] survivor_coord;
+        logic [13:0] save_sum;
+        logic [13:0] save_carry;
+        logic [13:0] weighted;
+
+        assign track_once = {2'b0, mem_rdata[16+12*i +: 12]};
+        assign track_twice = {1'b0, mem_rdata[16+12*i +: 12], 1'b0};
+        assign survivor_coord = {2'b0, survivor_word[16+12*i +: 12]};
+        assign save_sum = track_once ^ track_twice ^ survivor_coord;
+        assign save_carry = {((track_once[12:0] & track_twice[12:0]) | (track_once[12:0] & survivor_coord[12:0])
+            | (track_twice[12:0] & survivor_coord[12:0])), 1'b0};
+
+        nms_prefix_adder #(
+            .WIDTH (14)
+        ) u_weigh (
+            .a         (save_sum),
+            .b         (save_carry),
+            .carry_in  (1'b0),
+            .sum       (weighted),
+            .carry_out ()
+        );
+
+        assign moved[i] = weighted[13:2];
     end
 
     assign confidence_sum = {1'b0, mem_rdata[15:8]} - {3'b0, mem_rdata[15:10]} + {2'b0, survivor_word[15:9]};
