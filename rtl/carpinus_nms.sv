@@ -1,7 +1,7 @@
 // Carpinus-NMS top level
 
 module carpinus_nms #(
-    parameter int LANES = 5
+    parameter int LANES = 6
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
