@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 BUILD ?= build
-LANES ?= 5
+LANES ?= 6
 NUM_THREADS ?= 8
 
 include tools/tools.mk
@@ -16,21 +16,33 @@ SYNTH_NETLIST = $(SYNTH_DIR)/carpinus_nms.v
 FLOORPLAN_DIR = $(BUILD)/floorplan
 FLOW_DIR = $(abspath $(BUILD))/flow
 RESULTS = $(FLOW_DIR)/results/asap7/carpinus_nms/base
+REPORTS = $(FLOW_DIR)/reports/asap7/carpinus_nms/base
+LOGS = $(FLOW_DIR)/logs/asap7/carpinus_nms/base
 FLOORPLAN_DEF = $(RESULTS)/2_floorplan.def
 PLACED_DEF = $(RESULTS)/3_place.def
+PLACED_NETLIST = $(RESULTS)/3_place.v
+CTS_DEF = $(RESULTS)/4_cts.def
+ROUTED_DEF = $(RESULTS)/5_2_route.def
+FINAL_GDS = $(RESULTS)/6_final.gds
+SCAN_CHAINS = $(abspath $(BUILD))/scan_chains.tsv
+FLOW_REPORT = $(abspath $(BUILD))/flow_checks.rpt
+PICTURE = $(abspath $(BUILD))/layout.png
 
 # the stock flow with this design's settings
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_DIR) NUM_CORES=$(NUM_THREADS) \
-	FLOORPLAN_DIR=$(abspath $(FLOORPLAN_DIR)) $(FLOW_TOOL_VARS)
+	FLOORPLAN_DIR=$(abspath $(FLOORPLAN_DIR)) SCAN_CHAIN_FILE=$(SCAN_CHAINS) $(FLOW_TOOL_VARS)
 FLOW_SKIP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 TIMED = /usr/bin/time -f "%e s, %M kB peak"
 
-.PHONY: synth floorplan place early check-floorplan clean
+.PHONY: synth floorplan place cts route final ci-flow check-flow picture early check-floorplan equiv equiv-synth clean
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
-place: $(PLACED_DEF)
+place: $(PLACED_DEF) $(PLACED_NETLIST)
+cts: $(CTS_DEF)
+route: $(ROUTED_DEF)
+final: $(FINAL_GDS)
 
 # synthesis
 $(SYNTH_NETLIST): $(RTL_FILES) rtl/files.f tools/synth.tcl constraints/carpinus_nms_func.sdc
@@ -50,11 +62,56 @@ $(FLOORPLAN_DEF): $(FLOORPLAN_DIR)/geometry.tcl $(CONSTRAINTS) flow/config.mk \
 	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-floorplan
 	STAGE_ODB=$(RESULTS)/2_floorplan.odb STAGE_DEF=$@ $(WRITE_DEF) flow/write_def.tcl
 
-# placement: global and detailed
-$(PLACED_DEF): $(FLOORPLAN_DEF)
+# placement: global, scan stitching, repair and detailed
+$(PLACED_DEF): $(FLOORPLAN_DEF) flow/scan_stitch.tcl
 	$(ORFS) clean_place
 	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-place
 	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_DEF=$@ $(WRITE_DEF) flow/write_def.tcl
+
+# placed netlist for the equivalence check
+$(PLACED_NETLIST): $(PLACED_DEF) flow/write_netlist.tcl
+	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_NETLIST=$@ $(RUN_LAYOUT) flow/write_netlist.tcl
+
+# clock tree, then timing repair against the built tree
+$(CTS_DEF): $(PLACED_DEF) flow/cts_pre.tcl flow/cts_post.tcl
+	$(ORFS) clean_cts
+	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-cts
+	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_DEF=$@ $(WRITE_DEF) flow/write_def.tcl
+
+# global and detailed routing
+$(ROUTED_DEF): $(CTS_DEF)
+	$(ORFS) clean_route
+	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-5_1_grt
+	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-5_2_route
+	STAGE_ODB=$(RESULTS)/5_2_route.odb STAGE_DEF=$@ $(WRITE_DEF) flow/write_def.tcl
+
+# filler cells, metal fill, final report and the merged GDS
+$(FINAL_GDS): $(ROUTED_DEF)
+	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-finish
+	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-gds
+
+# the flow's own checks on the routed design, one session a mode
+$(FLOW_REPORT): $(ROUTED_DEF) flow/flow_checks.tcl $(CONSTRAINTS)
+	for mode in func shift; do \
+		$(ORFS) $(FLOW_SKIP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/flow_checks.tcl \
+			RUN_LOG_NAME_STEM=flow_checks_$$mode FLOW_MODE=$$mode FLOW_REPORT=$(basename $@)_$$mode.rpt \
+			|| exit 1; \
+	done
+	cat $(basename $@)_func.rpt $(basename $@)_shift.rpt > $@
+
+check-flow: $(FLOW_REPORT)
+	python3 scripts/check_flow.py --report $(FLOW_REPORT) --logs $(LOGS)/flow_checks_func.log $(LOGS)/flow_checks_shift.log \
+		--drc $(REPORTS)/5_route_drc.rpt --route-log $(LOGS)/5_2_route.log \
+		--global-route $(LOGS)/5_1_grt.log --pending signoff/pending
+
+ci-flow: check-flow
+
+# a picture of the latest layout, macros shown
+picture:
+	LAYOUT_DEF=$$(ls -t $(ROUTED_DEF) $(CTS_DEF) $(PLACED_DEF) 2>/dev/null | head -1) \
+		PICTURE=$(PICTURE) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init flow/picture.tcl
 
 # constraints and taps before routing
 early: $(PLACED_DEF)
@@ -65,5 +122,38 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --platform $(PLATFORM_DIR) \
 		--geometry $(FLOORPLAN_DIR)/geometry.txt --config flow/config.mk --route flow/route.tcl
 
+# equivalence with the RTL, scan shift held off
+EQUIV_DIR = $(abspath $(BUILD))/equiv
+
+equiv-synth: $(SYNTH_NETLIST)
+	$(TIMED) $(CHECK_EQUIVALENCE) --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages \
+		--work $(EQUIV_DIR)/synth 2>&1 | tee $(EQUIV_DIR)-synth.log
+
+equiv: $(PLACED_NETLIST)
+	$(TIMED) $(CHECK_EQUIVALENCE) --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages \
+		--work $(EQUIV_DIR)/place 2>&1 | tee $(EQUIV_DIR)-place.log
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/flow
+
+# the project's own checks
+SIM_MODELS = sim/asap7_cells.sv sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
+CHECK_DIR = $(abspath $(BUILD))/checks
+
+.PHONY: checks xcheck gated-share slvt-share
+
+checks: xcheck gated-share slvt-share check-floorplan
+
+# control outputs known after a reset of minimum length from X
+xcheck: $(RTL_FILES) $(SIM_MODELS) tb/xcheck_tb.sv
+	mkdir -p $(CHECK_DIR)
+	$(SIMULATE_XCHECK) 2>&1 | tee $(CHECK_DIR)/xcheck.log
+	grep -qx "XCHECK PASS" $(CHECK_DIR)/xcheck.log
+
+gated-share: $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	python3 scripts/gated_share.py $(SYNTH_NETLIST)
+	python3 scripts/gated_share.py $(PLACED_NETLIST)
+
+slvt-share: $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	python3 scripts/slvt_share.py $(SYNTH_NETLIST)
+	python3 scripts/slvt_share.py $(PLACED_NETLIST)

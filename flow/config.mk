@@ -30,9 +30,17 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 
-# placement
+# placement, with the scan chains stitched after global placement
 export PLACE_DENSITY = 0.60
-export HOLD_SLACK_MARGIN = 10
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAIN_FILE ?= $(PROJECT_ROOT)/build/scan_chains.tsv
+
+# clock tree, with timing repaired against the constraints read again after it
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
+export CARPINUS_SDC = $(PROJECT_ROOT)/flow/carpinus_nms.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # routing
