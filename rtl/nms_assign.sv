@@ -48,6 +48,22 @@ module nms_assign (
     TIE_HIT    = 4'd10
   } state_t;
 
+  // Test a + b = 0 without a carry chain. The sum is zero exactly when the
+  // carry that each bit needs, a ^ b, is the carry that the bit below gives
+  // when its own sum bit is zero, a | b.
+  function automatic logic sums_to_zero(slack_t a, slack_t b);
+    slack_t need;
+    slack_t give;
+    need = a ^ b;
+    give = {a[SLACK_BITS-2:0] | b[SLACK_BITS-2:0], 1'b0};
+    return need == give;
+  endfunction
+
+  // Keep the lowest set bit
+  function automatic logic [TRACKS-1:0] lowest_one(logic [TRACKS-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
   // Least of four, lower index on equal slack
   function automatic candidate_t least_of_four(candidate_t a0, candidate_t a1, candidate_t a2, candidate_t a3);
     logic le01;
@@ -80,7 +96,7 @@ module nms_assign (
   function automatic logic [4:0] lowest_index(logic [TRACKS-1:0] bits);
     logic [TRACKS-1:0] lowest;
     logic [4:0]        index;
-    lowest = bits & (~bits + 1'b1);
+    lowest = lowest_one(bits);
     index = '0;
     for (int k = 0; k < TRACKS; k++)
       index = index | ({5{lowest[k]}} & 5'(k));
@@ -118,6 +134,11 @@ module nms_assign (
   potential_t   row_potential;
   slack_t       difference [TRACKS];
   slack_t       reduced [TRACKS];
+  slack_t       next_difference [TRACKS];
+  potential_t   raised_u [TRACKS];
+  potential_t   raised_nv [TRACKS];
+  slack_t       lowered_minv [TRACKS];
+  logic [TRACKS-1:0] lower;
   candidate_t   leaf [TRACKS];
   candidate_t   tree_first [8];
   candidate_t   tree_second [2];
@@ -156,12 +177,16 @@ module nms_assign (
   logic [4:0]   match_row;
   logic [TRACKS-1:0] row_columns;
   logic [TRACKS-1:0] lowest_tight;
-  logic [TRACKS-1:0] reach [TRACKS];
+  logic [TRACKS-1:0] reach_good;
+  logic [TRACKS-1:0] tie_columns;
+  logic [TRACKS-1:0] own_tight;
+  logic [TRACKS-1:0] zero_row;
+  logic         build_first;
   logic [TRACKS-1:0] grow;
   logic [TRACKS-1:0] earlier;
   logic [TRACKS-1:0] walk_choice;
   logic [TRACKS-1:0] walk_onehot;
-  logic [TRACKS-1:0] column_select;
+  logic [TRACKS-1:0] move_select;
   logic [4:0]   picked_level;
   logic         picked_owned;
   logic [4:0]   picked_owner;
@@ -286,20 +311,73 @@ module nms_assign (
 
   // Shortest augmenting path search
 
+  // Add the delta, the potentials and the costs in prefix adders
+  for (genvar j = 0; j < TRACKS; j++) begin : g_column
+    nms_prefix_adder #(
+      .WIDTH(POTENTIAL_BITS)
+    ) u_row_raise (
+      .a         (u[j]),
+      .b         (row_delta),
+      .carry_in  (1'b0),
+      .sum       (raised_u[j]),
+      .carry_out ()
+    );
+
+    nms_prefix_adder #(
+      .WIDTH(POTENTIAL_BITS)
+    ) u_column_raise (
+      .a         (nv[j]),
+      .b         (column_delta),
+      .carry_in  (1'b0),
+      .sum       (raised_nv[j]),
+      .carry_out ()
+    );
+
+    nms_prefix_adder #(
+      .WIDTH(SLACK_BITS)
+    ) u_slack_lower (
+      .a         (minv[j]),
+      .b         (~slack_t'(slack_delta)),
+      .carry_in  (1'b1),
+      .sum       (lowered_minv[j]),
+      .carry_out ()
+    );
+
+    nms_prefix_adder #(
+      .WIDTH(SLACK_BITS)
+    ) u_difference (
+      .a         (slack_t'(nv[j])),
+      .b         (~slack_t'(row_potential)),
+      .carry_in  (1'b1),
+      .sum       (next_difference[j]),
+      .carry_out ()
+    );
+
+    nms_prefix_adder #(
+      .WIDTH(SLACK_BITS)
+    ) u_reduced (
+      .a         (slack_t'(cost_row[8*j +: 8])),
+      .b         (difference[j]),
+      .carry_in  (1'b0),
+      .sum       (reduced[j]),
+      .carry_out ()
+    );
+  end
+
   // Apply the step's delta to the potentials
   always_ff @(posedge clk)
     for (int r = 0; r < TRACKS; r++)
       if (state == IDLE && start)
         u[r] <= '0;
       else if (apply_delta && visited[r])
-        u[r] <= u[r] + row_delta;
+        u[r] <= raised_u[r];
 
   always_ff @(posedge clk)
     for (int j = 0; j < TRACKS; j++)
       if (state == IDLE && start)
         nv[j] <= '0;
       else if (apply_delta && used[j])
-        nv[j] <= nv[j] + column_delta;
+        nv[j] <= raised_nv[j];
 
   // Mark the column and row that join the tree
   always_ff @(posedge clk)
@@ -337,11 +415,11 @@ module nms_assign (
   always_ff @(posedge clk)
     if ((state == STEP && phase == 3'd1) || state == BUILD)
       for (int j = 0; j < TRACKS; j++)
-        difference[j] <= slack_t'(nv[j]) - slack_t'(row_potential);
+        difference[j] <= next_difference[j];
 
   always_comb
     for (int j = 0; j < TRACKS; j++)
-      reduced[j] = slack_t'(cost_row[8*j +: 8]) + difference[j];
+      lower[j] = !used[j] && reduced[j] < minv[j];
 
   // Update the least slack of every free column
   always_ff @(posedge clk)
@@ -351,13 +429,13 @@ module nms_assign (
       else if (extend_path && next_column == 5'(j))
         minv[j] <= INFINITE;
       else if (apply_delta && !used[j])
-        minv[j] <= minv[j] - slack_t'(slack_delta);
-      else if (state == STEP && phase == 3'd2 && !used[j] && reduced[j] < minv[j])
+        minv[j] <= lowered_minv[j];
+      else if (state == STEP && phase == 3'd2 && lower[j])
         minv[j] <= reduced[j];
 
   always_ff @(posedge clk)
     for (int j = 0; j < TRACKS; j++)
-      if (state == STEP && phase == 3'd2 && !used[j] && reduced[j] < minv[j]) begin
+      if (state == STEP && phase == 3'd2 && lower[j]) begin
         way_start[j] <= expand_start;
         way_column[j] <= expand_column;
       end
@@ -442,20 +520,38 @@ module nms_assign (
       build_write <= build_select;
     end
 
+  // Find the column of the survivor being fixed and its tight row
+  always_comb
+    for (int j = 0; j < TRACKS; j++)
+      tie_columns[j] = owned[j] && owner[j] == row[4:0];
+
+  always_comb begin
+    own_tight = '0;
+    for (int j = 0; j < TRACKS; j++)
+      own_tight = own_tight | ({TRACKS{tie_columns[j]}} & tight[j]);
+  end
+
   // Grow the good set
-  assign lowest_tight = tight_own & (~tight_own + 1'b1);
+  assign lowest_tight = lowest_one(tight_own);
 
   always_comb
-    for (int j = 0; j < TRACKS; j++) begin
-      reach[j] = tight[j] & good;
-      grow[j] = !fixed[j] && !good[j] && reach[j] != '0;
-    end
+    for (int j = 0; j < TRACKS; j++)
+      grow[j] = !fixed[j] && !good[j] && reach_good[j];
 
   always_ff @(posedge clk)
     if (state == TIE_START)
-      good <= row_columns;
+      good <= tie_columns;
     else if (state == TIE_GROW)
       good <= good | grow;
+
+  // Track which owners have a tight edge into the good set one round ahead,
+  // so that the end of growth does not wait on the 32 x 32 reach.
+  always_ff @(posedge clk)
+    for (int j = 0; j < TRACKS; j++)
+      if (state == TIE_START)
+        reach_good[j] <= (tight[j] & tie_columns) != '0;
+      else if (state == TIE_GROW)
+        reach_good[j] <= reach_good[j] || (tight[j] & grow) != '0;
 
   always_ff @(posedge clk)
     if (state == TIE_START)
@@ -472,16 +568,16 @@ module nms_assign (
 
   always_ff @(posedge clk)
     if (state == TIE_START) begin
-      root <= row_columns;
-      tight_own <= picked_tight;
-      own_potential <= indexed_potential;
+      root <= tie_columns;
+      tight_own <= own_tight;
+      own_potential <= u[row[4:0]];
     end
 
   // Take the lowest good tight column
   always_ff @(posedge clk)
     if (state == TIE_SELECT) begin
       target <= lowest_index(tight_own & good);
-      target_onehot <= (tight_own & good) & (~(tight_own & good) + 1'b1);
+      target_onehot <= lowest_one(tight_own & good);
     end
 
   // Pick the next column down the levels
@@ -490,15 +586,10 @@ module nms_assign (
       earlier[j] = good[j] && level[j] < walk_level;
 
   assign walk_choice = carry_tight & earlier;
-  assign walk_onehot = walk_choice & (~walk_choice + 1'b1);
+  assign walk_onehot = lowest_one(walk_choice);
 
   // Read one column by a one-hot select
-  always_comb
-    case (state)
-      TIE_START: column_select = row_columns;
-      TIE_MOVE: column_select = target_onehot;
-      default: column_select = walk_onehot;
-    endcase
+  assign move_select = state == TIE_MOVE ? target_onehot : walk_onehot;
 
   always_comb begin
     picked_level = '0;
@@ -507,11 +598,11 @@ module nms_assign (
     picked_tight = '0;
     picked_potential = '0;
     for (int j = 0; j < TRACKS; j++) begin
-      picked_level = picked_level | ({5{column_select[j]}} & level[j]);
-      picked_owned = picked_owned | (column_select[j] & owned[j]);
-      picked_owner = picked_owner | ({5{column_select[j]}} & owner[j]);
-      picked_tight = picked_tight | ({TRACKS{column_select[j]}} & tight[j]);
-      picked_potential = picked_potential | ({POTENTIAL_BITS{column_select[j]}} & nv[j]);
+      picked_level = picked_level | ({5{move_select[j]}} & level[j]);
+      picked_owned = picked_owned | (move_select[j] & owned[j]);
+      picked_owner = picked_owner | ({5{move_select[j]}} & owner[j]);
+      picked_tight = picked_tight | ({TRACKS{move_select[j]}} & tight[j]);
+      picked_potential = picked_potential | ({POTENTIAL_BITS{target_onehot[j]}} & nv[j]);
     end
   end
 
@@ -528,8 +619,15 @@ module nms_assign (
     if (state == TIE_MOVE)
       target_potential <= picked_potential;
 
+  // Flag the first cycle of the tight build
   always_ff @(posedge clk)
-    if (state == BUILD && build_row == '0)
+    if (reset)
+      build_first <= 1'b0;
+    else
+      build_first <= state == AUGMENT && way_start[augment_column] && last_row;
+
+  always_ff @(posedge clk)
+    if (build_first)
       fixed <= '0;
     else if (state == TIE_MOVE)
       fixed[target] <= 1'b1;
@@ -566,31 +664,35 @@ module nms_assign (
       if (owner_load[j])
         owner[j] <= owner_data;
 
-  // Write the tight rows
-  always_comb begin
-    tight_data = carry_tight;
-    tight_load = walk_onehot & {TRACKS{state == TIE_WALK}};
-    if (state == BUILD && build_row == '0) begin
-      for (int k = 0; k < TRACKS; k++)
-        tight_data[k] = nv[k] == '0;
-      tight_load = '1;
-    end else if (state == BUILD) begin
-      for (int k = 0; k < TRACKS; k++)
-        tight_data[k] = reduced[k] == '0;
-      tight_load = build_write;
-    end else if (state == TIE_MOVE) begin
-      tight_data = tight_own;
-      tight_load = target_onehot;
+  // Write the tight rows. A build row is written only in the build, after
+  // its first cycle, so its select needs no state decode.
+  always_comb
+    for (int k = 0; k < TRACKS; k++) begin
+      zero_row[k] = sums_to_zero(slack_t'(cost_row[8*k +: 8]), difference[k]);
+      tight_data[k] = nv[k] == '0;
     end
-  end
+
+  assign tight_load = state == TIE_MOVE ? target_onehot : walk_onehot & {TRACKS{state == TIE_WALK}};
 
   always_ff @(posedge clk)
     for (int j = 0; j < TRACKS; j++)
-      if (tight_load[j])
+      if (build_first)
         tight[j] <= tight_data;
+      else if (build_write[j])
+        tight[j] <= zero_row;
+      else if (tight_load[j])
+        tight[j] <= state == TIE_MOVE ? tight_own : carry_tight;
 
   // Results
-  assign assigned_cost = slack_t'(own_potential) - slack_t'(target_potential);
+  nms_prefix_adder #(
+    .WIDTH(SLACK_BITS)
+  ) u_assigned_cost (
+    .a         (slack_t'(own_potential)),
+    .b         (~slack_t'(target_potential)),
+    .carry_in  (1'b1),
+    .sum       (assigned_cost),
+    .carry_out ()
+  );
 
   // Write the survivor's fields through a decoded select, not a part select
   // at a variable offset, which other readers turn into an out-of-range read.

@@ -105,15 +105,52 @@ module nms_iou_lane (
         end
     end
 
-    // Multiply in two steps, first by the low and high halves of the height
+    // Reduce the twelve partial products of a 12 x 12 product to a sum and a
+    // carry row with five levels of 3:2 counters. The final add waits for the
+    // next stage, because counters and a carry chain together miss 727 ps.
+    function automatic logic [47:0] count_three(logic [23:0] first, logic [23:0] second, logic [23:0] third);
+        logic [23:0] sum;
+        logic [23:0] carry;
+        sum = first ^ second ^ third;
+        carry = ((first & second) | (first & third) | (second & third)) << 1;
+        return {sum, carry};
+    endfunction
+
+    function automatic logic [47:0] carry_save_product(logic [11:0] width, logic [11:0] height);
+        logic [23:0] rows [12];
+        for (int k = 0; k < 12; k++)
+            rows[k] = height[k] ? (24'(width) << k) : 24'd0;
+
+        // Twelve rows to eight
+        {rows[0], rows[1]} = count_three(rows[0], rows[1], rows[2]);
+        {rows[2], rows[3]} = count_three(rows[3], rows[4], rows[5]);
+        {rows[4], rows[5]} = count_three(rows[6], rows[7], rows[8]);
+        {rows[6], rows[7]} = count_three(rows[9], rows[10], rows[11]);
+
+        // Eight to six
+        {rows[0], rows[1]} = count_three(rows[0], rows[1], rows[2]);
+        {rows[2], rows[3]} = count_three(rows[3], rows[4], rows[5]);
+        rows[4] = rows[6];
+        rows[5] = rows[7];
+
+        // Six to four
+        {rows[0], rows[1]} = count_three(rows[0], rows[1], rows[2]);
+        {rows[2], rows[3]} = count_three(rows[3], rows[4], rows[5]);
+
+        // Four to three, then two
+        {rows[0], rows[1]} = count_three(rows[0], rows[1], rows[2]);
+        {rows[0], rows[1]} = count_three(rows[0], rows[1], rows[3]);
+        return {rows[0], rows[1]};
+    endfunction
+
     logic        partial_valid;
     logic        partial_empty;
-    logic [17:0] partial_a_low;
-    logic [17:0] partial_a_high;
-    logic [17:0] partial_b_low;
-    logic [17:0] partial_b_high;
-    logic [17:0] partial_overlap_low;
-    logic [17:0] partial_overlap_high;
+    logic [23:0] partial_a_sum;
+    logic [23:0] partial_a_carry;
+    logic [23:0] partial_b_sum;
+    logic [23:0] partial_b_carry;
+    logic [23:0] partial_overlap_sum;
+    logic [23:0] partial_overlap_carry;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -126,16 +163,50 @@ module nms_iou_lane (
     always_ff @(posedge clk) begin
         if (extent_valid) begin
             partial_empty <= extent_empty;
-            partial_a_low <= extent_a_width * extent_a_height[5:0];
-            partial_a_high <= extent_a_width * extent_a_height[11:6];
-            partial_b_low <= extent_b_width * extent_b_height[5:0];
-            partial_b_high <= extent_b_width * extent_b_height[11:6];
-            partial_overlap_low <= extent_overlap_width * extent_overlap_height[5:0];
-            partial_overlap_high <= extent_overlap_width * extent_overlap_height[11:6];
+            {partial_a_sum, partial_a_carry} <= carry_save_product(extent_a_width, extent_a_height);
+            {partial_b_sum, partial_b_carry} <= carry_save_product(extent_b_width, extent_b_height);
+            {partial_overlap_sum, partial_overlap_carry} <= carry_save_product(extent_overlap_width, extent_overlap_height);
         end
     end
 
-    // Add the halves into the three areas
+    // Add the sum and carry rows into the three areas
+    logic [23:0] a_product;
+    logic [23:0] b_product;
+    logic [23:0] overlap_product;
+    logic        a_product_carry;
+    logic        b_product_carry;
+    logic        overlap_product_carry;
+
+    nms_prefix_adder #(
+        .WIDTH(24)
+    ) u_a_product (
+        .a(partial_a_sum),
+        .b(partial_a_carry),
+        .carry_in(1'b0),
+        .sum(a_product),
+        .carry_out(a_product_carry)
+    );
+
+    nms_prefix_adder #(
+        .WIDTH(24)
+    ) u_b_product (
+        .a(partial_b_sum),
+        .b(partial_b_carry),
+        .carry_in(1'b0),
+        .sum(b_product),
+        .carry_out(b_product_carry)
+    );
+
+    nms_prefix_adder #(
+        .WIDTH(24)
+    ) u_overlap_product (
+        .a(partial_overlap_sum),
+        .b(partial_overlap_carry),
+        .carry_in(1'b0),
+        .sum(overlap_product),
+        .carry_out(overlap_product_carry)
+    );
+
     logic        area_valid;
     logic        area_empty;
     logic [23:0] area_a;
@@ -153,19 +224,40 @@ module nms_iou_lane (
     always_ff @(posedge clk) begin
         if (partial_valid) begin
             area_empty <= partial_empty;
-            area_a <= 24'(partial_a_low) + {partial_a_high, 6'd0};
-            area_b <= 24'(partial_b_low) + {partial_b_high, 6'd0};
-            area_overlap <= 24'(partial_overlap_low) + {partial_overlap_high, 6'd0};
+            area_a <= a_product;
+            area_b <= b_product;
+            area_overlap <= overlap_product;
         end
     end
 
-    // Form the union; an empty pair divides 0 by 1 to give IoU 0
+    // Form the union A + B - I from one 3:2 level and a prefix adder; an
+    // empty pair divides 0 by 1 to give IoU 0
     logic        union_valid;
     logic [23:0] union_overlap;
     logic [24:0] union_area;
+    logic [24:0] union_first;
+    logic [24:0] union_second;
+    logic [24:0] union_third;
+    logic [24:0] union_save;
+    logic [24:0] union_carry;
     logic [24:0] union_sum;
+    logic        union_sum_carry;
 
-    assign union_sum = {1'b0, area_a} + {1'b0, area_b} - {1'b0, area_overlap};
+    assign union_first = {1'b0, area_a};
+    assign union_second = {1'b0, area_b};
+    assign union_third = ~{1'b0, area_overlap};
+    assign union_save = union_first ^ union_second ^ union_third;
+    assign union_carry = {(union_first[23:0] & union_second[23:0]) | (union_first[23:0] & union_third[23:0]) | (union_second[23:0] & union_third[23:0]), 1'b0};
+
+    nms_prefix_adder #(
+        .WIDTH(25)
+    ) u_union (
+        .a(union_save),
+        .b(union_carry),
+        .carry_in(1'b1),
+        .sum(union_sum),
+        .carry_out(union_sum_carry)
+    );
 
     always_ff @(posedge clk) begin
         if (reset) begin
