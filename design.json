@@ -49,6 +49,7 @@
       "+case=frames_mixed +seed=1",
       "+case=ties",
       "+case=tracks",
+      "+case=lanes",
       "+case=limits +stall=1",
       "+case=reset_mid",
       "+case=reset_mid +stall=1 +seed=5",

@@ -8,7 +8,7 @@ import random
 import sys
 import time
 
-from carpinus_model import Engine, make_box, DEFAULT_BAND_ROWS, TRACKS
+from carpinus_model import Engine, make_box, box_iou, centre_band, DEFAULT_BAND_ROWS, TRACKS
 from assignment import lexicographic_assignment
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -685,6 +685,236 @@ def case_reset_mid():
     return case
 
 
+# lanes
+
+LANE_RANKS = 7
+LANE_DEEP_RANKS = range(7, 14)
+LANE_DEEP_KINDS = ("exact1", "small_grown", "medium_shifted")
+LANE_FILLER_LEFT = 3100
+LANE_PAIR_RIGHT = 3000
+
+
+def lane_pair_boxes(kind, rng):
+    """A kept box and a later candidate that overlaps it, as coordinate tuples."""
+    if kind.startswith("exact"):
+        # I = 16 s^2 and U = 32 s^2 give IoU 128 with no remainder
+        size = 4 * int(kind[5:])
+        x0 = rng.randint(0, 2000)
+        y0 = rng.randint(0, 900)
+        return (x0, y0, x0 + size, y0 + size), (x0, y0, x0 + size, y0 + 2 * size)
+    if kind == "sliver":
+        y0 = rng.randint(0, 1000)
+        return (0, y0, 256, y0 + 1), (0, y0, 255, y0 + 1)
+    if kind == "sliver_shifted":
+        y0 = rng.randint(0, 1000)
+        return (0, y0, 128, y0 + 1), (1, y0, 128, y0 + 1)
+    if kind == "identical":
+        width = rng.randint(1, 600)
+        height = rng.randint(1, 600)
+        x0 = rng.randint(0, LANE_PAIR_RIGHT - width)
+        y0 = rng.randint(0, 1200)
+        return (x0, y0, x0 + width, y0 + height), (x0, y0, x0 + width, y0 + height)
+    if kind == "wide":
+        # an overlap wide and tall enough to set the high bits of every partial product
+        width = rng.randint(1024, 2900)
+        height = rng.randint(256, 1500)
+        x0 = rng.randint(0, LANE_PAIR_RIGHT - width)
+        y0 = rng.randint(0, 1800 - height)
+        left = rng.randint(0, x0)
+        right = rng.randint(0, LANE_PAIR_RIGHT - x0 - width)
+        overlap = (x0, y0, x0 + width, y0 + height)
+        kept = (x0 - left, y0 - rng.randint(0, min(y0, 60)), overlap[2], overlap[3])
+        candidate = (x0, y0, overlap[2] + right, overlap[3] + rng.randint(0, 60))
+        return (candidate, kept) if rng.random() < 0.5 else (kept, candidate)
+    if kind == "distant":
+        # centres two or three bands apart, so the pair is never compared
+        width = rng.randint(50, 1500)
+        height = rng.randint(700, 1000)
+        x0 = rng.randint(0, LANE_PAIR_RIGHT - width)
+        y0 = rng.randint(0, 100)
+        shift = rng.randint(280, 400)
+        kept = (x0, y0, x0 + width, y0 + height)
+        candidate = (x0, y0 + shift, x0 + width, y0 + height + shift)
+        return (candidate, kept) if rng.random() < 0.5 else (kept, candidate)
+
+    low, high = {"small": (1, 63), "medium": (40, 400), "large": (400, 2800)}[kind.split("_")[0]]
+    width = rng.randint(low, high)
+    height = rng.randint(low, min(high, 1500))
+    x0 = rng.randint(0, LANE_PAIR_RIGHT - 2 * width if 2 * width < LANE_PAIR_RIGHT else 0)
+    y0 = rng.randint(0, max(0, 1800 - height))
+    kept = (x0, y0, x0 + width, y0 + height)
+    if kind.endswith("_grown") or kind.endswith("_inside"):
+        grown = (x0 - rng.randint(0, min(x0, width)), y0 - rng.randint(0, min(y0, height)),
+                 x0 + width + rng.randint(0, width), y0 + height + rng.randint(0, height))
+        grown = tuple(min(value, LANE_PAIR_RIGHT) for value in grown)
+        return (grown, kept) if kind.endswith("_inside") else (kept, grown)
+    reach = 1 if kind.endswith("_apart") else 3
+    dx = rng.randint(-(width // reach), width // reach)
+    dy = rng.randint(-(height // reach), height // reach)
+    candidate = (max(0, x0 + dx), max(0, y0 + dy),
+                 min(LANE_PAIR_RIGHT, x0 + dx + width + rng.randint(-(width // 4), width // 4)),
+                 y0 + dy + height + rng.randint(-(height // 4), height // 4))
+    return kept, candidate
+
+
+LANE_KINDS = ("exact1", "exact1", "exact2", "exact4", "sliver", "sliver_shifted", "identical",
+              "small_grown", "small_grown", "small_inside", "small_shifted", "small_shifted",
+              "medium_grown", "medium_inside", "medium_shifted", "medium_shifted",
+              "large_grown", "large_shifted", "large_shifted", "small_apart", "medium_apart",
+              "large_apart", "large_inside", "wide", "distant")
+
+
+def lane_probe(kind, rank, keep, rng):
+    """Fillers, kept box and candidate of one class, with the threshold that decides it."""
+    while True:
+        kept, candidate = lane_pair_boxes(kind, rng)
+        iou = box_iou(kept, candidate)
+        band = centre_band(candidate[1], candidate[3], DEFAULT_BAND_ROWS)
+        apart = abs(centre_band(kept[1], kept[3], DEFAULT_BAND_ROWS) - band)
+        if iou > 0 and (apart >= 2 if kind == "distant" else apart <= 1):
+            break
+    fillers = []
+    for index in range(rank):
+        filler_band = min(7, max(0, band + rng.randint(-1, 1)))
+        x0 = LANE_FILLER_LEFT + 30 * index
+        y0 = 135 * filler_band + 20
+        fillers.append((x0, y0, x0 + 20, y0 + 40))
+    return {"kind": kind, "rank": rank, "iou": iou, "threshold": iou if keep else iou - 1,
+            "survives": keep or kind == "distant",
+            "fillers": fillers, "kept": kept, "candidate": candidate}
+
+
+def probe_survivors(probe):
+    return len(probe["fillers"]) + 1 + probe["survives"]
+
+
+def crowd_boxes(scale, rng):
+    """Up to 31 boxes of one band whose pairwise IoUs stay under a random cap."""
+    low, high = {"small": (2, 60), "medium": (40, 400), "large": (400, 2400)}[scale]
+    cap = rng.randint(40, 160)
+    band = 7 if scale == "large" else rng.randint(0, 6)
+    boxes = []
+    for _ in range(4000):
+        if len(boxes) == 31:
+            break
+        width = rng.randint(low, high)
+        height = rng.randint(low, min(high, 1800))
+        x0 = rng.randint(0, 4095 - width)
+        if scale == "large":
+            y0 = rng.randint(max(0, 1890 - height), 4095 - height)
+        else:
+            y0 = rng.randint(135 * band, 135 * band + 134) - height // 2
+            if y0 < 0:
+                continue
+        box = (x0, y0, x0 + width, y0 + height)
+        if centre_band(box[1], box[3], DEFAULT_BAND_ROWS) != band:
+            continue
+        if all(box_iou(box, other) <= cap for other in boxes):
+            boxes.append(box)
+    return boxes
+
+
+def case_lanes():
+    """Each pair at every rank, with its class threshold at its IoU and one below."""
+    case = Case("lanes", seed=17)
+    rng = case.random
+    probes = [lane_probe(kind, rank, keep, rng)
+              for kind in LANE_KINDS for rank in range(LANE_RANKS) for keep in (True, False)]
+    probes += [lane_probe(kind, rank, keep, rng)
+               for kind in LANE_DEEP_KINDS for rank in LANE_DEEP_RANKS for keep in (True, False)]
+    probes += [lane_probe(rng.choice(LANE_KINDS[:-1]), rank, rng.random() < 0.5, rng)
+               for rank in range(14, 31)]
+    rng.shuffle(probes)
+
+    # pack the probes into frames of at most 31 survivors, so that no candidate is discarded
+    frames = []
+    current = []
+    for probe in probes:
+        total = sum(probe_survivors(item) for item in current) + probe_survivors(probe)
+        if current and (len(current) == 16 or total > 31):
+            frames.append(current)
+            current = []
+        current.append(probe)
+    frames.append(current)
+
+    # rotate the classes so that every class threshold decides some probes
+    first_class = 0
+    for index, frame in enumerate(frames):
+        camera = index % 8
+        words = []
+        for position, probe in enumerate(frame):
+            klass = (first_class + position) % 16
+            case.threshold(klass, probe["threshold"])
+            for order, box in enumerate(probe["fillers"]):
+                words.append(make_box(*box, 250 - order % 8, klass, rng.randint(0, 15)))
+            words.append(make_box(*probe["kept"], rng.randint(180, 220), klass, rng.randint(0, 15)))
+            words.append(make_box(*probe["candidate"], rng.randint(1, 150), klass, rng.randint(0, 15)))
+        first_class = (first_class + len(frame)) % 16
+        rng.shuffle(words)
+        case.clear(camera)
+        record = case.frame(camera, words)
+        want = sum(probe_survivors(probe) for probe in frame)
+        expect(record["survivors"] == want, "lane probe decided against its threshold")
+
+    # Keep every box of a crowd with the threshold at the largest pairwise IoU, so that
+    # an IoU that comes out too high in any lane suppresses a box.
+    pairs = 0
+    for index, scale in enumerate(("large",) * 8 + ("medium",) * 4 + ("small",) * 4):
+        klass = (first_class + index) % 16
+        boxes = crowd_boxes(scale, rng)
+        highest = max(box_iou(box, other) for box in boxes for other in boxes if box != other)
+        pairs += len(boxes) * (len(boxes) - 1) // 2
+        case.threshold(klass, highest)
+        camera = index % 8
+        case.clear(camera)
+        record = case.frame(camera, [make_box(*box, rng.randint(1, 255), klass, rng.randint(0, 15))
+                                     for box in boxes])
+        expect(record["survivors"] == len(boxes), "crowd box suppressed")
+
+    # Put 31 kept boxes two bands from a candidate that overlaps each of them, with
+    # threshold 0, so that comparing any entry across two bands suppresses it.
+    case.threshold(1, 0)
+    for kept_rows, candidate_rows in (((0, 260), (200, 340)), ((880, 1100), (620, 950))):
+        words = [make_box(100 * index, kept_rows[0], 100 * index + 90, kept_rows[1], 200, 1)
+                 for index in range(31)]
+        words.append(make_box(0, candidate_rows[0], 3100, candidate_rows[1], 100, 1))
+        case.clear(6)
+        record = case.frame(6, words)
+        expect(record["survivors"] == 32, "band gap frame")
+
+    # keep band 7 and band 0 apart, with no wrap of the band number
+    case.threshold(2, 0)
+    words = [make_box(100, 0, 200, 260, 200, 1), make_box(100, 200, 200, 1700, 100, 1),
+             make_box(400, 200, 500, 1700, 200, 2), make_box(400, 0, 500, 260, 100, 2)]
+    case.clear(6)
+    record = case.frame(6, words)
+    expect(record["survivors"] == 4 and min(box_iou((100, 0, 200, 260), (100, 200, 200, 1700)), 9) == 9,
+           "band wrap frame")
+
+    # Match 32 survivors against 32 live tracks that each overlap several of them, so
+    # that the search visits every column with many distinct slacks.
+    case.threshold(0, 255)
+    case.gate(1)
+    case.clear(7)
+    grid = [(200 + 90 * (index % 8), 300 + 90 * (index // 8)) for index in range(32)]
+    for step in range(8):
+        words = []
+        for x0, y0 in grid:
+            dx = rng.randint(-60, 60) if step else 0
+            dy = rng.randint(-60, 60) if step else 0
+            size = rng.randint(100, 160)
+            words.append(make_box(x0 + dx, y0 + dy, x0 + dx + size, y0 + dy + size, rng.randint(1, 255), 0))
+        rng.shuffle(words)
+        record = case.frame(7, words)
+        expect(record["survivors"] == 32, "dense frame lost a survivor")
+    case.gate(64)
+
+    case.note = "%d pairs at IoU from %d to %d, %d crowd pairs, in %d frames" % (
+        len(probes), min(probe["iou"] for probe in probes), max(probe["iou"] for probe in probes),
+        pairs, len(frames) + 27)
+    return case
+
+
 # random streams
 
 def random_scene(rng):
@@ -762,6 +992,7 @@ CASES = {
     "tracks": case_tracks,
     "limits": case_limits,
     "reset_mid": case_reset_mid,
+    "lanes": case_lanes,
     "random_1": lambda: case_random(1, 101, False),
     "random_2": lambda: case_random(2, 202, False),
     "random_3": lambda: case_random(3, 303, True, frames=30),
