@@ -72,11 +72,13 @@ $(PLACED_DEF): $(FLOORPLAN_DEF) flow/scan_stitch.tcl
 $(PLACED_NETLIST): $(PLACED_DEF) flow/write_netlist.tcl
 	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_NETLIST=$@ $(RUN_LAYOUT) flow/write_netlist.tcl
 
-# clock tree, then timing repair against the built tree
-$(CTS_DEF): $(PLACED_DEF) flow/cts_pre.tcl flow/cts_post.tcl
+# clock tree, scan chains put in tree order, then timing repair against the built tree.
+# The chain file then matches the netlist of this stage onwards, not the placed one.
+$(CTS_DEF): $(PLACED_DEF) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 	$(ORFS) clean_cts
 	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-cts
 	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_DEF=$@ $(WRITE_DEF) flow/write_def.tcl
+	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_NETLIST=$(RESULTS)/4_cts.v $(RUN_LAYOUT) flow/write_netlist.tcl
 
 # global and detailed routing
 $(ROUTED_DEF): $(CTS_DEF)
@@ -157,3 +159,31 @@ gated-share: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 slvt-share: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	python3 scripts/slvt_share.py $(SYNTH_NETLIST)
 	python3 scripts/slvt_share.py $(PLACED_NETLIST)
+
+# reference model, its width proofs, and the committed cases against their generator
+.PHONY: model bench ci
+
+model:
+	python3 model/test_model.py
+	python3 model/check_widths.py
+	rm -rf $(BUILD)/cases
+	python3 model/gen_cases.py --output $(BUILD)/cases
+	diff -r -x README.rst tests/cases $(BUILD)/cases
+
+# the testbench on the RTL, with mutants
+bench:
+	signoff run signoff/carpinus_nms.toml --only lock,design,bench,mutants -j 4 \
+		--out $(BUILD)/signoff/bench
+
+# what every landing runs
+ci: model bench ci-flow early check-floorplan equiv gated-share slvt-share xcheck
+
+# scan shift through every chain of the latest netlist
+SCAN_FLUSH_DIR = $(abspath $(BUILD))/scan_flush
+
+.PHONY: scan-flush
+
+scan-flush: $(PLACED_NETLIST)
+	python3 scripts/scan_flush.py --netlist $$(ls -t $(RESULTS)/[3-6]_*.v | head -1) \
+		--chains $(SCAN_CHAINS) --platform $(PLATFORM_DIR) --work $(SCAN_FLUSH_DIR) \
+		--threads $(NUM_THREADS)

@@ -40,7 +40,7 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 export CARPINUS_SDC = $(PROJECT_ROOT)/flow/carpinus_nms.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # routing
@@ -48,3 +48,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/route.tcl
+
+# final report, with the extracted wires read into each corner
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl

@@ -22,70 +22,132 @@ while {[llength $pending]} {
     }
 }
 
-# Keep the nets one level above the flops: each drives a leaf buffer of the tree.
-set parents {}
+# Put the scan chains in tree order, so that neighbours share a leaf or a branch.
+source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
+set block [ord::get_db_block]
+
+# List the tree's nets that a tree buffer drives, with that buffer's output pin.
+set taps {}
 dict for {net level} $depth {
+    set driver NULL
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set output [[$iterm getInst] findITerm Y]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set flops 0
-        foreach load [[$output getNet] getITerms] {
-            if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-                incr flops
-            }
-        }
-        if {$flops} {
-            lappend parents [list $net {*}[[$iterm getInst] getLocation]]
-            break
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
         }
     }
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match clkbuf* [$inst getName]]} continue
+    lappend taps [list $net [$inst getName]/[[$driver getMTerm] getName] {*}[$inst getLocation]]
 }
-puts "clock tree: [dict size $depth] nets on the register tree, [llength $parents] of them drive leaf buffers"
+puts "clock tree: [dict size $depth] nets on the register tree, [llength $taps] of them buffered"
 
-# Drive each SRAM clock pin by a buffer of its own beside the pin, from the nearest
-# net one level above the flops. The SRAM is then clocked about one buffer ahead of
-# the registers around it, which the 50 ps hold time of its inputs needs, and its
-# own clock wire stays short.
+# Time the tree as built, before the SRAMs join it.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc clock_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+# Aim each SRAM clock at the mean clock arrival of the registers that feed its
+# inputs, less a little. An SRAM clocked late against them takes hold buffers on
+# every data pin, since its inputs need 50 ps of hold, and one clocked a little
+# early also reads sooner.
+set sram_lead 35.0
 set db [ord::get_db]
 set clock_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
+set dbu [$block getDefUnits]
+set macro_cells [dict create]
+foreach cell [get_cells -hierarchical *u_mem] {
+    dict set macro_cells [get_full_name $cell] $cell
+}
+set srams {}
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name net_name
+    set path [string map {\\ {}} $inst_name]
+    set cell [dict get $macro_cells $path]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set total 0.0
+    set launches 0
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[string first / [get_full_name $start]] < 0} continue
+        set arrival [clock_arrival $start]
+        if {![string is double -strict $arrival] || $arrival < -1e9} continue
+        set total [expr {$total + $arrival}]
+        incr launches
+    }
+    if {$launches == 0} {
+        error "clock tree: no register feeds $inst_name"
+    }
+    set target [expr {$total / $launches - $sram_lead}]
+
+    # a buffer of its own beside the clock pin
     set macro [$block findInst $inst_name]
     set iterm [$macro findITerm clk]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach parent $parents {
-        lassign $parent net parent_x parent_y
-        set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "clock tree: no tree net for $inst_name"
-    }
-    set suffix [regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} $inst_name] _]
+    set suffix [regsub -all {[^A-Za-z0-9]+} $path _]
     set buffer [odb::dbInst_create $block $clock_buffer clkbuf_macro_$suffix]
     set net [odb::dbNet_create $block clknet_macro_$suffix]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     set outline [$macro getBBox]
-    set gap [expr {3 * [$block getDefUnits]}]
+    set gap [expr {3 * $dbu}]
     if {$x - [$outline xMin] < [$outline xMax] - $x} {
         $buffer setLocation [expr {[$outline xMin] - $gap}] $y
     } else {
         $buffer setLocation [expr {[$outline xMax] + $gap}] $y
     }
     $buffer setPlacementStatus PLACED
-    puts [format "clock tree: %s clk from %s, %.1f um away" $inst_name [$best getName] \
-        [expr {$best_distance / double([$block getDefUnits])}]]
+    lappend srams [list $inst_name $buffer clkbuf_macro_$suffix/Y $x $y $target]
+}
+
+# Choose each SRAM's tap by arrival, the nearer of two equal ones first, then time
+# the result and correct the buffer's own delay in a second round.
+set delay [dict create]
+foreach sram $srams {
+    dict set delay [lindex $sram 0] 15.0
+}
+foreach round {1 2 3} {
+    foreach sram $srams {
+        lassign $sram inst_name buffer output x y target
+        set best ""
+        set best_cost 0
+        foreach tap $taps {
+            lassign $tap net pin tap_x tap_y
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+            if {$distance > 80} continue
+            set error [expr {abs([clock_arrival [get_pins $pin]] + [dict get $delay $inst_name] - $target)}]
+            set cost [expr {$error + 0.1 * $distance}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $tap
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            error "clock tree: no tree net near $inst_name"
+        }
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect [lindex $best 0]
+        dict set chosen $inst_name $best
+    }
+    estimate_parasitics -placement
+    foreach sram $srams {
+        lassign $sram inst_name buffer output x y target
+        lassign [dict get $chosen $inst_name] net pin tap_x tap_y
+        set arrival [clock_arrival [get_pins $output]]
+        dict set delay $inst_name [expr {$arrival - [clock_arrival [get_pins $pin]]}]
+        if {$round == 3} {
+            puts [format "clock tree: %s clk from %s, %.1f um away, arrives at %.1f ps for a target of %.1f" \
+                $inst_name [$net getName] [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}] \
+                $arrival $target]
+        }
+    }
 }
 global_connect
 detailed_placement

@@ -76,10 +76,6 @@ foreach net [$block getNets] {
 item unrouted_nets $unrouted
 }
 
-# extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-
 # Read the mode's constraints as sign-off does, after the tree. A constraint that
 # matches nothing is a warning in the log between the two markers.
 set ::clock_tree_built 1
@@ -87,6 +83,16 @@ puts "flow checks: begin constraints $mode"
 read_sdc $::env(PROJECT_ROOT)/constraints/carpinus_nms_$mode.sdc
 puts "flow checks: end constraints $mode"
 set_propagated_clock [all_clocks]
+
+# Extract the routed wires and read them into each corner, after the constraints'
+# loads. The timer sees no wires from the extraction alone.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_$mode.spef
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
 
 # unconstrained endpoints and unclocked registers
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock}

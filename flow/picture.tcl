@@ -10,5 +10,9 @@ read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(LAYOUT_DEF)
 
 # Hide the supply mesh above M7, so that the macros and the cells below show.
-save_image -width 1600 -display_option {Layers/M8 false} -display_option {Layers/M9 false} $::env(PICTURE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width -display_option {Layers/M8 false} -display_option {Layers/M9 false} $::env(PICTURE)
 puts "picture: $::env(PICTURE) from $::env(LAYOUT_DEF)"
