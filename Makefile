@@ -23,6 +23,7 @@ PLACED_DEF = $(RESULTS)/3_place.def
 PLACED_NETLIST = $(RESULTS)/3_place.v
 CTS_DEF = $(RESULTS)/4_cts.def
 ROUTED_DEF = $(RESULTS)/5_2_route.def
+ROUTED_NETLIST = $(RESULTS)/5_2_route.v
 FINAL_GDS = $(RESULTS)/6_final.gds
 SCAN_CHAINS = $(abspath $(BUILD))/scan_chains.tsv
 FLOW_REPORT = $(abspath $(BUILD))/flow_checks.rpt
@@ -35,7 +36,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 FLOW_SKIP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 TIMED = /usr/bin/time -f "%e s, %M kB peak"
 
-.PHONY: synth floorplan place cts route final ci-flow check-flow picture early check-floorplan equiv equiv-synth clean
+.PHONY: synth floorplan place cts route final ci-flow check-flow picture early check-floorplan equiv equiv-place equiv-synth clean
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DEF)
@@ -86,6 +87,7 @@ $(ROUTED_DEF): $(CTS_DEF)
 	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-5_1_grt
 	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-5_2_route
 	STAGE_ODB=$(RESULTS)/5_2_route.odb STAGE_DEF=$@ $(WRITE_DEF) flow/write_def.tcl
+	STAGE_ODB=$(RESULTS)/5_2_route.odb STAGE_NETLIST=$(ROUTED_NETLIST) $(RUN_LAYOUT) flow/write_netlist.tcl
 
 # filler cells, metal fill, final report and the merged GDS
 $(FINAL_GDS): $(ROUTED_DEF)
@@ -131,9 +133,14 @@ equiv-synth: $(SYNTH_NETLIST)
 	$(TIMED) $(CHECK_EQUIVALENCE) --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages \
 		--work $(EQUIV_DIR)/synth 2>&1 | tee $(EQUIV_DIR)-synth.log
 
-equiv: $(PLACED_NETLIST)
+equiv-place: $(PLACED_NETLIST)
 	$(TIMED) $(CHECK_EQUIVALENCE) --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages \
 		--work $(EQUIV_DIR)/place 2>&1 | tee $(EQUIV_DIR)-place.log
+
+# the last netlist of the flow
+equiv: $(ROUTED_DEF)
+	$(TIMED) $(CHECK_EQUIVALENCE) --netlist $(ROUTED_NETLIST) --stages $(SYNTH_DIR)/stages \
+		--work $(EQUIV_DIR)/route 2>&1 | tee $(EQUIV_DIR)-route.log
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/flow

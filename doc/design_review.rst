@@ -63,8 +63,9 @@ are named as in the testbench (``workload``, ``frames_mixed``, ``ties``,
      - serious
      - Every clock gate is enabled while reset is active, and the minimum
        reset length counts the gate latch.
-     - ``reset_mid``: reset in every phase of a frame from random start
-       states, at the minimum length, then a full frame against the model.
+     - ``reset_mid``: reset at the minimum length in every phase of a
+       frame, then a full frame against the model. The four-state
+       testbench starts from an unknown state.
    * - DR6
      - Two restoring divider steps in series take about 872 ps at SS against
        about 570 ps of usable path.

@@ -8,16 +8,18 @@ from its north edge to its south edge. The port functions are defined in
 *Carpinus-NMS interface*, and the design in *Carpinus-NMS specification*.
 These notes give what you need to place, connect, time and power the macro.
 
-**This is a first draft.** Scan stitching, the clock tree, routing and
-sign-off are later work, so every figure below is a planned value or a
-budget, not a measured one.
+**This is a first draft.** The design routes, but the whole sign-off has not
+been run, and no view has been handed over yet. Figures below are budgets or
+planned values unless they name a run.
 
 Outline and pins
 ----------------
 
-The outline is a 3:2 rectangle with its long edges north and south. The core
-is planned at 235 x 157 um (*Carpinus-NMS specification*, section Floorplan)
-and is fixed at RTL freeze.
+The outline is a 3:2 rectangle with its long edges north and south. The
+floorplan generator sizes the core at 62% utilization from the synthesized
+netlist. For the current RTL that gives a core of 268.92 x 179.28 um and a die
+of 273.24 x 183.60 um (run C1 of the runs table). The outline is fixed at RTL
+freeze, which has not been declared yet.
 
 =====  =====  ==========================================================
 Edge   Pins   Ports

@@ -283,7 +283,8 @@ At five lanes a candidate takes at most 13 + 7 = 20 cycles, and at two lanes
 The testbench's ``workload`` run prints ``FIGURE frame_cycles N``, where N is
 the largest count over all frames from the cycle in which the frame start is
 taken to the cycle in which the frame's status word is taken, and fails above
-the bound. Its figure is recorded in runs/.
+the bound. At six lanes the figure is 23,354 cycles (run C1 of the runs
+table).
 
 Clocking and reset
 ------------------
@@ -394,10 +395,10 @@ measures the SLVT share on the final netlist.
 Lane count
 ----------
 
-The lane count L is the parameter ``LANES`` of ``carpinus_nms``, from 2 to 7,
-default 5. Each lane with its read port is planned at about 9,000 cells, and
-the engine at about 86,000 cells with five lanes. L is set once, after the
-first synthesis, to the value whose cell count comes nearest 85,000.
-
-**Not yet measured.** The first synthesis, with its cell counts per unit and
-per L tried and the chosen L, is recorded in runs/.
+The lane count L is the parameter ``LANES`` of ``carpinus_nms``, from 2 to 7.
+It was set once, after the first full synthesis, to the value whose cell
+count came nearest 85,000. That synthesis (run S1 of the runs table) gave
+79,627 cells at five lanes, 86,471 at six and 91,863 at seven, so ``LANES``
+is 6. A lane with its divider and read port came to about 5,300 cells, not
+the 9,000 planned, and the assignment and the band sorters came out larger
+than planned. The per-unit counts for every L are in runs/.

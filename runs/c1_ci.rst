@@ -1,0 +1,78 @@
+Run C1: the CI flow at commit fcf3c0e
+=====================================
+
+This run is the test command of the README (``make ci``) on a clean clone of
+commit fcf3c0e, with an empty home folder and 8 threads. It took 9 minutes
+of wall time. It ran the model self-test and width proofs, the comparison of
+the committed cases with their generator, the testbench runs and mutants,
+synthesis through detailed routing with the flow checks in both modes, the
+early sign-off on the placed DEF, the floorplan and scan check, the
+equivalence check of the placed netlist with the RTL, the gated and SLVT
+shares and the four-state reset testbench. Every step passed. The lock was
+not compared, because the clone had no locked copy beside it.
+
+Synthesis gave 92,702 cells (22,903 registers). The floorplan generator sized
+the core at 268.92 x 179.28 um (48,212 um2) for 62.1% utilization, with the
+die at 273.24 x 183.60 um. The 16 scan chains hold 1,431 or 1,432 flops each.
+
+Flow checks on the routed database (extracted SPEF for each corner)::
+
+    pass     flow_macros          illegal_macros 0
+    pass     flow_supplies        unconnected_supplies 0
+    pass     flow_unrouted        unrouted_nets 0
+    pass     flow_unconstrained   unconstrained_func 0
+    pass     flow_setup_slack     setup_func_slow 11.6 ps (tns 0.0)
+    pass     flow_hold_slack      hold_func_slow 25.0 ps (tns 0.0)
+    pass     flow_setup_slack     setup_func_fast 205.9 ps (tns 0.0)
+    pass     flow_hold_slack      hold_func_fast 9.5 ps (tns 0.0)
+    pass     flow_unconstrained   unconstrained_shift 0
+    pass     flow_setup_slack     setup_shift_slow 132.0 ps (tns 0.0)
+    pass     flow_hold_slack      hold_shift_slow 25.0 ps (tns 0.0)
+    pass     flow_setup_slack     setup_shift_fast 246.6 ps (tns 0.0)
+    pass     flow_hold_slack      hold_shift_fast 9.5 ps (tns 0.0)
+    pass     flow_constraints     unmatched_constraints 0
+    pending  flow_overflow        global_route_overflow 6
+    pass     flow_router_drc      router_violations 0
+    check flow: 16 items, 0 failed outside the pending list
+
+Sign-off, testbench and mutants, then the early run on the placed DEF::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        14 of 14 items passed, 27 s
+    PASS  mutants      2 of 2 items passed, 170 s
+            note: survivors were not tried for equivalence: the design has a loop or a cell that the prover cannot model; see build/signoff/bench/mutants/proofs/proof_model.log
+            note: survivors were not tried for differences that no output uses: the design has a cell that cannot be modelled, $mem_v2
+            note: survivor 0 (all): rtl/nms_kept_rf.sv:70: u_kept_rf.entry_band[94] inverted (Yosys's $memrd_v2, pin DATA, bit 1 of 3)
+            note: survivor 7 (all): rtl/nms_iou_lane.sv:115: bit 16 of '(first & second) | (first & third) | (second & third)' stuck at 0 in 'first & third', in the logic of g_lane[5].u_lane.partial_overlap_sum (Yosys's $and, pin A, bit 17 of 18)
+            note: survivor 22 (all): rtl/nms_assign.sv:531: bit 23 of '{TRACKS{tie_columns[j]}} & tight[j]' stuck at 0 in 'own_tight | ({TRACKS{tie_columns[j]}} & tight[j])', in the logic of u_assign.own_tight (Yosys's $or, pin B, bit 23 of 32)
+            note: survivor 29 (all): rtl/nms_band_sort.sv:173: bit 0 of a constant inverted in 'if (reset) begin', in the logic of g_band[1].u_sort.tag1_valid
+            note: survivor 99 (control): rtl/nms_iou_divider.sv:124: 'stage_valid[s]' stuck at 1, in the logic of g_lane[1].u_lane.u_divider.stage_quotient
+            note: survivor 105 (control): rtl/nms_assign.sv:453: 'phase == 3'd3' stuck at 1 in 'state == STEP && phase == 3'd3', in the logic of u_assign.tree_first
+    SIGNOFF PARTIAL carpinus_nms (not signed off): 3 passed; not applicable: lock; not run: coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+    note: an early run on /var/cache/carpinus/ci/fcf3c0e/build/flow/results/asap7/carpinus_nms/base/3_place.def, with ideal clocks and no parasitics; 'signoff help early' says what it leaves out
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  placement    2 of 2 items passed, 10 s
+            note: only taps were judged, by the rows and by the 99260 of 99260 cells that lie on one
+    PASS  exceptions   3 of 3 items passed, 186 s
+    PASS  constrained  19 of 19 items passed, 186 s
+            note: timed by set_max_delay alone, with no port budget: core_rst_n
+    PASS  sdc          20 of 20 items passed, 186 s
+    SIGNOFF PARTIAL carpinus_nms (not signed off): 4 passed; not applicable: lock; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
+
+Other checks of the run:
+
+* equivalence of the placed netlist with the RTL: equivalent, 18 macros
+  compared at their pins, scan shift held off, in 22 s;
+* floorplan and scan check: utilization 0.632 placed, 22,901 of 22,903 flops
+  are scan flops (the other two are the reset synchronizer);
+* gated share 90.17% (19,669 of 21,813 flops) on the synthesized and placed
+  netlists;
+* SLVT share 7.07% synthesized, 9.76% placed;
+* four-state reset testbench: no unknown control output over 7,779 cycles.
+
+What was not run: the whole sign-off (timing with its own extraction,
+power, IR drop, DRC, LVS, gate-level simulation, structure and crossings),
+the scan shift simulation (it needs a netlist written after the clock tree,
+where the chains are cut again), and equivalence of the routed netlist.
+The global-route overflow of 6 edges stands in ``signoff/pending``.

@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of the full-size design at 727 ps. Slack is in ps,
+setup at SS and hold at SS and FF, with 5% OCV and the specification's
+uncertainty. Placement rows are on an ideal clock with placement
+parasitics; routed rows are timed by the flow checks with the extracted
+SPEF read for each corner. Overflow counts global-route edges over
+capacity. Area is the area of every instance, the 18 SRAMs (13,494 um2) included, in
+um2, and the utilization is that area over the core area, as the
+specification defines it. Runs P1 to F4 placed working trees between the
+commits named, and the records of the runs that decided something are in
+the files named in the last column.
+
+====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
+Run   RTL and flow             Lanes   Stage      WNS       TNS        Hold SS / FF     Overflow  DRC  Area (util)     Record
+====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
+S1    cb444c4                  2 to 7  synthesis  n/a       n/a        n/a              n/a       n/a  n/a             sizing.rst
+P1    2783dea and edits        5       place      -67.5     -5,807     not timed        n/a       n/a  not recorded    placement_timing.rst
+P2    852c811                  6       place      -25.5     -945.5     not timed        n/a       n/a  not recorded    placement_timing.rst
+P3    c22c19c                  6       place      -7.7      -7.7       not timed        n/a       n/a  not recorded    placement_timing.rst
+F1    662379e and edits        6       route      +21.1     0          +33.5 / +8.5     20        0    32,900 (68%)    flow_closure.rst
+F2    F1 with chains in        6       route      +27.0     0          +30.8 / +12.2    28        0    32,300          flow_closure.rst
+      tree order
+F3    F2 with hold margin 10   6       route      +15.4     0          +29.1 / +7.1     24        0    32,200          flow_closure.rst
+F4    09c78c4                  6       route      +11.6     0          +25.0 / +9.5     6         0    32,100 (68%)    flow_closure.rst
+C1    fcf3c0e, clean clone     6       route      +11.6     0          +25.0 / +9.5     6         0    31,499 (65%)    c1_ci.rst
+====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
