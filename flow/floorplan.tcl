@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
     lassign [dict get $macro_places $role] orient x y
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
+    dict set macro_insts $role $inst
     incr placed
 }
 if {$placed != [dict size $macro_places]} {
@@ -41,6 +42,18 @@ foreach inst [$block getInsts] {
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
+
+# Keep cells out of the pocket between the cost matrix and band 3's B bank, and out of
+# the strip east of that bank. Its only way out runs west past the bank's pin face, and
+# global routing overflowed there on the nets of the logic that placement put inside.
+set costs_box [[dict get $macro_insts costs] getBBox]
+set bank_box [[dict get $macro_insts band_b_3] getBBox]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set pocket [odb::dbBlockage_create $block [expr {[$bank_box xMin] - $halo}] \
+    [expr {[$costs_box yMax] + $halo}] [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
+
+# Make it soft, because the end caps and taps along the core edge lie under it.
+$pocket setSoft
 
 # order ports by prefix, then by bus name and bit
 proc ports_by_prefix {block prefixes} {

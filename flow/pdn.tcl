@@ -18,9 +18,9 @@ add_pdn_connect -grid core_grid -layers {M2 M5}
 
 # Space the via cuts of the stacks above M5 wider than pdngen's default, which breaks
 # the V6 spacing rule and the GDS wire check at M8 and M9. Keep each M5 to M8 stack
-# to four rows of cuts: a stack the height of an M8 strap takes about 25 M6 tracks,
-# and global routing overflowed on M6 under every strap pair.
-add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
+# to two rows of cuts: a stack the height of an M8 strap takes about 25 M6 tracks, and
+# global routing overflowed on M6 under the strap pairs with four rows and with three.
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid: the M5 straps reach the macros' M4 supply pins
