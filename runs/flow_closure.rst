@@ -58,15 +58,31 @@ Overflow
 Every overflowing edge of F3 lay under a pair of M8 straps, at x positions
 10.83 um apart, the pitch of the M5 straps. The M5-to-M8 via stacks filled
 the whole 1.6 um width of an M8 strap (about 20 rows of cuts), and each took
-about 25 M6 tracks. 19 of the 20 overflows were on M6. The stacks are now
+about 25 M6 tracks. 19 of the 20 overflows were on M6. The stacks were then
 held to four rows of cuts, which left 6 edges (F4), in the channel between
 the cost matrix and the north-east band bank, on ``u_assign`` nets, and a
-few in the lane area. These are listed in ``signoff/pending``.
+few in the lane area.
+
+That channel is a dead end: the band bank closes it to the north, the cost
+matrix to the south, and the east edge has no pins there. Placement still
+filled it with 2,445 cells at 62% density (2,084 of them ``u_assign``), whose
+809 nets all left westward through the 20 um gap beside the band bank's pin
+face. None of them reaches the cost matrix. A soft placement blockage now
+covers the channel, found from the placed macros (a hard one stopped the
+detailed placer on the end caps under it), and the cell density there fell
+to 2%. The via stacks are held to two rows of cuts, which cleared the last
+edges on the M5 strap columns. Three rows left one edge. Run F5 and the CI
+run C2 route with no overflow.
 
 Not checked
 -----------
 
-The static IR drop with the smaller via stacks was not run. The feature-bus
+The static IR drop with the smaller via stacks was not run with the
+sign-off's settings. A rough grid analysis in the flow, with the supply fed
+differently from the sign-off, rose by 15 to 40% from F4 to F5 (VDD worst
+168 to 195 mV), so the IR check is the first thing to read in the whole
+sign-off. Hold at FF fell to +4.9 ps, below the 10 ps margin the flow aims
+for. The feature-bus
 inputs have about 470 hold paths at SS that repair closed with buffers,
 because ``u_fbus_north`` clocks about 13 ps after the mean arrival that the
 port budget counts from.

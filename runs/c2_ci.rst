@@ -1,15 +1,18 @@
-Run C1: the CI flow at commit fcf3c0e
-=====================================
+Runs C1 and C2: the CI flow on clean clones
+===========================================
 
-This run is the test command of the README (``make ci``) on a clean clone of
-commit fcf3c0e, with an empty home folder and 8 threads. It took 9 minutes
-of wall time. It ran the model self-test and width proofs, the comparison of
-the committed cases with their generator, the testbench runs and mutants,
-synthesis through detailed routing with the flow checks in both modes, the
-early sign-off on the placed DEF, the floorplan and scan check, the
-equivalence check of the placed netlist with the RTL, the gated and SLVT
-shares and the four-state reset testbench. Every step passed. The lock was
-not compared, because the clone had no locked copy beside it.
+These runs are the test command of the README (``make ci``) on a clean clone,
+with an empty home folder and 8 threads: C1 at commit fcf3c0e (9 minutes) and
+C2 at commit 6811c82 (10 minutes). Each ran the model self-test and width
+proofs, the comparison of the committed cases with their generator, the
+testbench runs and mutants, synthesis through detailed routing with the flow
+checks in both modes, the early sign-off on the placed DEF, the floorplan and
+scan check, the equivalence check with the RTL (C1 the placed netlist, C2 the
+routed one), the gated and SLVT shares and the four-state reset testbench.
+The lock was not compared, because the clones had no locked copy beside
+them. C1 passed with 6 edges of global-route overflow on the pending list.
+C2, after the blockage and via-stack changes of ``flow_closure.rst``,
+passed with nothing pending. The figures below are C2's.
 
 Synthesis gave 92,702 cells (22,903 registers). The floorplan generator sized
 the core at 268.92 x 179.28 um (48,212 um2) for 62.1% utilization, with the
@@ -21,17 +24,17 @@ Flow checks on the routed database (extracted SPEF for each corner)::
     pass     flow_supplies        unconnected_supplies 0
     pass     flow_unrouted        unrouted_nets 0
     pass     flow_unconstrained   unconstrained_func 0
-    pass     flow_setup_slack     setup_func_slow 11.6 ps (tns 0.0)
-    pass     flow_hold_slack      hold_func_slow 25.0 ps (tns 0.0)
-    pass     flow_setup_slack     setup_func_fast 205.9 ps (tns 0.0)
-    pass     flow_hold_slack      hold_func_fast 9.5 ps (tns 0.0)
+    pass     flow_setup_slack     setup_func_slow 27.9 ps (tns 0.0)
+    pass     flow_hold_slack      hold_func_slow 22.2 ps (tns 0.0)
+    pass     flow_setup_slack     setup_func_fast 184.1 ps (tns 0.0)
+    pass     flow_hold_slack      hold_func_fast 4.9 ps (tns 0.0)
     pass     flow_unconstrained   unconstrained_shift 0
-    pass     flow_setup_slack     setup_shift_slow 132.0 ps (tns 0.0)
-    pass     flow_hold_slack      hold_shift_slow 25.0 ps (tns 0.0)
-    pass     flow_setup_slack     setup_shift_fast 246.6 ps (tns 0.0)
-    pass     flow_hold_slack      hold_shift_fast 9.5 ps (tns 0.0)
+    pass     flow_setup_slack     setup_shift_slow 201.5 ps (tns 0.0)
+    pass     flow_hold_slack      hold_shift_slow 22.2 ps (tns 0.0)
+    pass     flow_setup_slack     setup_shift_fast 277.5 ps (tns 0.0)
+    pass     flow_hold_slack      hold_shift_fast 4.9 ps (tns 0.0)
     pass     flow_constraints     unmatched_constraints 0
-    pending  flow_overflow        global_route_overflow 6
+    pass     flow_overflow        global_route_overflow 0
     pass     flow_router_drc      router_violations 0
     check flow: 16 items, 0 failed outside the pending list
 
@@ -39,8 +42,8 @@ Sign-off, testbench and mutants, then the early run on the placed DEF::
 
     N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 5 s
-    PASS  bench        14 of 14 items passed, 27 s
-    PASS  mutants      2 of 2 items passed, 170 s
+    PASS  bench        14 of 14 items passed, 24 s
+    PASS  mutants      2 of 2 items passed, 177 s
             note: survivors were not tried for equivalence: the design has a loop or a cell that the prover cannot model; see build/signoff/bench/mutants/proofs/proof_model.log
             note: survivors were not tried for differences that no output uses: the design has a cell that cannot be modelled, $mem_v2
             note: survivor 0 (all): rtl/nms_kept_rf.sv:70: u_kept_rf.entry_band[94] inverted (Yosys's $memrd_v2, pin DATA, bit 1 of 3)
@@ -50,29 +53,29 @@ Sign-off, testbench and mutants, then the early run on the placed DEF::
             note: survivor 99 (control): rtl/nms_iou_divider.sv:124: 'stage_valid[s]' stuck at 1, in the logic of g_lane[1].u_lane.u_divider.stage_quotient
             note: survivor 105 (control): rtl/nms_assign.sv:453: 'phase == 3'd3' stuck at 1 in 'state == STEP && phase == 3'd3', in the logic of u_assign.tree_first
     SIGNOFF PARTIAL carpinus_nms (not signed off): 3 passed; not applicable: lock; not run: coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
-    note: an early run on /var/cache/carpinus/ci/fcf3c0e/build/flow/results/asap7/carpinus_nms/base/3_place.def, with ideal clocks and no parasitics; 'signoff help early' says what it leaves out
+    note: an early run on /var/cache/carpinus/ci/6811c82/build/flow/results/asap7/carpinus_nms/base/3_place.def, with ideal clocks and no parasitics; 'signoff help early' says what it leaves out
     N/A   lock         there is no ../shared/lock, so nothing was compared
-    PASS  placement    2 of 2 items passed, 10 s
-            note: only taps were judged, by the rows and by the 99260 of 99260 cells that lie on one
-    PASS  exceptions   3 of 3 items passed, 186 s
-    PASS  constrained  19 of 19 items passed, 186 s
+    PASS  placement    2 of 2 items passed, 15 s
+            note: only taps were judged, by the rows and by the 99278 of 99278 cells that lie on one
+    PASS  exceptions   3 of 3 items passed, 215 s
+    PASS  constrained  19 of 19 items passed, 216 s
             note: timed by set_max_delay alone, with no port budget: core_rst_n
-    PASS  sdc          20 of 20 items passed, 186 s
+    PASS  sdc          20 of 20 items passed, 217 s
     SIGNOFF PARTIAL carpinus_nms (not signed off): 4 passed; not applicable: lock; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
 
 Other checks of the run:
 
-* equivalence of the placed netlist with the RTL: equivalent, 18 macros
-  compared at their pins, scan shift held off, in 22 s;
+* equivalence of the routed netlist with the RTL: equivalent, 18 macros
+  compared at their pins, scan shift held off, in 27 s;
 * floorplan and scan check: utilization 0.632 placed, 22,901 of 22,903 flops
   are scan flops (the other two are the reset synchronizer);
 * gated share 90.17% (19,669 of 21,813 flops) on the synthesized and placed
   netlists;
-* SLVT share 7.07% synthesized, 9.76% placed;
+* SLVT share 7.07% synthesized, 9.69% placed;
 * four-state reset testbench: no unknown control output over 7,779 cycles.
 
 What was not run: the whole sign-off (timing with its own extraction,
-power, IR drop, DRC, LVS, gate-level simulation, structure and crossings),
-the scan shift simulation (it needs a netlist written after the clock tree,
-where the chains are cut again), and equivalence of the routed netlist.
-The global-route overflow of 6 edges stands in ``signoff/pending``.
+power, IR drop, DRC, LVS, gate-level simulation, structure and crossings).
+The scan shift simulation is not part of CI. Run on C1's routed netlist
+outside CI, it passed 10 of the 16 chains and failed 6, each behaving as one
+flop more or fewer than the chain file says; that miss is open.
