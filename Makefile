@@ -183,14 +183,16 @@ bench:
 		--out $(BUILD)/signoff/bench
 
 # what every landing runs
-ci: model bench ci-flow early check-floorplan equiv gated-share slvt-share xcheck
+ci: model bench ci-flow early check-floorplan equiv scan-flush gated-share slvt-share xcheck
 
-# scan shift through every chain of the latest netlist
+# scan shift through every chain of the routed netlist
 SCAN_FLUSH_DIR = $(abspath $(BUILD))/scan_flush
 
 .PHONY: scan-flush
 
-scan-flush: $(PLACED_NETLIST)
-	python3 scripts/scan_flush.py --netlist $$(ls -t $(RESULTS)/[3-6]_*.v | head -1) \
+# Name the routed netlist rather than the newest one. The chain file describes the
+# chains as cut again at the clock tree, and the placed netlist can be written later.
+scan-flush: $(ROUTED_DEF)
+	python3 scripts/scan_flush.py --netlist $(ROUTED_NETLIST) \
 		--chains $(SCAN_CHAINS) --platform $(PLATFORM_DIR) --work $(SCAN_FLUSH_DIR) \
 		--threads $(NUM_THREADS)

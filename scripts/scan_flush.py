@@ -17,6 +17,8 @@ SEED = 7
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(")
+CONNECTION = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(\\\S+\s|[^)\s]+)\s*\)")
+DRIVING_PINS = ("QN", "Y")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)\s*$")
 CELL = re.compile(r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{")
 GROUP = re.compile(r"^\s*(pin|ff|latch|statetable|bus|pg_pin)\s*\(([^)]*)\)\s*\{")
@@ -79,6 +81,8 @@ def read_netlist(path):
     ports = {}
     masters = {}
     instances = {}
+    connections_of = {}
+    drivers = {}
     for statement in text[header_end + 1:].split(";"):
         port = PORT.match(statement)
         if port:
@@ -93,7 +97,52 @@ def read_netlist(path):
         name = name[1:] if name.startswith("\\") else name
         instances[name] = master
         masters.setdefault(master, set()).update(PIN.findall(connections))
-    return top, ports, masters, instances
+        pins = {pin: net.strip().lstrip("\\") for pin, net in CONNECTION.findall(connections + " ")}
+        connections_of[name] = pins
+        for pin in DRIVING_PINS:
+            if pin in pins:
+                drivers[pins[pin]] = (name, pin)
+    return top, ports, masters, instances, connections_of, drivers
+
+
+def traced_chain(chain, instances, connections_of, drivers):
+    """Flops from scan_in to scan_out through SI and QN, buffers and inverters, and the inverter count."""
+    net = f"scan_out[{chain}]"
+    flops = []
+    inverters = 0
+    seen = set()
+    while net != f"scan_in[{chain}]":
+        if net is None or net in seen or net not in drivers:
+            return flops[::-1], inverters, f"no path back from {net}"
+        seen.add(net)
+        name, pin = drivers[net]
+        master = instances[name]
+        if master.startswith("SDF") and pin == "QN":
+            flops.append(name)
+            net = connections_of[name].get("SI")
+        elif master.startswith(("BUF", "HB", "INV")):
+            inverters += master.startswith("INV")
+            net = connections_of[name].get("A")
+        else:
+            return flops[::-1], inverters, f"{net} is driven by {master} {name}"
+    return flops[::-1], inverters, None
+
+
+def compare_chains(chains, outputs, instances, connections_of, drivers):
+    """Differences between the chains traced in the netlist and the chain file, by chain."""
+    differences = {}
+    for chain, members in chains.items():
+        flops, inverters, error = traced_chain(chain, instances, connections_of, drivers)
+        names = [instance for instance, _ in members]
+        if error:
+            differences[chain] = f"{error} after {len(flops)} flops"
+        elif flops != names:
+            position = next(index for index, (got, want) in enumerate(zip(flops + [None], names + [None]))
+                            if got != want)
+            differences[chain] = f"netlist has {len(flops)} flops, first differs at position {position}"
+        elif (len(flops) + inverters) % 2 != outputs[chain][1]:
+            differences[chain] = f"netlist inverts scan_out {1 - outputs[chain][1]}"
+    return differences
 
 
 # Liberty
@@ -519,11 +568,8 @@ def main():
     # read the chains and the netlist
     log(f"netlist {arguments.netlist}")
     log(f"chains {arguments.chains}")
-    # A later stage can reorder the chains, so the chain file must not postdate the netlist.
-    if Path(arguments.chains).stat().st_mtime > Path(arguments.netlist).stat().st_mtime:
-        raise ScanFlushError("the chain file is newer than the netlist, so it may describe a later stage")
     chains, outputs = read_chains(arguments.chains)
-    top, ports, masters, instances = read_netlist(arguments.netlist)
+    top, ports, masters, instances, connections_of, drivers = read_netlist(arguments.netlist)
     log(f"{len(instances)} instances of {len(masters)} cells in {top}")
     for port, width in (("scan_in", CHAIN_COUNT), ("scan_out", CHAIN_COUNT), ("scan_en", 1),
                         ("core_clk", 1), ("core_rst_n", 1)):
@@ -535,6 +581,13 @@ def main():
             if master is None or not master.startswith("SDF"):
                 raise ScanFlushError(f"chain {chain} position {position}: {instance} is "
                                      f"{master or 'not in the netlist'}")
+
+    # Trace every chain in the netlist as well. The clock tree stage cuts the chains
+    # again, so a chain file paired with another stage's netlist shows up here by name.
+    differences = compare_chains(chains, outputs, instances, connections_of, drivers)
+    for chain, text in sorted(differences.items()):
+        log(f"chain {chain} differs from the chain file: {text}")
+    log(f"{CHAIN_COUNT - len(differences)} of {CHAIN_COUNT} chains traced in the netlist match the chain file")
 
     # models of the cells and macros
     macros = {}
@@ -612,6 +665,11 @@ def main():
                 result = "FAIL, no shift of the pattern matches"
             else:
                 result = f"FAIL, behaves as {shift[0]} flops, inverted {shift[1]}"
+        if chain in differences:
+            if result == "pass":
+                failures += 1
+                result = "FAIL"
+            result += ", traced chain differs"
         first_text = "-" if first < 0 else f"{first - lengths[chain]}"
         print(f"{chain:>5} {lengths[chain]:>6} {flips[chain]:>10} {inversions[chain]:>8} {bits:>5} {mismatches:>10} "
               f"{first_text:>6}  {result}")
