@@ -38,3 +38,6 @@ CHECK_EQUIVALENCE = python3 tools/equiv.py --top carpinus_nms --parameter LANES=
 XCHECK_SEED ?= 1
 SIMULATE_XCHECK = $(POPPY) sim --top carpinus_nms_xcheck_tb -G LANES=$(LANES) --seed $(XCHECK_SEED) \
 	--threads $(NUM_THREADS) --timescale 1ns/1ps -f rtl/files.f $(SIM_MODELS) tb/xcheck_tb.sv
+
+# unit testbenches, in four states
+SIMULATE_UNIT = $(POPPY) sim --timescale 1ns/1ps --threads $(UNIT_THREADS)
