@@ -183,7 +183,7 @@ bench:
 		--out $(BUILD)/signoff/bench
 
 # what every landing runs
-ci: model bench ci-flow early check-floorplan equiv scan-flush gated-share slvt-share xcheck
+ci: model unit bench ci-flow early check-floorplan equiv scan-flush gated-share slvt-share xcheck
 
 # scan shift through every chain of the routed netlist
 SCAN_FLUSH_DIR = $(abspath $(BUILD))/scan_flush
@@ -196,3 +196,42 @@ scan-flush: $(ROUTED_DEF)
 	python3 scripts/scan_flush.py --netlist $(ROUTED_NETLIST) \
 		--chains $(SCAN_CHAINS) --platform $(PLATFORM_DIR) --work $(SCAN_FLUSH_DIR) \
 		--threads $(NUM_THREADS)
+
+# unit testbenches, each on vectors from its own generator
+UNIT_DIR = $(BUILD)/unit
+UNIT_THREADS ?= 4
+
+UNIT_ASSIGN_FILES = rtl/nms_prefix_adder.sv rtl/nms_sram_64x256.sv rtl/nms_assign.sv \
+	sim/fakeram7_64x256.sv
+UNIT_FRONT_FILES = rtl/nms_prefix_adder.sv rtl/nms_sram_256x64.sv rtl/nms_ingest.sv \
+	rtl/nms_band_sort.sv rtl/nms_merge8.sv sim/fakeram_256x64.sv
+UNIT_LOOP_FILES = rtl/nms_prefix_adder.sv rtl/nms_iou_extent.sv rtl/nms_iou_divider.sv \
+	rtl/nms_iou_lane.sv rtl/nms_clock_gate.sv rtl/nms_kept_rf.sv rtl/nms_control.sv \
+	sim/asap7_cells.sv
+UNIT_TRACK_FILES = rtl/nms_prefix_adder.sv rtl/nms_sram_256x64.sv rtl/nms_cost_build.sv \
+	rtl/nms_track_update.sv rtl/nms_egress.sv sim/fakeram_256x64.sv
+
+# Simulate one unit testbench on its vectors and require its last PASS or FAIL line
+# to be the pass line. Arguments: name, vectors, design files, options, pass line.
+define run_unit
+	@echo "unit $(1): simulating"
+	$(SIMULATE_UNIT) --top nms_$(1)_tb $(4) tb/unit/nms_$(1)_tb.sv $(3) +vectors=$(2) \
+		2>&1 | tee $(UNIT_DIR)/$(1)/run.log
+	grep -E '\<(PASS|FAIL)\>' $(UNIT_DIR)/$(1)/run.log | tail -1 | grep -qx '$(5)' \
+		|| { echo "unit $(1): FAIL, see $(UNIT_DIR)/$(1)/run.log"; exit 1; }
+	@echo "unit $(1): PASS"
+endef
+
+.PHONY: unit
+
+unit:
+	rm -rf $(UNIT_DIR)/assign $(UNIT_DIR)/front $(UNIT_DIR)/loop $(UNIT_DIR)/track
+	mkdir -p $(UNIT_DIR)/assign $(UNIT_DIR)/front $(UNIT_DIR)/loop $(UNIT_DIR)/track
+	python3 tb/unit/gen_assign_vectors.py --out $(UNIT_DIR)/assign/vectors.txt
+	$(call run_unit,assign,$(UNIT_DIR)/assign/vectors.txt,$(UNIT_ASSIGN_FILES),,PASS)
+	python3 tb/unit/gen_front_vectors.py $(UNIT_DIR)/front
+	$(call run_unit,front,$(UNIT_DIR)/front,$(UNIT_FRONT_FILES),,PASS: .*)
+	python3 tb/unit/gen_loop_vectors.py $(UNIT_DIR)/loop
+	$(call run_unit,loop,$(UNIT_DIR)/loop,$(UNIT_LOOP_FILES),-G LANES=$(LANES),PASS)
+	python3 tb/unit/gen_track_vectors.py --out $(UNIT_DIR)/track
+	$(call run_unit,track,$(UNIT_DIR)/track/track_vectors.txt,$(UNIT_TRACK_FILES),,TRACK PASS)
