@@ -24,8 +24,9 @@ F2    F1 with chains in        6       route      +27.0     0          +30.8 / +
       tree order
 F3    F2 with hold margin 10   6       route      +15.4     0          +29.1 / +7.1     24        0    32,200          flow_closure.rst
 F4    09c78c4                  6       route      +11.6     0          +25.0 / +9.5     6         0    32,100 (68%)    flow_closure.rst
-C1    fcf3c0e, clean clone     6       route      +11.6     0          +25.0 / +9.5     6         0    31,499 (65%)    c2_ci.rst
+C1    fcf3c0e, clean clone     6       route      +11.6     0          +25.0 / +9.5     6         0    31,499 (65%)    ci_runs.rst
 F5    F4 with channel          6       route      +27.9     0          +22.2 / +4.9     0         0    31,441          flow_closure.rst
       blockage, 2-row stacks
-C2    6811c82, clean clone     6       route      +27.9     0          +22.2 / +4.9     0         0    31,441 (65%)    c2_ci.rst
+C2    6811c82, clean clone     6       route      +27.9     0          +22.2 / +4.9     0         0    31,441 (65%)    ci_runs.rst
+C3    c673a3c, clean clone     6       route      +27.9     0          +22.2 / +4.9     0         0    31,441 (65%)    ci_runs.rst
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================

@@ -1,9 +1,10 @@
-Runs C1 and C2: the CI flow on clean clones
-===========================================
+Runs C1 to C3: the CI flow on clean clones
+==========================================
 
 These runs are the test command of the README (``make ci``) on a clean clone,
-with an empty home folder and 8 threads: C1 at commit fcf3c0e (9 minutes) and
-C2 at commit 6811c82 (10 minutes). Each ran the model self-test and width
+with an empty home folder and 8 threads: C1 at commit fcf3c0e (9 minutes),
+C2 at commit 6811c82 (10 minutes) and C3 at commit c673a3c (13 minutes, with
+a whole sign-off running beside it). Each ran the model self-test and width
 proofs, the comparison of the committed cases with their generator, the
 testbench runs and mutants, synthesis through detailed routing with the flow
 checks in both modes, the early sign-off on the placed DEF, the floorplan and
@@ -12,7 +13,9 @@ routed one), the gated and SLVT shares and the four-state reset testbench.
 The lock was not compared, because the clones had no locked copy beside
 them. C1 passed with 6 edges of global-route overflow on the pending list.
 C2, after the blockage and via-stack changes of ``flow_closure.rst``,
-passed with nothing pending. The figures below are C2's.
+passed with nothing pending. C3 added the scan shift simulation of the
+routed netlist, which passed. The figures below are C2's, and C3 repeated
+every one of them.
 
 Synthesis gave 92,702 cells (22,903 registers). The floorplan generator sized
 the core at 268.92 x 179.28 um (48,212 um2) for 62.1% utilization, with the
@@ -76,6 +79,9 @@ Other checks of the run:
 
 What was not run: the whole sign-off (timing with its own extraction,
 power, IR drop, DRC, LVS, gate-level simulation, structure and crossings).
-The scan shift simulation is not part of CI. Run on C1's routed netlist
-outside CI, it passed 10 of the 16 chains and failed 6, each behaving as one
-flop more or fewer than the chain file says; that miss is open.
+The scan shift simulation of C1 took the newest netlist, which was the
+placed one, written after the chains were cut again at the clock tree, and
+failed 6 of 16 chains by one flop. It now names the routed netlist and
+traces every chain against the chain file first. In C3 all 16 chains (1,431
+or 1,432 flops) matched their trace and passed all 2,880 pattern bits at
+scan_out.
