@@ -113,7 +113,7 @@ module nms_iou_lane (
         logic [23:0] carry;
         sum = first ^ second ^ third;
         carry = ((first & second) | (first & third) | (second & third)) << 1;
-        return {sum, carry};
+        count_three = {sum, carry};
     endfunction
 
     function automatic logic [47:0] carry_save_product(logic [11:0] width, logic [11:0] height);
@@ -140,7 +140,7 @@ module nms_iou_lane (
         // Four to three, then two
         {rows[0], rows[1]} = count_three(rows[0], rows[1], rows[2]);
         {rows[0], rows[1]} = count_three(rows[0], rows[1], rows[3]);
-        return {rows[0], rows[1]};
+        carry_save_product = {rows[0], rows[1]};
     endfunction
 
     logic        partial_valid;

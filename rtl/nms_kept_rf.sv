@@ -37,8 +37,7 @@ module nms_kept_rf #(
 );
 
     // Entries
-    logic [63:0] entry_word [32];
-    logic [2:0]  entry_band_q [32];
+    logic [32*64-1:0] entry_word;
     logic [31:0] entry_write;
     logic [31:0] entry_clock;
 
@@ -62,12 +61,11 @@ module nms_kept_rf #(
 
         // Load the word on every edge that the gate lets through, because it is read only while valid is set
         always_ff @(posedge entry_clock[e]) begin
-            entry_word[e] <= keep_data;
-            entry_band_q[e] <= keep_band;
+            entry_word[64*e +: 64] <= keep_data;
+            entry_band[3*e +: 3] <= keep_band;
         end
 
-        assign entry_class[4*e +: 4] = entry_word[e][7:4];
-        assign entry_band[3*e +: 3] = entry_band_q[e];
+        assign entry_class[4*e +: 4] = entry_word[64*e+4 +: 4];
     end
 
     // Lane read ports
@@ -87,7 +85,7 @@ module nms_kept_rf #(
         always_comb begin
             selected = '0;
             for (int e = 0; e < 32; e++) begin
-                selected = selected | (entry_word[e][63:16] & {48{lane_select_q[p][e]}});
+                selected = selected | (entry_word[64*e+16 +: 48] & {48{lane_select_q[p][e]}});
             end
         end
 
@@ -111,7 +109,7 @@ module nms_kept_rf #(
     always_comb begin
         surv_rd_data = '0;
         for (int e = 0; e < 32; e++) begin
-            surv_rd_data = surv_rd_data | (entry_word[e] & {64{surv_select_q[e]}});
+            surv_rd_data = surv_rd_data | (entry_word[64*e +: 64] & {64{surv_select_q[e]}});
         end
     end
 
