@@ -8,7 +8,8 @@ parasitics; routed rows are timed by the flow checks with the extracted
 SPEF read for each corner. Overflow counts global-route edges over
 capacity. Area is the area of every instance, the 18 SRAMs (13,494 um2) included, in
 um2, and the utilization is that area over the core area, as the
-specification defines it. Runs P1 to F4 placed working trees between the
+specification defines it. W1 is a whole sign-off, timed by its own
+extraction at SS, TT and FF. Runs P1 to F4 placed working trees between the
 commits named, and the records of the runs that decided something are in
 the files named in the last column.
 
@@ -29,4 +30,6 @@ F5    F4 with channel          6       route      +27.9     0          +22.2 / +
       blockage, 2-row stacks
 C2    6811c82, clean clone     6       route      +27.9     0          +22.2 / +4.9     0         0    31,441 (65%)    ci_runs.rst
 C3    c673a3c, clean clone     6       route      +27.9     0          +22.2 / +4.9     0         0    31,441 (65%)    ci_runs.rst
+C4    53512fe, clean clone     6       route      +25.5     0          +27.1 / +9.9     1         0    not recorded    ci_runs.rst
+W1    6811c82, whole run       6       final      +34.3     0          +23.6 / +6.6     0         0    31,203 (65.2%)  signoff_w1.rst
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
