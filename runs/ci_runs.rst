@@ -46,7 +46,6 @@ Flow checks on the routed database (extracted SPEF for each corner)::
 
 Sign-off, testbench and mutants, then the early run on the placed DEF::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 5 s
     PASS  bench        14 of 14 items passed, 24 s
     PASS  mutants      2 of 2 items passed, 177 s
@@ -60,7 +59,6 @@ Sign-off, testbench and mutants, then the early run on the placed DEF::
             note: survivor 105 (control): rtl/nms_assign.sv:453: 'phase == 3'd3' stuck at 1 in 'state == STEP && phase == 3'd3', in the logic of u_assign.tree_first
     SIGNOFF PARTIAL carpinus_nms (not signed off): 3 passed; not applicable: lock; not run: coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
     note: an early run on /var/cache/carpinus/ci/6811c82/build/flow/results/asap7/carpinus_nms/base/3_place.def, with ideal clocks and no parasitics; 'signoff help early' says what it leaves out
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  placement    2 of 2 items passed, 15 s
             note: only taps were judged, by the rows and by the 99278 of 99278 cells that lie on one
     PASS  exceptions   3 of 3 items passed, 215 s
