@@ -17,7 +17,8 @@ passed with nothing pending. C3 added the scan shift simulation of the
 routed netlist, which passed. C4, at commit 53512fe, after the register
 file's entries became slices of one vector, routed with setup +25.5 ps and
 hold +27.1 ps (SS) and +9.9 ps (FF), but global routing left one gcell edge
-over capacity, which the flow check failed; it is now on the pending list. The figures below are C2's, and C3 repeated
+over capacity, which the flow check failed; it is now on the pending list.
+C5, at commit ec34f90 with that row, passed every step in 17 minutes. The figures below are C2's, and C3 repeated
 every one of them.
 
 Synthesis gave 92,702 cells (22,903 registers). The floorplan generator sized

@@ -31,5 +31,6 @@ F5    F4 with channel          6       route      +27.9     0          +22.2 / +
 C2    6811c82, clean clone     6       route      +27.9     0          +22.2 / +4.9     0         0    31,441 (65%)    ci_runs.rst
 C3    c673a3c, clean clone     6       route      +27.9     0          +22.2 / +4.9     0         0    31,441 (65%)    ci_runs.rst
 C4    53512fe, clean clone     6       route      +25.5     0          +27.1 / +9.9     1         0    not recorded    ci_runs.rst
+C5    ec34f90, clean clone     6       route      +25.5     0          +27.1 / +9.9     1         0    not recorded    ci_runs.rst
 W1    6811c82, whole run       6       final      +34.3     0          +23.6 / +6.6     0         0    31,203 (65.2%)  signoff_w1.rst
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
