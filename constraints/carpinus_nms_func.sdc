@@ -62,8 +62,8 @@ set_output_delay {*}$outside -max 290 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # reset
-# core_rst_n is asynchronous at the port and reaches only the set and clear pins of the
-# reset synchronizer. Its wire is bounded to half a period, and it has no hold check
-# because the reset may assert at any time.
+# core_rst_n is asynchronous at the port and reaches only the D pin of the first
+# synchronizer flop. Its wire is bounded to half a period, and it has no hold check
+# because the reset may change at any time.
 set_max_delay -ignore_clock_latency 360 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -255,13 +255,23 @@ passes unchanged while ``core_rst_n`` is low.
 Reset
 -----
 
-``core_rst_n`` low resets the engine at once: ``box_in_ready`` and
-``obj_out_valid`` fall without waiting for a clock edge, so no transfer
-completes on either port at any rising edge while ``core_rst_n`` is low. A
-frame in progress is lost, with its output. Hold ``core_rst_n`` low for at
-least 4 rising edges of a running ``core_clk``. This covers the two-stage
-reset synchronizer, the clock-gate latches, which are enabled while reset
-is active, and every synchronously reset register.
+``core_rst_n`` is synchronized to ``core_clk`` on both edges, so
+``box_in_ready`` and ``obj_out_valid`` change only after rising edges of
+``core_clk``, in reset as well, and never in the middle of a cycle. Call
+edge 1 the first rising edge at which ``core_rst_n`` is low (when the fall
+comes within the synchronizer's setup time of an edge, that edge or the
+next one). The engine enters reset after edge 2: ``box_in_ready`` and
+``obj_out_valid`` are low after edge 2 and stay low until the reset ends,
+so no transfer completes on either port from edge 3 on.
+
+A transfer can still complete at edges 1 and 2. A word taken on the west
+port at those edges is lost with the frame in progress. Words taken on the
+east port at those edges are the next words of the frame's output, in
+order, and the rest of that output is lost. Hold ``core_rst_n`` low for at least 4
+rising edges of a running ``core_clk``. The engine then sees reset at 4
+edges (edge 3 to the second edge after the release), which covers the
+clock-gate latches, which are enabled while reset is active, and every
+synchronously reset register.
 
 After ``core_rst_n`` rises, the engine frees every track of every camera
 (256 writes) and restores the default configuration. ``box_in_ready`` rises

@@ -306,23 +306,24 @@ the read one cycle late), the configuration registers and the counters. The
 target is 90% of the flops outside the bus stages, and the estimate is about
 97%.
 
-``core_rst_n`` enters ``nms_reset_sync``, two DFFASRHQNx1 flops that set
-asynchronously, so the internal reset rises as soon as ``core_rst_n`` falls
-and falls at the second edge after ``core_rst_n`` rises. The internal reset
-forces ``box_in_ready`` and ``obj_out_valid`` low at once. Every other
-register takes it synchronously and directly, without a reset pipeline,
-because the kit's scan flops have no asynchronous reset. The bus stages have
-no reset.
+``core_rst_n`` enters ``nms_reset_sync``, two plain DFFHQNx1 flops in
+series followed by an inverter, so the internal reset rises after the second
+edge that samples ``core_rst_n`` low and falls after the second edge that
+samples it high. The synchronizer has no asynchronous set or clear. An
+asynchronous assertion would pull ``box_in_ready`` and ``obj_out_valid``
+low in the middle of a cycle, inside the setup window of the neighbours'
+flops, where timing analysis cannot see it. The internal reset forces both
+outputs low, and every other register takes it synchronously and directly,
+without a reset pipeline, because the kit's scan flops have no asynchronous
+reset. The bus stages have no reset.
 
 The minimum reset length is 4 rising edges of a running ``core_clk``
-(*Carpinus-NMS interface*, section Reset). The count allows one edge for each
-of the two synchronizer stages, one for the clock-gate latches and one for
-the registers behind them. Because the assertion is asynchronous and every
-register takes the reset directly, two edges in fact clear the engine. The
-first edge after ``core_rst_n`` falls may come before the reset has reached
-the gate latches and the registers, and the second clears them all. The
-other two edges are margin. The testbench applies every reset at exactly
-4 edges.
+(*Carpinus-NMS interface*, section Reset). The engine then sees the internal
+reset at 4 edges. The first of them opens the clock-gate latches, which are
+enabled while reset is active, and resets every register behind them,
+because the latches are transparent in the low phase that follows the
+synchronizer's output. The other three edges are margin. The testbench
+applies every reset at exactly 4 edges.
 
 Scan
 ----

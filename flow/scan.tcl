@@ -15,8 +15,11 @@ set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} continue
-    set twin [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
     set name [$inst getName]
+
+    # keep the reset synchronizer off the chains
+    if {[string match u_reset_sync.* $name]} continue
+    set twin [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
     set nets [dict create]
     foreach term {CLK D QN} {
         dict set nets $term [[$inst findITerm $term] getNet]

@@ -7,22 +7,23 @@ module nms_reset_sync (
 );
 
     logic first_qn;
+    logic second_qn;
 
-    // Assert at once, release two edges after the input rises
-    DFFASRHQNx1_ASAP7_75t_L u_first (
-        .QN     (first_qn),
-        .D      (1'b0),
-        .RESETN (1'b1),
-        .SETN   (rst_n_in),
-        .CLK    (clk)
+    // Sample both edges of the reset. These flops have no asynchronous set or
+    // clear, so the ports that the reset gates change only after clock edges.
+    DFFHQNx1_ASAP7_75t_L u_first (
+        .QN  (first_qn),
+        .D   (rst_n_in),
+        .CLK (clk)
     );
 
-    DFFASRHQNx1_ASAP7_75t_L u_second (
-        .QN     (reset),
-        .D      (first_qn),
-        .RESETN (rst_n_in),
-        .SETN   (1'b1),
-        .CLK    (clk)
+    DFFHQNx1_ASAP7_75t_L u_second (
+        .QN  (second_qn),
+        .D   (first_qn),
+        .CLK (clk)
     );
+
+    // first_qn is the inverted input, so second_qn is the input two edges late
+    assign reset = !second_qn;
 
 endmodule

@@ -37,7 +37,7 @@ reason = "the flops are swapped for scan flops after the floorplan and the chain
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "core_rst_n is asynchronous at the port and reaches only the set and clear pins of the two-flop synchronizer"
+reason = "core_rst_n is asynchronous at the port and reaches only the D pin of the first flop of the two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

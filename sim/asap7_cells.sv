@@ -19,28 +19,14 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
-// Flop with asynchronous set and reset and inverted output
-// SETN low clears the stored complement and wins over RESETN, as the
-// cell's clear_preset_var1 gives.
-module DFFASRHQNx1_ASAP7_75t_L (
+// Flop with inverted output
+module DFFHQNx1_ASAP7_75t_L (
     output logic QN,
     input  logic D,
-    input  logic RESETN,
-    input  logic SETN,
     input  logic CLK
 );
 
-    logic stored_qn;
-
-    always_ff @(posedge CLK or negedge SETN or negedge RESETN) begin
-        if (!SETN)
-            stored_qn <= 1'b0;
-        else if (!RESETN)
-            stored_qn <= 1'b1;
-        else
-            stored_qn <= !D;
-    end
-
-    assign QN = stored_qn;
+    always_ff @(posedge CLK)
+        QN <= !D;
 
 endmodule
