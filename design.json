@@ -52,7 +52,7 @@
       "+case=lanes",
       "+case=limits +stall=1",
       "+case=reset_mid",
-      "+case=reset_mid +stall=1 +seed=5",
+      "+case=reset_mid +stall=1 +seed=5 +reset_takes=1",
       "+case=random_1 +stall=1 +seed=2",
       "+case=random_2 +seed=3",
       "+case=random_3 +stall=1 +seed=4"

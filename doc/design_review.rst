@@ -95,10 +95,14 @@ are named as in the testbench (``workload``, ``frames_mixed``, ``ties``,
      - With ``box_in_valid`` high, the ports completed transfers for up to
        three edges after ``core_rst_n`` fell.
      - minor
-     - The synchronizer asserts asynchronously, and its output forces
-       ``box_in_ready`` and ``obj_out_valid`` low.
+     - The synchronizer's output forces ``box_in_ready`` and
+       ``obj_out_valid`` low. The first fix, an asynchronous assertion, was
+       replaced after case S1 of the second review below. The ports now
+       close after the second edge at which ``core_rst_n`` is low, which is
+       when the logic behind them enters reset.
      - ``reset_mid``: reset with valid high on both ports, and no transfer
-       from the first edge after ``core_rst_n`` falls.
+       from the third edge at which ``core_rst_n`` is low. The four-state
+       testbench checks both ports low from that edge.
    * - DR10
      - Forming and ranking the next candidate's match vector takes about
        770 ps, which the per-candidate count left out (2,048 cycles a frame).

@@ -73,13 +73,14 @@ uncertainty of 25 ps for setup and 8 ps for hold and 5% OCV, setup at SS and
 hold at SS and FF. The clock's insertion delay will be given with the
 Liberty views once the clock tree is built.
 
-``core_rst_n`` is active low and needs no timing relation to ``core_clk``. It
-asserts asynchronously, and the macro synchronizes its release with two
-flops, so the internal reset ends on the second rising edge after
-``core_rst_n`` rises. You must hold ``core_rst_n`` low for at least 4 rising
-edges of a running ``core_clk``. While it is low no transfer completes on
-either port. What happens after the release is given in *Carpinus-NMS
-interface*, section Reset.
+``core_rst_n`` is active low and needs no timing relation to ``core_clk``.
+The macro synchronizes both of its edges with two flops, so the ports see
+the reset only from clock edges. Transfers can still complete at the first
+two rising edges at which ``core_rst_n`` is low, and none completes from the
+third edge until the reset has ended. You must hold ``core_rst_n`` low for
+at least 4 rising edges of a running ``core_clk``. What happens at the ports
+during and after the reset is given in *Carpinus-NMS interface*, section
+Reset.
 
 Feature bus
 -----------

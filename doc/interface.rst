@@ -4,8 +4,8 @@ Carpinus-NMS interface
 Carpinus-NMS has one clock, ``core_clk``, one reset, ``core_rst_n``, a box
 input on the west edge, an object output on the east edge, the feature bus
 that passes from north to south, and the scan ports. Every port is sampled
-or driven on the rising edge of ``core_clk``, except ``core_rst_n``, which
-asserts asynchronously.
+or driven on the rising edge of ``core_clk``. ``core_rst_n`` may change at
+any time and is synchronized inside.
 
 Ports
 -----
@@ -14,7 +14,7 @@ Ports
 Port                Dir  Width  Edge   Function
 ==================  ===  =====  =====  ============================================
 ``core_clk``        in   1      west   clock, 727 ps
-``core_rst_n``      in   1      west   reset, active low, asynchronous assertion
+``core_rst_n``      in   1      west   reset, active low, synchronized inside
 ``box_in_valid``    in   1      west   a word is offered
 ``box_in_ready``    out  1      west   the engine takes the offered word
 ``box_in_data``     in   64     west   box word or command word
@@ -40,6 +40,8 @@ the rising edge. A sender never waits for ready before raising valid, and a
 word that is offered stays unchanged, with valid high, until it is taken.
 The engine keeps this rule on ``obj_out_*`` and expects it on ``box_in_*``.
 ``box_in_data`` and ``box_in_cmd`` are ignored while ``box_in_valid`` is low.
+The one exception is reset (section Reset): the engine then withdraws a word
+on offer, and the sender may change or withdraw ``box_in_*``.
 
 Box word
 --------
@@ -264,8 +266,10 @@ next one). The engine enters reset after edge 2: ``box_in_ready`` and
 ``obj_out_valid`` are low after edge 2 and stay low until the reset ends,
 so no transfer completes on either port from edge 3 on.
 
-A transfer can still complete at edges 1 and 2. A word taken on the west
-port at those edges is lost with the frame in progress. Words taken on the
+A transfer can still complete at edges 1 and 2. Every word taken on the
+west port at those edges is lost: a box or command of a frame in progress
+goes with the frame, and the effect of a command or frame start taken
+between frames is undone by the reset. Words taken on the
 east port at those edges are the next words of the frame's output, in
 order, and the rest of that output is lost. Hold ``core_rst_n`` low for at least 4
 rising edges of a running ``core_clk``. The engine then sees reset at 4
@@ -274,8 +278,8 @@ clock-gate latches, which are enabled while reset is active, and every
 synchronously reset register.
 
 After ``core_rst_n`` rises, the engine frees every track of every camera
-(256 writes) and restores the default configuration. ``box_in_ready`` rises
-within 300 cycles of the release, and a word offered in the first cycle
+(256 writes) and restores the default configuration. ``box_in_ready`` stays
+low while the tracks are freed and rises within 300 cycles of the release, and a word offered in the first cycle
 after the release waits for it. The contents of the band banks and the cost
 matrix are not reset and never reach an output before they are written.
 

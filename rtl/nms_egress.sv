@@ -89,7 +89,7 @@ module nms_egress #(
             cycle_count <= cycle_next;
     end
 
-    // Close every transfer at once when reset asserts
+    // Close the port while the engine is in reset
     assign obj_out_valid = word_valid && !reset;
     assign status_taken  = obj_out_valid && obj_out_ready && obj_out_status;
 

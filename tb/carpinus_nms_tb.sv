@@ -56,6 +56,7 @@ module carpinus_nms_tb;
   string case_name;
   int seed;
   int stall;
+  int reset_takes;
   real period_ns;
   int period_ps;
 
@@ -78,6 +79,11 @@ module carpinus_nms_tb;
   int ready_burst;
   int last_take;
   bit in_reset;
+  bit power_on;
+  bit fall_pending;
+  bit case_marker;
+  bit take_at_reset;
+  bit early_take;
   int reset_edges;
   bit waiting_ready;
   int release_cycle;
@@ -95,6 +101,19 @@ module carpinus_nms_tb;
   int frames_closed;
   int words_checked;
   int frame_cycles_max;
+
+  // reset tallies
+  bit east_meet;
+  bit west_meet;
+  int east_at_reset;
+  int west_at_reset;
+  int resets_done;
+  int east_edge_words [1:2];
+  int west_edge_words [1:2];
+  int east_meets;
+  int west_meets;
+  realtime last_rise = 0;
+  bit rise_seen = 0;
 
   // feature bus history, one and two edges back
   logic [543:0] bus_history_1;
@@ -240,14 +259,23 @@ module carpinus_nms_tb;
     bus_history_2 = bus_history_1;
     bus_history_1 = {fbus_in_side, fbus_in_data};
 
-    // check the ports during reset
-    if (!core_rst_n) begin
-      if (box_in_ready !== 1'b0)
-        fail($sformatf("box_in_ready is %b at an edge while core_rst_n is low", box_in_ready));
-      if (obj_out_valid !== 1'b0)
-        fail($sformatf("obj_out_valid is %b at an edge while core_rst_n is low", obj_out_valid));
+    // Count the edges of a reset. The engine is in reset from edge 3 to the
+    // second edge after the release, and both ports must be closed there.
+    if (in_reset) begin
       reset_edges++;
-      return;
+      if (reset_edges > 2) begin
+        if (box_in_ready !== 1'b0)
+          fail($sformatf("box_in_ready is %b at edge %0d of the reset", box_in_ready, reset_edges));
+        if (obj_out_valid !== 1'b0)
+          fail($sformatf("obj_out_valid is %b at edge %0d of the reset", obj_out_valid, reset_edges));
+        if (reset_edges == RESET_EDGES + 2)
+          leave_reset();
+        return;
+      end
+
+      // The engine state before the power-on reset is unknown, so edges 1 and 2 go unchecked.
+      if (power_on)
+        return;
     end
 
     // check the box port
@@ -261,7 +289,15 @@ module carpinus_nms_tb;
       else if (cycle - release_cycle >= READY_LIMIT)
         fail($sformatf("box_in_ready still low %0d cycles after the release of core_rst_n", cycle - release_cycle));
     end
-    if (box_in_valid && box_in_ready) begin
+    if (box_in_valid && box_in_ready && in_reset) begin
+      west_at_reset++;
+      west_edge_words[reset_edges]++;
+      if (reset_edges == 1 && west_meet)
+        west_meets++;
+      last_progress = cycle;
+      $display("cycle %0d: edge %0d of the reset, west word %0h_%016h taken and lost", cycle, reset_edges,
+               box_in_cmd, box_in_data);
+    end else if (box_in_valid && box_in_ready) begin
       word = in_words[in_ptr];
       if (word[64] && word[63:60] == 4'h1 && !in_frame) begin
         in_frame = 1;
@@ -293,6 +329,14 @@ module carpinus_nms_tb;
         hold_valid = 0;
         last_progress = cycle;
         check_east_word(obj_out_data, obj_out_status);
+        if (in_reset) begin
+          east_at_reset++;
+          east_edge_words[reset_edges]++;
+          if (reset_edges == 1 && east_meet)
+            east_meets++;
+          $display("cycle %0d: edge %0d of the reset, east word %0d taken as expected", cycle, reset_edges,
+                   out_ptr - 1);
+        end
       end else begin
         hold_valid = 1;
         hold_data = obj_out_data;
@@ -301,102 +345,58 @@ module carpinus_nms_tb;
     end else if (hold_valid) begin
       fail("obj_out_valid fell before the offered word was taken");
     end
+
+    if (in_reset && reset_edges == 2)
+      cut_frame();
   endtask
 
-  // assert reset and forget the frame that it cuts off
-  task automatic enter_reset();
-    core_rst_n = 0;
-    in_reset = 1;
-    reset_edges = 0;
-    waiting_ready = 0;
+  // Forget the frame that the reset cuts, once edge 2 has passed
+  task automatic cut_frame();
+    if (case_marker) begin
+      while (out_words[out_ptr][67:64] != 4'h3) begin
+        if (out_words[out_ptr][67:64] == 4'h2)
+          fail("the output file has fewer resets than the input file");
+        out_ptr++;
+      end
+      out_ptr++;
+      case_marker = 0;
+    end
     in_frame = 0;
     awaiting_status = 0;
     frame_start_cycle = -1;
     status_present_cycle = -1;
     hold_valid = 0;
+    $display("cycle %0d: engine in reset after edge 2, %0d east words taken and %0d west words lost at edges 1 and 2",
+             cycle, east_at_reset, west_at_reset);
   endtask
 
-  // assert a reset that the case asks for and skip to its expected words
-  task automatic case_reset();
-    logic east_valid;
-    logic east_ready;
-    east_valid = obj_out_valid;
-    east_ready = obj_out_ready;
-    enter_reset();
-    while (out_words[out_ptr][67:64] != 4'h3) begin
-      if (out_words[out_ptr][67:64] == 4'h2)
-        fail("the output file has fewer resets than the input file");
-      out_ptr++;
-    end
-    out_ptr++;
-    $display("cycle %0d: core_rst_n asserted with obj_out_valid %b and obj_out_ready %b, %0d words checked so far",
-             cycle, east_valid, east_ready, words_checked);
+  task automatic leave_reset();
+    in_reset = 0;
+    waiting_ready = 1;
+    if (!power_on)
+      resets_done++;
+    power_on = 0;
+    $display("cycle %0d: reset over, both ports closed from edge 3 to edge %0d", cycle, reset_edges);
   endtask
 
-  // drive every input after a falling edge
-  task automatic drive_inputs();
+  // draw a time inside the cycle, away from both clock edges
+  function automatic int draw_offset();
+    logic [63:0] r;
+    int offset;
+    r = next_random();
+    offset = 2 + int'(r[15:0]) % (period_ps - 3);
+    if (offset == period_ps / 2)
+      offset++;
+    return offset;
+  endfunction
+
+  // offer the next box word, or random data with valid low
+  task automatic offer_next_word();
     logic [63:0] r;
     logic [67:0] word;
-    int wait_cycles;
-
-    // drive random bus and scan data
-    for (int i = 0; i < 8; i++)
-      fbus_in_data[64*i +: 64] = next_random();
-    r = next_random();
-    fbus_in_side = r[31:0];
-    scan_in = r[47:32];
-    scan_en = 0;
-
-    // drive east-port backpressure
-    if (!stall || drain_left >= 0) begin
-      obj_out_ready = 1;
-    end else if (!offering && in_words[in_ptr][67:64] == 4'h3) begin
-      // Hold every east word while a reset is due, so that the reset meets a word on offer.
-      obj_out_ready = 0;
-    end else if (ready_burst > 0) begin
-      ready_burst--;
-      obj_out_ready = 0;
-    end else begin
-      r = next_random();
-      if (r[7:0] < 3)
-        ready_burst = 10 + int'(r[13:8]);
-      obj_out_ready = r[17:16] != 2'b00;
-    end
-
-    // hold reset for its minimum length, offering garbage
-    if (in_reset) begin
-      if (reset_edges < RESET_EDGES) begin
-        r = next_random();
-        box_in_valid = 1;
-        box_in_data = r;
-        box_in_cmd = r[0];
-        return;
-      end
-      core_rst_n = 1;
-      in_reset = 0;
-      release_cycle = cycle;
-      last_take = cycle;
-      waiting_ready = 1;
-      gap = 0;
-      offering = 0;
-      $display("cycle %0d: core_rst_n released", cycle);
-    end
-
-    // offer the next word, or assert reset when the case asks for it
     if (!offering) begin
       word = in_words[in_ptr];
-      if (word[67:64] == 4'h3) begin
-        wait_cycles = int'(word[15:0]);
-        if (cycle - last_take >= wait_cycles) begin
-          in_ptr++;
-          r = next_random();
-          box_in_valid = 1;
-          box_in_data = r;
-          box_in_cmd = r[0];
-          case_reset();
-          return;
-        end
-      end else if (word[67:64] != 4'h2) begin
+      if (word[67:64] != 4'h2 && word[67:64] != 4'h3) begin
         if (gap > 0) begin
           gap--;
         end else begin
@@ -414,19 +414,138 @@ module carpinus_nms_tb;
     end
   endtask
 
+  // offer a random word on both ports before core_rst_n falls
+  task automatic prepare_fall();
+    logic [63:0] r;
+    r = next_random();
+    take_at_reset = !stall || early_take || r[0];
+    obj_out_ready = take_at_reset;
+    r = next_random();
+    box_in_valid = 1;
+    box_in_data = r;
+    box_in_cmd = r[0];
+  endtask
+
+  task automatic apply_fall(input int offset_ps);
+    east_meet = obj_out_valid === 1'b1 && obj_out_ready === 1'b1;
+    west_meet = box_in_valid === 1'b1 && box_in_ready === 1'b1;
+    east_at_reset = 0;
+    west_at_reset = 0;
+    core_rst_n = 0;
+    fall_pending = 0;
+    early_take = 0;
+    in_reset = 1;
+    reset_edges = 0;
+    waiting_ready = 0;
+    if (power_on)
+      $display("power-on: core_rst_n falls at %0d ps, before the first edge", offset_ps);
+    else
+      $display("cycle %0d: core_rst_n falls %0d ps after the edge, east valid %b ready %b, west valid %b ready %b, %0d words checked so far",
+               cycle, offset_ps, obj_out_valid, obj_out_ready, box_in_valid, box_in_ready, words_checked);
+  endtask
+
+  task automatic apply_rise(input int offset_ps);
+    core_rst_n = 1;
+    release_cycle = cycle;
+    last_take = cycle;
+    gap = 0;
+    offering = 0;
+    offer_next_word();
+    $display("cycle %0d: core_rst_n rises %0d ps after edge %0d of the reset", cycle, offset_ps, reset_edges);
+  endtask
+
+  // Decide at a rising edge whether core_rst_n falls or rises before the next one
+  task automatic plan_reset(output int kind, output int offset_ps);
+    logic [63:0] r;
+    logic [67:0] word;
+    kind = 0;
+    offset_ps = 0;
+    if (in_reset) begin
+      if (reset_edges == RESET_EDGES)
+        kind = 2;
+    end else if (!offering) begin
+      word = in_words[in_ptr];
+      if (word[67:64] == 4'h3 && cycle - last_take >= int'(word[15:0])) begin
+        r = next_random();
+
+        // In a quarter of the stall resets, take the held east word one edge
+        // early, so that the next word is offered at edge 1 and taken at edge 2.
+        if (stall && !early_take && r[1:0] == 2'b00) begin
+          early_take = 1;
+        end else begin
+          kind = 1;
+          in_ptr++;
+          case_marker = 1;
+          fall_pending = 1;
+        end
+      end
+    end
+    if (kind != 0)
+      offset_ps = draw_offset();
+  endtask
+
+  // drive every input after a falling edge
+  task automatic drive_inputs();
+    logic [63:0] r;
+
+    // drive random bus and scan data
+    for (int i = 0; i < 8; i++)
+      fbus_in_data[64*i +: 64] = next_random();
+    r = next_random();
+    fbus_in_side = r[31:0];
+    scan_in = r[47:32];
+    scan_en = 0;
+
+    // drive east-port backpressure
+    if (fall_pending || (in_reset && reset_edges < 2)) begin
+      obj_out_ready = take_at_reset;
+    end else if (early_take) begin
+      obj_out_ready = 1;
+    end else if (!stall || drain_left >= 0) begin
+      obj_out_ready = 1;
+    end else if (!offering && in_words[in_ptr][67:64] == 4'h3) begin
+      // Hold every east word while a reset is due, so that the reset meets a word on offer.
+      obj_out_ready = 0;
+    end else if (ready_burst > 0) begin
+      ready_burst--;
+      obj_out_ready = 0;
+    end else begin
+      r = next_random();
+      if (r[7:0] < 3)
+        ready_burst = 10 + int'(r[13:8]);
+      obj_out_ready = r[17:16] != 2'b00;
+    end
+
+    // offer random words while core_rst_n is low or about to fall
+    if (fall_pending || !core_rst_n) begin
+      r = next_random();
+      box_in_valid = 1;
+      box_in_data = r;
+      box_in_cmd = r[0];
+      return;
+    end
+    offer_next_word();
+  endtask
+
   // clock and run
   initial begin
+    int event_kind;
+    int event_ps;
+
     if (!$value$plusargs("case=%s", case_name))
       case_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 0;
     if (!$value$plusargs("stall=%d", stall))
       stall = 0;
+    if (!$value$plusargs("reset_takes=%d", reset_takes))
+      reset_takes = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.727;
     period_ps = int'(period_ns * 1000.0);
     random_state = 64'h5eed_0000_0000_0000 ^ 64'(seed);
-    $display("run: case %s seed %0d stall %0d period %0d ps", case_name, seed, stall, period_ps);
+    $display("run: case %s seed %0d stall %0d reset_takes %0d period %0d ps", case_name, seed, stall, reset_takes,
+             period_ps);
 
     cycle = 0;
     in_ptr = 0;
@@ -436,6 +555,11 @@ module carpinus_nms_tb;
     ready_burst = 0;
     last_take = 0;
     in_reset = 0;
+    power_on = 1;
+    fall_pending = 1;
+    case_marker = 0;
+    take_at_reset = 1;
+    early_take = 0;
     reset_edges = 0;
     waiting_ready = 0;
     release_cycle = 0;
@@ -451,6 +575,11 @@ module carpinus_nms_tb;
     frames_closed = 0;
     words_checked = 0;
     frame_cycles_max = 0;
+    resets_done = 0;
+    east_edge_words = '{0, 0};
+    west_edge_words = '{0, 0};
+    east_meets = 0;
+    west_meets = 0;
     bus_history_1 = '0;
     bus_history_2 = '0;
 
@@ -475,8 +604,9 @@ module carpinus_nms_tb;
     join_none
 
     // assert the power-on reset before the first edge
-    #(100ps);
-    enter_reset();
+    event_ps = 1 + draw_offset() % (period_ps - period_ps / 2 - 1);
+    #(event_ps * 1ps);
+    apply_fall(event_ps);
 
     forever begin
       @(posedge core_clk);
@@ -494,11 +624,47 @@ module carpinus_nms_tb;
         break;
       if (drain_left > 0)
         drain_left--;
-      @(negedge core_clk);
-      drive_inputs();
+
+      // Drive the inputs at the falling edge, and move core_rst_n at its own time inside the cycle.
+      plan_reset(event_kind, event_ps);
+      if (event_kind == 0) begin
+        @(negedge core_clk);
+        drive_inputs();
+      end else begin
+        fork
+          begin
+            @(negedge core_clk);
+            drive_inputs();
+          end
+          begin
+            if (event_kind == 1) begin
+              #(1ps);
+              prepare_fall();
+              #((event_ps - 1) * 1ps);
+              apply_fall(event_ps);
+            end else begin
+              #(event_ps * 1ps);
+              apply_rise(event_ps);
+            end
+          end
+        join
+      end
     end
 
     $display("%0d frames closed, %0d east words checked over %0d cycles", frames_closed, words_checked, cycle);
+    $display("%0d resets: east words taken at edges 1 and 2: %0d and %0d, west words lost: %0d and %0d, resets that met a word being taken: %0d east and %0d west",
+             resets_done, east_edge_words[1], east_edge_words[2], west_edge_words[1], west_edge_words[2],
+             east_meets, west_meets);
+    if (reset_takes) begin
+      if (east_meets == 0)
+        fail("no reset met an east word being taken");
+      if (west_meets == 0)
+        fail("no reset met a west word being taken");
+      if (east_edge_words[2] == 0)
+        fail("no east word was taken at edge 2 of a reset");
+      if (west_edge_words[2] == 0)
+        fail("no west word was taken at edge 2 of a reset");
+    end
     if (case_name == "workload" && !stall) begin
       if (frames_closed == 0)
         fail("no frame closed, so the throughput figure cannot be measured");
@@ -509,5 +675,25 @@ module carpinus_nms_tb;
     $display("BENCH PASS");
     $finish;
   end
+
+  // Check that the handshake outputs move only in the time step of a rising edge
+  always @(posedge core_clk) begin
+    last_rise = $realtime;
+    rise_seen = 1;
+  end
+
+  function automatic string edge_text();
+    if (!rise_seen)
+      return $sformatf("at %0.3f ns, before the first rising edge", $realtime);
+    return $sformatf("%0.3f ns after the rising edge at %0.3f ns", $realtime - last_rise, last_rise);
+  endfunction
+
+  always @(box_in_ready)
+    if ($realtime != last_rise)
+      fail($sformatf("box_in_ready became %b %s, between edges", box_in_ready, edge_text()));
+
+  always @(obj_out_valid)
+    if ($realtime != last_rise)
+      fail($sformatf("obj_out_valid became %b %s, between edges", obj_out_valid, edge_text()));
 
 endmodule

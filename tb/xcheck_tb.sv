@@ -51,6 +51,7 @@ module carpinus_nms_xcheck_tb;
 
   // run state
   int reset_edges;
+  int edges_in_reset;
   int cycle;
   bit released;
   bit bus_known;
@@ -65,7 +66,10 @@ module carpinus_nms_xcheck_tb;
   logic [64:0] pending [$];
 
   task automatic fail(input string message);
-    $display("cycle %0d after release: %s", cycle, message);
+    if (released)
+      $display("cycle %0d after release: %s", cycle, message);
+    else
+      $display("edge %0d of the reset: %s", edges_in_reset, message);
     $display("XCHECK FAIL");
     $error("%s", message);
     $finish;
@@ -180,9 +184,20 @@ module carpinus_nms_xcheck_tb;
     end
   end
 
-  // Check every rising edge from the first one in reset
+  // Check every rising edge from edge 3 of the reset, since the synchronizer
+  // holds the engine out of reset until then and its outputs are still unknown.
   always @(posedge core_clk) begin
-    if (core_rst_n === 1'b0 || released) begin
+    if (core_rst_n === 1'b0 || edges_in_reset > 0)
+      edges_in_reset++;
+    if (edges_in_reset == 3)
+      $display("edge 3 of the reset: engine in reset, checking outputs from here on");
+    if (edges_in_reset >= 3 && edges_in_reset <= RESET_EDGES + 2) begin
+      if (box_in_ready !== 1'b0)
+        fail($sformatf("box_in_ready is %b while the engine is in reset", box_in_ready));
+      if (obj_out_valid !== 1'b0)
+        fail($sformatf("obj_out_valid is %b while the engine is in reset", obj_out_valid));
+    end
+    if (edges_in_reset >= 3) begin
       if ($isunknown(box_in_ready))
         fail($sformatf("box_in_ready is %b", box_in_ready));
       if ($isunknown(obj_out_valid))
