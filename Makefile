@@ -235,3 +235,77 @@ unit:
 	$(call run_unit,loop,$(UNIT_DIR)/loop,$(UNIT_LOOP_FILES),-G LANES=$(LANES),PASS)
 	python3 tb/unit/gen_track_vectors.py --out $(UNIT_DIR)/track
 	$(call run_unit,track,$(UNIT_DIR)/track/track_vectors.txt,$(UNIT_TRACK_FILES),,TRACK PASS)
+
+# Run a script of flow/ in the flow's setting on the final database.
+# Arguments: script, log name, further variables.
+flow_session = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
+	VIEWS_DIR=$(VIEWS_DIR) $(3)
+
+# Load one corner's Liberty alone, SS or FF.
+corner_vars = CORNERS=$(if $(filter FF,$(1)),fast,slow) VIEW_CORNER=$(1)
+
+# hand-off views
+VIEWS_DIR = $(abspath $(BUILD))/views
+VIEW_CORNERS = SS FF
+VIEWS = $(addprefix $(VIEWS_DIR)/carpinus_nms,.gds .lef .v _func.sdc _shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
+
+.PHONY: views clock-report rf-report
+
+views: $(VIEWS)
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(RESULTS)/6_final.def
+
+$(VIEWS_DIR)/carpinus_nms.gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $@
+
+$(VIEWS_DIR)/carpinus_nms.v: $(FINAL_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.v $@
+
+$(VIEWS_DIR)/carpinus_nms.lef: $(FINAL_GDS) flow/abstract.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(call flow_session,abstract,abstract)
+
+# wires and timing model of one corner, in a session of its own
+$(VIEWS_DIR)/carpinus_nms_%.spef $(VIEWS_DIR)/carpinus_nms_%.lib: $(FINAL_GDS) flow/views.tcl \
+		flow/carpinus_nms_model.sdc constraints/carpinus_nms_func.sdc
+	mkdir -p $(VIEWS_DIR)
+	$(call flow_session,views,views_$*,$(call corner_vars,$*))
+
+# each mode's constraints, resolved against the tree at SS
+$(VIEWS_DIR)/carpinus_nms_%.sdc: constraints/carpinus_nms_%.sdc $(VIEWS_DIR)/carpinus_nms_SS.spef \
+		flow/mode_sdc.tcl
+	$(call flow_session,mode_sdc,mode_sdc_$*,$(call corner_vars,SS) FLOW_MODE=$*)
+
+# clock tree and port-register skew, one session a corner
+clock-report: $(VIEWS_DIR)/carpinus_nms_SS.spef $(VIEWS_DIR)/carpinus_nms_FF.spef flow/clock_report.tcl
+	$(call flow_session,clock_report,clock_report_SS,$(call corner_vars,SS))
+	$(call flow_session,clock_report,clock_report_FF,$(call corner_vars,FF))
+
+# register file placement and read paths at SS
+rf-report: $(VIEWS_DIR)/carpinus_nms_SS.spef flow/rf_report.tcl
+	$(call flow_session,rf_report,rf_report_SS,$(call corner_vars,SS))
+
+# Rebuild to GDS, then run the whole sign-off, the project's own checks and the
+# views. Every step runs, and the target fails if any of them failed. The sign-off
+# passes with SIGNOFF PASS, or with SIGNOFF OPEN where every miss is pending.
+SIGNOFF_OUT = $(abspath $(BUILD))/signoff/whole
+OWN_CHECKS = scan-flush xcheck gated-share slvt-share check-floorplan check-flow clock-report rf-report views
+
+.PHONY: signoff
+
+signoff: final
+	@failed=""; \
+	mkdir -p $(dir $(SIGNOFF_OUT)); \
+	echo "signoff: whole sign-off into $(SIGNOFF_OUT)"; \
+	signoff run signoff/carpinus_nms.toml -j 8 --out $(SIGNOFF_OUT) -D build=$(BUILD) \
+		2>&1 | tee $(SIGNOFF_OUT).log || failed=" sign-off"; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
+	echo "$$verdict" | grep -Eq '^SIGNOFF (PASS|OPEN)' || failed=" sign-off"; \
+	for check in $(OWN_CHECKS); do \
+		echo "signoff: make $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS, every own check and view passes, and the sign-off gave $$verdict"

@@ -25,7 +25,11 @@ if {![info exists carpinus_scan_free]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists carpinus_inputs_undriven]} {
+    # The timing models' SDC sets carpinus_inputs_undriven, because write_timing_model
+    # would count the clock port's driving cell into every arc of the model.
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # port budgets count from the mean clock arrival at the registers

@@ -8,9 +8,8 @@ from its north edge to its south edge. The port functions are defined in
 *Carpinus-NMS interface*, and the design in *Carpinus-NMS specification*.
 These notes give what you need to place, connect, time and power the macro.
 
-**This is a first draft.** The design routes, but the whole sign-off has not
-been run, and no view has been handed over yet. Figures below are budgets or
-planned values unless they name a run.
+**The macro is not signed off yet.** The open items are listed in the
+README. Figures below are budgets or planned values unless they name a run.
 
 Outline and pins
 ----------------
@@ -130,32 +129,127 @@ Until the chains are stitched, ``scan_out`` is 0.
 Views
 -----
 
-These views are built by ``make`` from a tagged checkout, all from one
-sign-off run.
+``make views`` writes the hand-off views of the final layout into
+``build/views/`` and checks each of them. Every view is taken from the routed
+and filled database of one build, and ``make signoff`` writes them after the
+whole sign-off of that same build, so the views and the sign-off report
+describe one layout.
 
-===========  ============================================================
-View         Content
-===========  ============================================================
-GDS          full layout, SRAMs and cells merged
-LEF          abstract with pins, obstructions and the M9 supply pins
-Liberty SS   timing model at SS (0.63 V, 100 C)
-Liberty FF   timing model at FF
-netlist      routed Verilog netlist
-SPEF         extracted parasitics of the routed macro
-SDC          constraints for ``func`` and ``shift``
-===========  ============================================================
+============================  ===============  ==========================================
+File                          Corner           Content
+============================  ===============  ==========================================
+``carpinus_nms.gds``                           full layout, cells and wiring merged
+``carpinus_nms.lef``                           abstract with port pins, supply pins and
+                                               obstructions
+``carpinus_nms_SS.lib``       SS, 0.63 V,      timing model of ``func``
+                              100 C
+``carpinus_nms_FF.lib``       FF, 0.77 V, 0 C  timing model of ``func``
+``carpinus_nms.v``                             routed Verilog netlist
+``carpinus_nms_SS.spef``      SS               extracted parasitics
+``carpinus_nms_FF.spef``      FF               extracted parasitics
+``carpinus_nms_func.sdc``     SS tree          constraints of ``func`` (727 ps)
+``carpinus_nms_shift.sdc``    SS tree          constraints of ``shift`` (5 ns)
+============================  ===============  ==========================================
 
-The kit's SRAM timing models are typical only, so the SRAM arcs in both
-Liberty views are estimates.
+The check requires every port of the macro in the LEF, both Liberty models,
+both SPEF files and the netlist, with its direction, and each LEF pin on its
+edge as given under Outline and pins. It also requires the FF model to be
+faster than the SS model, both in its clock tree and in its clock-to-output
+delays.
 
-Not yet done
-------------
+Layout and abstract
+~~~~~~~~~~~~~~~~~~~
 
-**Later work.** None of the following exists yet, and no view above has been
-built:
+The GDS is the flow's merged layout, with the top cell ``carpinus_nms`` of
+273.24 x 183.60 um. The kit's SRAMs have no layout, so the GDS holds the cells
+``fakeram_256x64`` (17 placements) and ``fakeram7_64x256`` (1 placement)
+empty. You must merge the memories' own layout into these cells for the chip.
+The sign-off's DRC and LVS take the kit's SRAMs as black boxes, whose pins
+and the spacing to their metal are checked.
 
-* scan stitching and the scan shift simulation,
-* the clock tree and its insertion delay,
-* routing, extraction and the SPEF,
-* sign-off, including IR drop and power,
-* the outline, which is fixed at RTL freeze.
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``. It
+has the outline as ``SIZE``, one pin for each port bit and the supply pins
+``VDD`` and ``VSS``, and it obstructs the whole outline on M1 to M9, so no
+wire of yours can cross the macro.
+
+==========================  ======  ==========================================
+Pins                        Layer   Place
+==========================  ======  ==========================================
+west ports                  M4      67 to 117 um from the south edge
+east ports                  M4      68 to 116 um from the south edge
+``fbus_in_*`` (north)       M7      84.35 to 188.64 um from the west edge
+``fbus_out_*`` (south)      M7      the same window as north
+``VDD``, ``VSS``            M9      13 straps each, 1.6 um wide, the full
+                                    height of the core
+==========================  ======  ==========================================
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in a session of its own, in
+which only that corner's Liberty is loaded, from the routed database with
+that corner's SPEF and a propagated clock. With several corners loaded, the
+fast model would get the slow clock-to-output delays and hide hold misses at
+your level. The constraints are those of ``func`` with every input left
+undriven, the clock included, because ``write_timing_model`` counts the
+clock port's driving cell into every arc. The arcs are tables over input
+slew and output load, so your own drivers and loads apply.
+
+The models contain the setup and hold checks of every input against the
+rising edge of ``core_clk``, the clock-to-output arcs of every output, and the
+clock tree delay from ``core_clk`` to the registers. The setup and hold
+checks include the 5% OCV derates of sign-off but not the clock uncertainty,
+so you must add your own. The minimum period does include the 25 ps setup
+uncertainty.
+
+==========================================  =========  =========
+Figure (ps)                                 SS         FF
+==========================================  =========  =========
+mean clock arrival at the registers         276.4      170.7
+clock tree path, at zero input slew         218 - 298  136 - 178
+mean clock-to-output, least slew and load   407.0      241.0
+minimum period                              701.6      413.2
+==========================================  =========  =========
+
+These figures were measured on a final build of commit 53512fe. The mean
+arrival is the one that the port budgets count from (see Port budgets).
+
+Note the following when you use the models:
+
+* They describe ``func`` alone. ``scan_en`` is held at 0 there, so it has no
+  arc, and scan shift is not modelled. Time scan shift at the top with the
+  netlist, the SPEF and ``carpinus_nms_shift.sdc``.
+* ``core_rst_n`` has a setup check and no hold check, because the reset is
+  asynchronous at the pin. The constraints bound its wire to 360 ps.
+* The kit's SRAM views are typical only (0.7 V, 25 C), and both models use
+  them with a derate of 10% each way. No port path reaches an SRAM pin, so
+  the port arcs do not depend on them, but the minimum period rests on these
+  views and is an estimate.
+
+Netlist and parasitics
+~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist is the flow's final netlist of the routed design. It is flat, its
+instance names keep the unit path (``g_lane[2].u_lane...``) as escaped
+identifiers, and the SRAMs appear as instances of ``fakeram_256x64`` and
+``fakeram7_64x256``. It has no tap, filler or decap cells and no supply
+pins, so use the GDS for LVS.
+
+Both SPEF files are extracted from the final database with the kit's
+extraction rules and via resistances, each in the session of its model. The
+kit has one set of extraction rules, so the SS and FF files carry the same
+values, to a few parts per million. The sign-off extracts its own parasitics, so its slack can differ
+from a timing run on these files by a few ps.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints of each mode count the port budgets from the mean
+clock arrival at the registers, through a helper script of the sign-off. The
+views hold them resolved instead: each mode's constraints were read on the
+final layout after the clock tree at SS and written out whole with
+``write_sdc``, so they need no other file. Every port delay refers, through
+``-reference_pin``, to the clock pin of the register whose arrival lies
+nearest the mean. Times are in ps and capacitances in fF. Use these files
+with the netlist and the SPEF to time the macro alone; at your level the
+Liberty models take their place.

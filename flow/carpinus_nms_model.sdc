@@ -1,0 +1,6 @@
+# Carpinus-NMS timing model constraints
+
+# Leave every input undriven, the clock included. The model's arcs are tables over
+# input slew, so the integrator's own drivers apply at the top.
+set carpinus_inputs_undriven 1
+source $::env(PROJECT_ROOT)/constraints/carpinus_nms_func.sdc
