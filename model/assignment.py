@@ -3,15 +3,15 @@
 INFINITE = 1 << 40
 
 
-def minimum_total(cost, rows, columns):
-    """Return (total, chosen columns) of a least-cost assignment of rows to columns.
+def shortest_paths(cost, rows, columns):
+    """Return (owner, row prices, column prices) of a least-cost assignment.
 
-    Every row gets a different column, so len(rows) must not exceed len(columns).
+    owner[k] is the position in rows of the row on columns[k], or -1. Every
+    edge of the result has cost = row price + column price, and no edge has
+    less, so the prices are an optimal dual.
     """
     count = len(rows)
     width = len(columns)
-    if count == 0:
-        return 0, []
     if count > width:
         raise ValueError("more rows than columns")
 
@@ -68,6 +68,19 @@ def minimum_total(cost, rows, columns):
             if row == start:
                 break
             column = swap
+    return owner, row_price, column_price
+
+
+def minimum_total(cost, rows, columns):
+    """Return (total, chosen columns) of a least-cost assignment of rows to columns.
+
+    Every row gets a different column, so len(rows) must not exceed len(columns).
+    """
+    count = len(rows)
+    width = len(columns)
+    if count == 0:
+        return 0, []
+    owner, _, _ = shortest_paths(cost, rows, columns)
 
     chosen = [0] * count
     for index in range(width):

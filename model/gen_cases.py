@@ -9,7 +9,7 @@ import sys
 import time
 
 from carpinus_model import Engine, make_box, box_iou, centre_band, DEFAULT_BAND_ROWS, TRACKS
-from assignment import lexicographic_assignment
+from assignment import lexicographic_assignment, shortest_paths
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_OUTPUT = os.path.join(HERE, "..", "tests", "cases")
@@ -353,6 +353,258 @@ def mirrored_tracks(cost, count):
     return [TRACKS - 1 - track for track in result]
 
 
+# Survivors that share one track leave the other survivors at cost 255, and
+# the least total then holds only while the shared track stays matched.
+
+SHARED_CLASS = 1
+FILLER_CLASS = 3
+
+
+def tight_walk(cost, count):
+    """Survivors in order take the lowest tight track that leaves a tight matching for the rest.
+
+    This is the tie pass without the rule that every track of negative
+    potential stays matched, and it can lose the least total.
+    """
+    _, row_price, column_price = shortest_paths(cost, list(range(count)), list(range(TRACKS)))
+    tight = [[cost[row][track] == row_price[row] + column_price[track] for track in range(TRACKS)]
+             for row in range(count)]
+
+    def matched(rows, taken):
+        owner = {}
+
+        def place(row, seen):
+            for track in range(TRACKS):
+                if tight[row][track] and track not in taken and track not in seen:
+                    seen.add(track)
+                    if track not in owner or place(owner[track], seen):
+                        owner[track] = row
+                        return True
+            return False
+
+        return all(place(row, set()) for row in rows)
+
+    result = []
+    for survivor in range(count):
+        for track in range(TRACKS):
+            if not tight[survivor][track] or track in result:
+                continue
+            if matched(range(survivor + 1, count), set(result) | {track}):
+                result.append(track)
+                break
+    return result
+
+
+def negative_columns(cost, count):
+    _, _, column_price = shortest_paths(cost, list(range(count)), list(range(TRACKS)))
+    return [track for track in range(TRACKS) if column_price[track] < 0]
+
+
+def filler_box(index, klass=FILLER_CLASS):
+    """A box far from the shared tracks, one place for each track index."""
+    x0 = 60 + 120 * index
+    return (x0, 3500, x0 + 80, 3580, klass)
+
+
+def widened(box, side, amount):
+    x0, y0, x1, y1 = box
+    return {"left": (x0 - amount, y0, x1, y1), "right": (x0, y0, x1 + amount, y1),
+            "up": (x0, y0 - amount, x1, y1), "down": (x0, y0, x1, y1 + amount)}[side]
+
+
+def shifted(box, dx, dy):
+    return (box[0] + dx, box[1] + dy, box[2] + dx, box[3] + dy)
+
+
+def lay_tracks(case, camera, layout):
+    """Clear the camera and start track k from layout[k], a box and class."""
+    case.clear(camera)
+    words = [make_box(x0, y0, x1, y1, 250 - index, klass)
+             for index, (x0, y0, x1, y1, klass) in enumerate(layout)]
+    record = case.frame(camera, words)
+    expect(record["new"] == len(layout), "track layout not started in order")
+
+
+def shared_frame(case, camera, boxes, want=None):
+    """A frame of survivors of the shared class in the given order, scores falling."""
+    words = [make_box(*box, 250 - 6 * index, SHARED_CLASS) for index, box in enumerate(boxes)]
+    record = case.frame(camera, words)
+    expect(record["survivors"] == len(boxes), "shared-track survivor suppressed")
+    if want is not None:
+        expect(record["assigned"] == want, "shared-track assignment %r, want %r" % (record["assigned"], want))
+    return record
+
+
+SHARED_OFFSETS = (("widen", "right", 65), ("widen", "left", 65), ("widen", "down", 65), ("widen", "up", 65),
+                  ("shift", 20, 0), ("shift", -20, 0), ("shift", 0, 20), ("shift", 20, 20),
+                  ("shift", -20, -20), ("widen", "right", 30))
+
+
+def shared_draw(rng):
+    """Track layout and survivor boxes of one random shared-track frame."""
+    width = rng.randint(6, 16)
+    layout = [filler_box(index, rng.choice((FILLER_CLASS, SHARED_CLASS))) for index in range(width)]
+    left = rng.randint(200, 2600)
+    top = rng.randint(100, 2800)
+    centres = [(left, top)]
+    for _ in range(rng.randint(0, 2)):
+        base = rng.choice(centres)
+        centres.append((base[0] + rng.choice((-60, -40, 40, 60)), base[1] + rng.choice((-40, 0, 40))))
+    places = rng.sample(range(width // 2, width), len(centres))
+    for place, (x0, y0) in zip(places, centres):
+        layout[place] = (x0, y0, x0 + 100, y0 + 100, SHARED_CLASS)
+    boxes = []
+    for _ in range(min(6, len(centres) + rng.randint(1, 3))):
+        x0, y0 = rng.choice(centres)
+        kind, first, second = rng.choice(SHARED_OFFSETS)
+        box = (x0, y0, x0 + 100, y0 + 100)
+        boxes.append(widened(box, first, second) if kind == "widen" else shifted(box, first, second))
+    return layout, boxes
+
+
+def shared_cost(layout, boxes, gate=64):
+    cost = []
+    for box in boxes:
+        row = [255] * TRACKS
+        for index, track in enumerate(layout):
+            overlap = box_iou(box, track[:4])
+            if track[4] == SHARED_CLASS and overlap >= gate:
+                row[index] = 255 - overlap
+        cost.append(row)
+    return cost
+
+
+def tie_shared(case):
+    rng = random.Random(131)
+    for klass in (SHARED_CLASS, FILLER_CLASS):
+        case.threshold(klass, 255)
+    shared = (1000, 500, 1100, 600)
+    sides = ("right", "left", "down", "up")
+    lost = 0
+
+    # review case: tracks 0 to 4 at cost 255 by class or by place, track 5 shared at cost 100
+    layout = [filler_box(index, (FILLER_CLASS, SHARED_CLASS)[index % 2]) for index in range(5)]
+    lay_tracks(case, 0, layout + [shared + (SHARED_CLASS,)])
+    boxes = [widened(shared, side, 65) for side in sides[:2]]
+    record = shared_frame(case, 0, boxes, want=[0, 5])
+    expect([row[5] for row in record["cost"]] == [100, 100], "review shared costs")
+    expect(record["matches"] == 1 and record["new"] == 1, "review shared counts")
+    lost += tight_walk(record["cost"], 2) != record["assigned"]
+
+    # three survivors on track 5
+    lay_tracks(case, 1, layout + [shared + (SHARED_CLASS,)])
+    record = shared_frame(case, 1, [widened(shared, side, 65) for side in sides[:3]], want=[0, 1, 5])
+    lost += tight_walk(record["cost"], 3) != record["assigned"]
+
+    # the shared track at 0, 17 and 31
+    for camera, index, count in ((2, 0, 2), (3, 17, 2), (4, 31, 3)):
+        layout = [filler_box(other) for other in range(index)]
+        lay_tracks(case, camera, layout + [shared + (SHARED_CLASS,)])
+        want = list(range(count - 1)) + [index] if index else [0] + list(range(1, count))
+        record = shared_frame(case, camera, [widened(shared, side, 65) for side in sides[:count]], want=want)
+        lost += tight_walk(record["cost"], count) != record["assigned"]
+    expect(case.engine.log[-1]["new"] == 0, "survivors tracked with every track live")
+
+    # two shared tracks, survivors alternating between them
+    other = shifted(shared, 1500, 0)
+    layout = [filler_box(index) for index in range(10)]
+    layout[3] = shared + (SHARED_CLASS,)
+    layout[9] = other + (SHARED_CLASS,)
+    lay_tracks(case, 5, layout)
+    boxes = [widened(shared, "right", 65), widened(other, "left", 65),
+             widened(shared, "down", 65), widened(other, "up", 65)]
+    record = shared_frame(case, 5, boxes, want=[0, 1, 3, 9])
+    lost += tight_walk(record["cost"], 4) != record["assigned"]
+
+    # two overlapping shared tracks, with survivors between them at unequal costs
+    near = shifted(shared, 60, 0)
+    layout = [filler_box(index) for index in range(8)]
+    layout[2] = shared + (SHARED_CLASS,)
+    layout[6] = near + (SHARED_CLASS,)
+    lay_tracks(case, 6, layout)
+    boxes = [shifted(shared, 30, 0), widened(shared, "left", 65), widened(near, "right", 65),
+             shifted(shared, 20, 0)]
+    record = shared_frame(case, 6, boxes)
+    lost += tight_walk(record["cost"], 4) != record["assigned"]
+    directed = 7
+
+    # Random frames of two to six survivors around one to three shared tracks,
+    # with repeating offsets so that costs tie, above live tracks at cost 255.
+    # Two frames in three are drawn again until a plain tight walk gets them wrong.
+    frames = 24
+    negative = 0
+    for trial in range(frames):
+        camera = trial % 8
+        for _ in range(200):
+            layout, boxes = shared_draw(rng)
+            cost = shared_cost(layout, boxes)
+            if trial % 3 == 2 or tight_walk(cost, len(boxes)) != lexicographic_assignment(cost, len(boxes), TRACKS):
+                break
+        lay_tracks(case, camera, layout)
+        record = shared_frame(case, camera, boxes)
+        expect(record["cost"] == cost, "shared-track costs differ from the draw")
+        count = record["survivors"]
+        negative += negative_columns(record["cost"], count) != []
+        lost += tight_walk(record["cost"], count) != record["assigned"]
+    expect(lost >= directed - 2 + 2 * frames // 3, "too few shared-track frames that a plain tight walk gets wrong")
+
+    for klass in (SHARED_CLASS, FILLER_CLASS):
+        case.threshold(klass, 128)
+    return "%d of %d shared-track frames lose the least total under a plain tight walk, " \
+           "%d of %d random ones have a track of negative potential" % (lost, directed + frames,
+                                                                         negative, frames)
+
+
+def tie_sweep(case):
+    """Two survivors share each track in turn, with every track of the camera live."""
+    rng = random.Random(132)
+    camera = 2
+    grid = [(100 + 480 * (track % 8), 2000 + 480 * (track // 8)) for track in range(TRACKS)]
+    tracks = [(x0, y0, x0 + 100, y0 + 100) for x0, y0 in grid]
+    lay_tracks(case, camera, [box + (SHARED_CLASS,) for box in tracks])
+
+    # The other 30 survivors sit exactly on their tracks. The second survivor of the
+    # pair reaches the shared track through the first, and one of the two ends on the
+    # track left over, at cost 255, so nothing starts.
+    for shared in range(TRACKS):
+        spare = (shared + 16) % TRACKS
+        boxes = [tracks[track] for track in range(TRACKS) if track not in (shared, spare)]
+        pair = rng.sample(("right", "left", "down", "up"), 2)
+        for side in pair:
+            boxes.insert(rng.randint(0, len(boxes)), widened(tracks[shared], side, 65))
+        record = shared_frame(case, camera, boxes)
+        first, second = sorted(index for index, box in enumerate(boxes) if box not in tracks)
+        want = (min(shared, spare), max(shared, spare))
+        expect((record["assigned"][first], record["assigned"][second]) == want, "shared sweep at %d" % shared)
+        expect(record["matches"] == 31 and record["new"] == 0, "shared sweep counts at %d" % shared)
+
+
+def tie_moved_root(case):
+    """A survivor that the search leaves on a higher track moves down to a shared one.
+
+    S0 costs the same on tracks low and high, and S1 the same on low and spare,
+    where low < high < spare. The search gives low to S1 and high to S0, and the
+    tie pass must hand low to S0 by moving S1 to spare, which carries its tight
+    row there for its own turn. Spare takes every track from 2 to 31.
+    """
+    rng = random.Random(133)
+    shared = (1000, 500, 1100, 600)
+    triples = [(23, 30, 31)]
+    for spare in range(2, TRACKS):
+        low = rng.randrange(0, spare - 1)
+        triples.append((low, rng.randrange(low + 1, spare), spare))
+    for index, (low, high, spare) in enumerate(triples):
+        camera = index % 8
+        layout = [filler_box(index) for index in range(spare + 1)]
+        layout[low] = shared + (SHARED_CLASS,)
+        layout[high] = shifted(shared, 60, 0) + (SHARED_CLASS,)
+        layout[spare] = shifted(shared, -60, 0) + (SHARED_CLASS,)
+        lay_tracks(case, camera, layout)
+        record = shared_frame(case, camera, [shifted(shared, 30, 0), shifted(shared, -30, 0)], want=[low, spare])
+        owner, _, _ = shortest_paths(record["cost"], [0, 1], list(range(TRACKS)))
+        expect(owner[high] == 0 and owner[low] == 1, "search does not leave S0 on track %d" % high)
+
+
 def case_ties():
     case = Case("ties", seed=13)
     rng = case.random
@@ -380,7 +632,15 @@ def case_ties():
     case.gate(64)
     for klass in (2, 5):
         case.threshold(klass, 128)
-    case.note = "%d of %d grid frames have more than one least-total assignment" % (ambiguous, trials)
+    shared = tie_shared(case)
+    for klass in (SHARED_CLASS, FILLER_CLASS):
+        case.threshold(klass, 255)
+    tie_sweep(case)
+    tie_moved_root(case)
+    for klass in (SHARED_CLASS, FILLER_CLASS):
+        case.threshold(klass, 128)
+    case.note = "%d of %d grid frames have more than one least-total assignment\n    %s" % (
+        ambiguous, trials, shared)
     return case
 
 
@@ -460,7 +720,76 @@ def case_tracks():
         expect(record["new"] == 0, "new track started with none free")
     record = case.frame(5, [moved(word, 6, 3) for word in scene[:28]] + fresh)
     expect(record["new"] == 4, "freed tracks not reused")
+
+    tracks_expire_full(case, rng, other)
     return case
+
+
+def full_grid(klass):
+    """32 separate boxes, the one for track k with score 250 - k."""
+    words = []
+    for index in range(TRACKS):
+        x0 = 100 + 400 * (index % 8)
+        y0 = 200 + 600 * (index // 8)
+        words.append(make_box(x0, y0, x0 + 150, y0 + 120, 250 - index, klass, index % 16))
+    return words
+
+
+def expect_words(case, tracks, message):
+    """The frame's object words are for exactly these tracks."""
+    words = case.outputs[-len(tracks) - 1:]
+    got = [int(line[1:], 16) >> 3 & 0x1F for line in words[:-1]]
+    expect(got == tracks and all(line[0] == "0" for line in words[:-1]) and words[-1][0] == "1", message)
+
+
+def tracks_expire_full(case, rng, other):
+    """Free a track in a frame that starts with all 32 tracks live."""
+    klass = 12
+
+    # all 32 tracks of camera 1 live, track 7 unmatched in three frames
+    case.clear(1)
+    grid = full_grid(klass)
+    record = case.frame(1, grid)
+    expect(record["new"] == 32, "full grid not started")
+    rest = [word for index, word in enumerate(grid) if index != 7]
+    for step in range(3):
+        record = case.frame(1, [moved(word, step + 1, -step) for word in rest])
+        expect(record["matches"] == 31 and case.engine.tracks[1][7].unmatched == step + 1, "track 7 aging")
+
+    # Track 7 reaches its limit while one survivor is unmatched, which finds no
+    # track that was free when the assignment began, so nothing starts.
+    stranger = make_box(3500, 3700, 3620, 3800, 201, klass, 5)
+    record = case.frame(1, [moved(word, 4, -3) for word in rest] + [stranger])
+    expect(record["survivors"] == 32 and record["matches"] == 31 and record["new"] == 0,
+           "expiring track 7 taken in its own frame")
+    expect(case.engine.tracks[1][7] is None, "track 7 not freed")
+    expect_words(case, [track for track in range(TRACKS) if track != 7], "object words of the expiry frame")
+
+    # start track 7 in the camera's next frame, confidence floor(201 / 2)
+    case.frame(4, [moved(word, 9, 9) for word in other])
+    record = case.frame(1, [moved(word, 5, -4) for word in rest] + [stranger])
+    expect(record["new"] == 1 and case.engine.tracks[1][7].confidence == 100, "track 7 not started again")
+    expect(record["matches"] == 31, "full grid lost a match")
+    expect_words(case, list(range(TRACKS)), "object words of the restart frame")
+
+    # Track 20 is freed a frame before track 7 expires. Of two unmatched
+    # survivors the first takes track 20 and the second is not tracked.
+    case.clear(0)
+    record = case.frame(0, grid)
+    expect(record["new"] == 32, "full grid not started")
+    keep = [word for index, word in enumerate(grid) if index not in (7, 20)]
+    case.frame(0, [word for index, word in enumerate(grid) if index != 20])
+    for step in range(3):
+        case.frame(0, [moved(word, step - 1, step) for word in keep])
+    expect(case.engine.tracks[0][20] is None and case.engine.tracks[0][7].unmatched == 3, "track 20 before 7")
+    first = make_box(3300, 3650, 3420, 3780, 255, klass, 1)
+    second = make_box(3700, 3650, 3800, 3780, 77, klass, 2)
+    record = case.frame(0, keep + [first, second])
+    expect(record["new"] == 1 and case.engine.tracks[0][20].confidence == 127, "first stranger not on track 20")
+    expect(case.engine.tracks[0][7] is None, "track 7 not freed")
+    record = case.frame(0, keep + [moved(first, 2, 2), second])
+    expect(record["new"] == 1 and record["matches"] == 31 and case.engine.tracks[0][7].confidence == 38,
+           "second stranger not on track 7")
 
 
 # limits
@@ -773,6 +1102,12 @@ def lane_probe(kind, rank, keep, rng):
         apart = abs(centre_band(kept[1], kept[3], DEFAULT_BAND_ROWS) - band)
         if iou > 0 and (apart >= 2 if kind == "distant" else apart <= 1):
             break
+    return probe_around(kind, kept, candidate, rank, keep, rng)
+
+
+def probe_around(kind, kept, candidate, rank, keep, rng):
+    iou = box_iou(kept, candidate)
+    band = centre_band(candidate[1], candidate[3], DEFAULT_BAND_ROWS)
     fillers = []
     for index in range(rank):
         filler_band = min(7, max(0, band + rng.randint(-1, 1)))
@@ -814,19 +1149,8 @@ def crowd_boxes(scale, rng):
     return boxes
 
 
-def case_lanes():
-    """Each pair at every rank, with its class threshold at its IoU and one below."""
-    case = Case("lanes", seed=17)
-    rng = case.random
-    probes = [lane_probe(kind, rank, keep, rng)
-              for kind in LANE_KINDS for rank in range(LANE_RANKS) for keep in (True, False)]
-    probes += [lane_probe(kind, rank, keep, rng)
-               for kind in LANE_DEEP_KINDS for rank in LANE_DEEP_RANKS for keep in (True, False)]
-    probes += [lane_probe(rng.choice(LANE_KINDS[:-1]), rank, rng.random() < 0.5, rng)
-               for rank in range(14, 31)]
-    rng.shuffle(probes)
-
-    # pack the probes into frames of at most 31 survivors, so that no candidate is discarded
+def lane_probe_frames(case, probes, first_class, rng):
+    """Run probes in frames of at most 31 survivors, so that no candidate is discarded."""
     frames = []
     current = []
     for probe in probes:
@@ -838,7 +1162,6 @@ def case_lanes():
     frames.append(current)
 
     # rotate the classes so that every class threshold decides some probes
-    first_class = 0
     for index, frame in enumerate(frames):
         camera = index % 8
         words = []
@@ -855,6 +1178,51 @@ def case_lanes():
         record = case.frame(camera, words)
         want = sum(probe_survivors(probe) for probe in frame)
         expect(record["survivors"] == want, "lane probe decided against its threshold")
+    return first_class, len(frames)
+
+
+# Kept box and candidate pairs whose widths, heights and overlaps set the carry-save
+# nodes of the three area products that the other probes leave unset. They were
+# picked greedily from random pairs by flipping each node of the counter tree in
+# turn and keeping the pairs whose IoU then moved.
+LANE_PRODUCT_PAIRS = (
+    ((0, 60, 3000, 2406), (0, 158, 1988, 1494)),
+    ((0, 75, 2621, 1048), (192, 188, 2698, 986)),
+    ((0, 357, 1500, 1798), (0, 301, 1789, 3000)),
+    ((0, 241, 2240, 1296), (145, 326, 2496, 1199)),
+    ((2474, 658, 2640, 911), (2481, 718, 2650, 1020)),
+    ((1651, 14, 1702, 77), (1653, 0, 1692, 57)),
+    ((488, 1087, 1505, 1778), (355, 1080, 1881, 1878)),
+    ((0, 18, 3000, 1028), (0, 20, 2628, 722)),
+    ((1821, 1124, 1844, 1170), (1811, 1101, 1858, 1210)),
+    ((0, 690, 1524, 2517), (13, 800, 1360, 1769)),
+    ((1029, 1323, 1396, 1546), (1155, 1381, 1374, 1470)),
+    ((132, 311, 2297, 1777), (529, 356, 2542, 1804)),
+)
+
+
+def case_lanes():
+    """Each pair at every rank, with its class threshold at its IoU and one below."""
+    case = Case("lanes", seed=17)
+    rng = case.random
+    probes = [lane_probe(kind, rank, keep, rng)
+              for kind in LANE_KINDS for rank in range(LANE_RANKS) for keep in (True, False)]
+    probes += [lane_probe(kind, rank, keep, rng)
+               for kind in LANE_DEEP_KINDS for rank in LANE_DEEP_RANKS for keep in (True, False)]
+    probes += [lane_probe(rng.choice(LANE_KINDS[:-1]), rank, rng.random() < 0.5, rng)
+               for rank in range(14, 31)]
+    rng.shuffle(probes)
+
+    first_class, count = lane_probe_frames(case, probes, 0, rng)
+
+    # Run the carry-save pairs through every lane at both thresholds.
+    pinned = random.Random(172)
+    extra = [probe_around("product", kept, candidate, rank, keep, pinned)
+             for kept, candidate in LANE_PRODUCT_PAIRS for rank in range(LANE_RANKS) for keep in (True, False)]
+    pinned.shuffle(extra)
+    first_class, more = lane_probe_frames(case, extra, first_class, pinned)
+    probes += extra
+    count += more
 
     # Keep every box of a crowd with the threshold at the largest pairwise IoU, so that
     # an IoU that comes out too high in any lane suppresses a box.
@@ -909,10 +1277,43 @@ def case_lanes():
         expect(record["survivors"] == 32, "dense frame lost a survivor")
     case.gate(64)
 
+    lane_band_sweep(case)
+
     case.note = "%d pairs at IoU from %d to %d, %d crowd pairs, in %d frames" % (
         len(probes), min(probe["iou"] for probe in probes), max(probe["iou"] for probe in probes),
-        pairs, len(frames) + 27)
+        pairs, count + 29)
     return case
+
+
+def lane_band_sweep(case):
+    """Each kept entry with candidates in its own band and a neighbour, at threshold 0.
+
+    Entry e holds a tall box in band b (1 to 6), and two small candidates inside it
+    come later, one in band b and one in the neighbouring band on the side away
+    from b with its lowest bit flipped. Both must be suppressed, by entry e alone,
+    so a band of entry e stored with any bit flipped lets one of them survive.
+    """
+    rng = random.Random(171)
+    klass = 13
+    case.threshold(klass, 0)
+    for frame in range(2):
+        kept = []
+        candidates = []
+        for entry in range(31):
+            band = 1 + (entry + 3 * frame) % 6
+            x0 = 16 + 130 * entry
+            kept.append(make_box(x0, 135 * band - 100, x0 + 100, 135 * band + 234, 250 - entry, klass,
+                                 rng.randint(0, 15)))
+            neighbour = band - 1 if band % 2 == 0 else band + 1
+            for other in (band, neighbour):
+                candidates.append(make_box(x0 + 10, 135 * other + 40, x0 + 90, 135 * other + 95,
+                                           rng.randint(1, 200), klass, rng.randint(0, 15)))
+        words = kept + candidates
+        rng.shuffle(words)
+        case.clear(frame)
+        record = case.frame(frame, words)
+        expect(record["survivors"] == 31 and record["taken"] == 93, "band sweep kept a candidate")
+    case.threshold(klass, 128)
 
 
 # random streams

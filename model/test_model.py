@@ -7,8 +7,8 @@ import os
 import random
 import sys
 
-from assignment import minimum_total, lexicographic_assignment
-from carpinus_model import Engine, make_box, box_iou, object_word, status_word, replay
+from assignment import minimum_total, lexicographic_assignment, shortest_paths
+from carpinus_model import Engine, make_box, box_iou, object_word, status_word, replay, TRACKS
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -120,6 +120,30 @@ def test_tracks():
     check("camera clear frees tracks", words[-1], (1, status_word(0, 0, 1, 0, 1, 0, 0)))
 
 
+def test_expiry_with_every_track_live():
+    engine = Engine()
+    grid = [make_box(100 + 400 * (k % 8), 200 + 600 * (k // 8), 250 + 400 * (k % 8), 320 + 600 * (k // 8),
+                     250 - k, 12) for k in range(32)]
+    run_frame(engine, 1, grid)
+    rest = grid[:7] + grid[8:]
+    for _ in range(3):
+        run_frame(engine, 1, rest)
+    check("track 7 unmatched three times", engine.tracks[1][7].unmatched, 3)
+
+    # track 7 is freed in the frame, and the unmatched survivor finds no track free at its start
+    stranger = make_box(3500, 3700, 3620, 3800, 201, 12)
+    words = run_frame(engine, 1, rest + [stranger])
+    check("expiry frame status", words[-1], (1, status_word(0, 1, 32, 31, 0, 0, 0)))
+    check("expiry frame sends no word for track 7",
+          [word >> 3 & 0x1F for _, word in words[:-1]], [k for k in range(32) if k != 7])
+    check("track 7 freed", engine.tracks[1][7], None)
+
+    # the next frame of the camera starts track 7 at floor(201 / 2)
+    words = run_frame(engine, 1, rest + [stranger])
+    check("restart frame status", words[-1], (1, status_word(0, 1, 32, 31, 1, 0, 0)))
+    check("track 7 started at confidence 100", words[7], (0, object_word((3500, 3700, 3620, 3800), 100, 7, 1)))
+
+
 def test_decoding():
     engine = Engine()
     engine.feed(0, make_box(1, 1, 2, 2, 3, 4))
@@ -197,6 +221,86 @@ def test_assignment_brute_force(trials=4000):
     check("brute force on 3 x 32 matrices", wrong, 0)
 
 
+def case_log(path):
+    """Frame records of a committed case, replayed through the model."""
+    engine = Engine()
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("//"):
+                continue
+            kind = int(line[0], 16)
+            if kind == 2:
+                break
+            if kind == 3:
+                engine.reset()
+                continue
+            engine.feed(kind, int(line[1:], 16))
+    return engine.log
+
+
+def brute_force_tracks(cost, count, limit=200000):
+    """Least (total, tracks) by brute force, or None when the search is too large.
+
+    Three survivors or fewer are searched over all 32 tracks. Larger frames
+    are searched over the tracks below 255 for some survivor plus tracks 0 to
+    count - 1. That loses nothing, because a survivor on any other track is at
+    cost 255 there and one of tracks 0 to count - 1 is always left for it, at
+    cost 255 or less and with a lower number.
+    """
+    if count <= 3:
+        return brute_force(cost, count, TRACKS)
+    columns = sorted(set(range(count)) | {track for row in cost for track in range(TRACKS) if row[track] < 255})
+    size = 1
+    for index in range(count):
+        size *= len(columns) - index
+    if size > limit:
+        return None
+    best = None
+    for tracks in itertools.permutations(columns, count):
+        total = sum(cost[row][tracks[row]] for row in range(count))
+        if best is None or (total, tracks) < best:
+            best = (total, tracks)
+    return best
+
+
+def test_shared_tracks():
+    # the tie pass case: two survivors at cost 100 to track 5 only
+    cost = [[255] * 5 + [100] + [255] * 26 for _ in range(2)]
+    want = brute_force(cost, 2, TRACKS)
+    check("shared track 5 by brute force", want, (355, (0, 5)))
+    check("shared track 5 by definition", lexicographic_assignment(cost, 2, TRACKS), [0, 5])
+
+    # the search leaves every edge of both rows tight, so a walk over tight edges alone
+    # can give (0, 1), which the brute force must reject
+    _, row_price, column_price = shortest_paths(cost, [0, 1], list(range(TRACKS)))
+    tight = [track for track in range(TRACKS)
+             if all(cost[row][track] == row_price[row] + column_price[track] for row in range(2))]
+    check("shared track 5 leaves tracks 0 and 1 tight", tight[:2], [0, 1])
+    check("shared track 5 has a negative potential", column_price[5] < 0, True)
+    check("tight walk answer rejected", brute_force(cost, 2, TRACKS)[1] != (0, 1), True)
+
+    # every frame of every committed case that is small enough to search
+    frames = 0
+    wrong = 0
+    for path in sorted(glob.glob(os.path.join(CASES, "*.in.hex"))):
+        for record in case_log(path):
+            count = record["survivors"]
+            if count == 0:
+                continue
+            best = brute_force_tracks(record["cost"], count)
+            if best is None:
+                continue
+            frames += 1
+            total = sum(record["cost"][row][record["assigned"][row]] for row in range(count))
+            if (total, tuple(record["assigned"])) != best:
+                wrong += 1
+                if wrong < 5:
+                    print("      %s: %r against %r" % (os.path.basename(path), record["assigned"], best))
+    check("case frames by brute force (%d frames)" % frames, wrong, 0)
+    check("case frames by brute force found", frames > 100, True)
+
+
 def test_committed_cases():
     inputs = sorted(glob.glob(os.path.join(CASES, "*.in.hex")))
     check("committed cases found", len(inputs) > 0, True)
@@ -210,8 +314,9 @@ def test_committed_cases():
 
 
 def main():
-    for test in (test_iou, test_review_ties, test_update_by_hand, test_tracks, test_decoding,
-                 test_assignment_brute_force, test_committed_cases):
+    for test in (test_iou, test_review_ties, test_update_by_hand, test_tracks,
+                 test_expiry_with_every_track_live, test_decoding,
+                 test_assignment_brute_force, test_shared_tracks, test_committed_cases):
         print("-- %s" % test.__name__)
         test()
     print("%d passed, %d failed" % (results["passed"], results["failed"]))
