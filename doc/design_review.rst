@@ -118,3 +118,64 @@ are named as in the testbench (``workload``, ``frames_mixed``, ``ties``,
        the configuration registers and counters by their load strobes. The
        estimate is about 97%.
      - The gated-share script on the synthesized and final netlists.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave three more
+cases, found by reasoning and not by a run. Each was turned into a test on
+the design as it stood, and the design was changed where the test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With both handshakes of a port high, ``core_rst_n`` falls shortly
+       before an edge. The asynchronously set synchronizer pulls
+       ``obj_out_valid`` and ``box_in_ready`` low at once, inside the setup
+       window of the neighbours' flops, where timing analysis cannot see
+       it, so one of their flops may count the word as taken and another
+       not.
+     - serious
+     - The synchronizer samples both edges of ``core_rst_n`` with two plain
+       flops, so both outputs change only after clock edges. Transfers can
+       complete at the first two edges at which ``core_rst_n`` is low, and
+       the ports close when the logic behind them enters reset. The minimum
+       reset stays at 4 edges.
+     - Every testbench run: both outputs change only at rising edges, with
+       the reset's fall and rise drawn inside the cycle. ``reset_mid`` with
+       ``+reset_takes=1`` meets words being taken on both ports. The check
+       failed on the old synchronizer (``tb/README.rst``).
+   * - S2
+     - Two survivors each cost 100 to live track 5 and 255 elsewhere. The
+       search leaves both rows' potentials at 255 and track 5's at -155, so
+       every edge is tight, and a walk over tight edges alone gives S0
+       track 0 and S1 track 1 (total 510 against 355), leaving track 5
+       unmatched.
+     - serious
+     - None needed. The tie pass already works on a complete 32 by 32
+       problem: each free column gets an idle row that may sit only on a
+       column of potential 0, so every track of negative potential stays
+       matched to a survivor. The model computes the result from the
+       definition.
+     - ``ties``: the review case, its variations (shared track at 0, 5, 17
+       and 31, three survivors, two shared tracks) and 24 random frames
+       that a plain tight walk gets wrong, checked against the model, whose
+       test proves them by brute force.
+   * - S3
+     - A new track could start at confidence s or floor(s/2), and a track
+       that expires in a frame could be started again in the same frame or
+       not.
+     - minor
+     - None needed. The interface already gives a new track confidence
+       floor(s/2) and starts new tracks only on tracks that were free when
+       the frame's assignment began.
+     - ``tracks``: all 32 tracks of a camera live while track 7 expires
+       with one survivor unmatched (not tracked, no new track), then track 7
+       started in the camera's next frame at floor(201/2) = 100.
