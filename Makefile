@@ -177,9 +177,9 @@ model:
 	python3 model/gen_cases.py --output $(BUILD)/cases
 	diff -r -x README.rst tests/cases $(BUILD)/cases
 
-# the testbench on the RTL, with mutants
+# the testbench on the RTL, with coverage (from RTL freeze) and mutants
 bench:
-	signoff run signoff/carpinus_nms.toml --only lock,design,bench,mutants -j 4 \
+	signoff run signoff/carpinus_nms.toml --only lock,design,bench,coverage,mutants -j 4 \
 		--out $(BUILD)/signoff/bench
 
 # what every landing runs

@@ -384,7 +384,27 @@ mesh on M8 (horizontal) and M9 (vertical). The M9 straps are the block's
 supply pins. Static IR drop is held to 3% on each rail, with the SRAMs at
 2.0 mW (256x64) and 3.0 mW (64x256).
 
-The outline is fixed at RTL freeze, from the frozen netlist.
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 030c5c3, the last change to ``rtl/``. From then
+on a change to the RTL needs a reason from a report, a review case or a
+failing test. The frozen netlist (90,757 cells, 22,903 registers, six lanes)
+has 16,351 um2 of standard cells with scan flops and 13,494 um2 of macros,
+so a core of 62% utilization is (16,351 + 13,494) / 0.62 = 48,137 um2.
+Rounded out to the row and track grid, the outline is fixed at these
+figures:
+
+=========  =====================  ============
+Outline    Width x height (um)    Area (um2)
+=========  =====================  ============
+Core       268.92 x 179.28        48,212
+Die        273.24 x 183.60        50,167
+=========  =====================  ============
+
+The core ratio is 1.500, its utilization at the start 61.9%, and the core
+lies 2.16 um inside the die on every side. The estimate above was smaller,
+because the plan's 9,400 um2 of cells came out at 16,351 um2.
 
 Vt plan
 -------
