@@ -10,8 +10,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# Place the M5 pairs every 7.2 um rather than 10.8. A row that ends beside an SRAM halo
+# is fed from one side only, and the heaviest clock buffers and read registers sit at
+# those ends, facing the SRAM pins.
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 7.2 -offset 0.3
+
+# Repeat the M8 pairs every 10.8 um, half the M9 pitch. Every M5 strap then meets a
+# via stack every 10.8 um, and the last pairs lie within 1 um of the north and south
+# core edges, where the feature-bus stages sit. A pitch of 7.2 um doubled the first
+# global-route overflow in the register file, on the stacks of the M5 column there.
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
@@ -23,9 +32,16 @@ add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
-# macro grid: the M5 straps reach the macros' M4 supply pins
+# macro grid: M5 straps of its own over each SRAM
+# The core straps alone cross a band bank with one M5 pair or none, and its supply
+# current then crowds into two stacks. Cross every SRAM with a pair every 2.16 um, joined
+# to each of its M4 supply pins and to every M8 pair above it. The stacks keep two rows
+# here too, because a full stack's M6 landing is taller than the 0.64 um that the
+# deck allows on M6.
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -default -halo 2.0
+add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
 # The platform gives M8 and M9 no resistance, which stops the power analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
