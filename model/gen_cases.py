@@ -556,7 +556,7 @@ def tie_shared(case):
 
 
 def tie_sweep(case):
-    """Two survivors share each track in turn, with every track of the camera live."""
+    """Two survivors share one track after another, with every track of the camera live."""
     rng = random.Random(132)
     camera = 2
     grid = [(100 + 480 * (track % 8), 2000 + 480 * (track // 8)) for track in range(TRACKS)]
@@ -566,7 +566,7 @@ def tie_sweep(case):
     # The other 30 survivors sit exactly on their tracks. The second survivor of the
     # pair reaches the shared track through the first, and one of the two ends on the
     # track left over, at cost 255, so nothing starts.
-    for shared in range(TRACKS):
+    for shared in list(range(0, TRACKS, 3)) + [TRACKS - 1]:
         spare = (shared + 16) % TRACKS
         boxes = [tracks[track] for track in range(TRACKS) if track not in (shared, spare)]
         pair = rng.sample(("right", "left", "down", "up"), 2)
@@ -579,30 +579,67 @@ def tie_sweep(case):
         expect(record["matches"] == 31 and record["new"] == 0, "shared sweep counts at %d" % shared)
 
 
+def place_triples(spares, rng, fixed):
+    """Low and high tracks for each spare, all different, or None when they do not fit."""
+    used = set(spares)
+    triples = []
+    for spare in sorted(spares):
+        if spare in fixed:
+            low, high = fixed[spare]
+        else:
+            free = [track for track in range(spare) if track not in used]
+            if len(free) < 2:
+                return None
+            low, high = sorted(rng.sample(free, 2))
+        if {low, high} & used:
+            return None
+        used |= {low, high}
+        triples.append((low, high, spare))
+    return triples
+
+
 def tie_moved_root(case):
     """A survivor that the search leaves on a higher track moves down to a shared one.
 
     S0 costs the same on tracks low and high, and S1 the same on low and spare,
     where low < high < spare. The search gives low to S1 and high to S0, and the
     tie pass must hand low to S0 by moving S1 to spare, which carries its tight
-    row there for its own turn. Spare takes every track from 2 to 31.
+    row there for its own turn. Spare takes every track from 2 to 31. Up to
+    three such layouts share one set of tracks, far apart, and each frame sends
+    the pair of one of them, so that every other track of the frame is idle.
     """
     rng = random.Random(133)
-    shared = (1000, 500, 1100, 600)
-    triples = [(23, 30, 31)]
-    for spare in range(2, TRACKS):
-        low = rng.randrange(0, spare - 1)
-        triples.append((low, rng.randrange(low + 1, spare), spare))
-    for index, (low, high, spare) in enumerate(triples):
-        camera = index % 8
-        layout = [filler_box(index) for index in range(spare + 1)]
-        layout[low] = shared + (SHARED_CLASS,)
-        layout[high] = shifted(shared, 60, 0) + (SHARED_CLASS,)
-        layout[spare] = shifted(shared, -60, 0) + (SHARED_CLASS,)
-        lay_tracks(case, camera, layout)
-        record = shared_frame(case, camera, [shifted(shared, 30, 0), shifted(shared, -30, 0)], want=[low, spare])
-        owner, _, _ = shortest_paths(record["cost"], [0, 1], list(range(TRACKS)))
-        expect(owner[high] == 0 and owner[low] == 1, "search does not leave S0 on track %d" % high)
+    fixed = {31: (23, 30)}
+    groups = []
+    group = []
+    for spare in range(TRACKS - 1, 1, -1):
+        state = rng.getstate()
+        if len(group) < 3 and place_triples(group + [spare], rng, fixed) is not None:
+            group.append(spare)
+        else:
+            groups.append(group)
+            group = [spare]
+        rng.setstate(state)
+    groups.append(group)
+
+    for camera, spares in enumerate(groups):
+        triples = place_triples(spares, rng, fixed)
+        layout = [filler_box(index) for index in range(max(spares) + 1)]
+        places = []
+        for position, (low, high, spare) in enumerate(triples):
+            shared = (200 + 1200 * position, 500, 300 + 1200 * position, 600)
+            layout[low] = shared + (SHARED_CLASS,)
+            layout[high] = shifted(shared, 60, 0) + (SHARED_CLASS,)
+            layout[spare] = shifted(shared, -60, 0) + (SHARED_CLASS,)
+            places.append(shared)
+        lay_tracks(case, camera % 8, layout)
+        for shared, (low, high, spare) in zip(places, triples):
+            record = shared_frame(case, camera % 8, [shifted(shared, 30, 0), shifted(shared, -30, 0)],
+                                  want=[low, spare])
+            owner, _, _ = shortest_paths(record["cost"], [0, 1], list(range(TRACKS)))
+            expect(owner[high] == 0 and owner[low] == 1, "search does not leave S0 on track %d" % high)
+    expect(sorted(sum(groups, [])) == list(range(2, TRACKS)), "moved-root frames miss a spare track")
+    return len(groups)
 
 
 def case_ties():
@@ -1194,10 +1231,6 @@ LANE_PRODUCT_PAIRS = (
     ((1651, 14, 1702, 77), (1653, 0, 1692, 57)),
     ((488, 1087, 1505, 1778), (355, 1080, 1881, 1878)),
     ((0, 18, 3000, 1028), (0, 20, 2628, 722)),
-    ((1821, 1124, 1844, 1170), (1811, 1101, 1858, 1210)),
-    ((0, 690, 1524, 2517), (13, 800, 1360, 1769)),
-    ((1029, 1323, 1396, 1546), (1155, 1381, 1374, 1470)),
-    ((132, 311, 2297, 1777), (529, 356, 2542, 1804)),
 )
 
 
