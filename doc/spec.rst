@@ -201,8 +201,12 @@ survivors need at most 528 steps and therefore take at most
 64 + 7 x 528 = 3,760 cycles.
 
 The tie pass first reads every cost row again to mark the tight edges
-(reduced cost 0), in survivor count + 3 cycles. It then takes the survivors
-in order. For survivor s it grows, one round a cycle, the set of columns that
+(reduced cost 0), in survivor count + 3 cycles. With fewer than 32 survivors
+the tight edges alone do not keep the total least, because a track whose
+column potential is below 0 must stay matched to a survivor. The pass
+therefore works on a complete 32 by 32 problem: each column that no survivor
+holds gets an idle row, which may sit only on a column of potential 0. It
+then takes the survivors in order. For survivor s it grows, one round a cycle, the set of columns that
 an alternating path of tight edges can hand to s without changing the total,
 takes the lowest such column in its own tight row, and moves the owners
 along the path one column a cycle. A column that a survivor has taken stays
@@ -215,8 +219,10 @@ Track update and egress
 Track update first reads the live flags of the camera's 32 tracks. It then
 walks the tracks in order, two cycles a track. A track matched by a survivor
 takes the confidence and coordinate update of *Carpinus-NMS interface*,
-section Update. A free track goes to the lowest unmatched survivor not yet
-given one. A live unmatched track counts one more unmatched frame and is
+section Update. A track that was free when the frame's assignment began goes
+to the lowest unmatched survivor not yet given one, and a new track starts
+with confidence floor(s / 2). A track freed in this frame is not started
+again before the camera's next frame. A live unmatched track counts one more unmatched frame and is
 freed when its count reaches 4. Each changed track is written back, and each
 matched or started track is passed to egress as an object word. The walk
 waits while egress holds a word that it cannot take.
