@@ -105,16 +105,21 @@ pass unchanged in scan shift.
 Power
 -----
 
-The supply pins are the M9 straps of the macro's mesh (``VDD`` and ``VSS``),
-which you connect from the SoC grid. The macro is to hold static IR drop to
-3% on each rail, measured from its M9 straps (not yet analysed). That 3% is
-the macro's share of the chip's budget, so the drop of your grid up to the
-straps must fit within the rest of it.
+The supply pins are the M9 straps of the macro's mesh (``VDD`` and ``VSS``,
+13 straps each, 1.6 um wide, at a pitch of 21.6 um), which you connect from
+the SoC grid. Below them the mesh has M8 pairs every 10.8 um, M5 pairs every
+7.2 um over the logic and every 2.16 um over each SRAM, and the M1 and M2
+rails. The macro holds static IR drop to 3% on each rail, measured from its
+M9 straps as ideal sources. That 3% is the macro's share of the chip's
+budget, so the drop of your grid up to the straps must fit within the rest
+of it.
 
-The SRAMs are estimated at 2.0 mW for each of the 17 256x64 macros and
-3.0 mW for the 64x256 macro, 37 mW in total at full rate. The power of the
-logic has not yet been measured. It will be taken from the sustained
-workload's activity.
+The sustained workload gives 131.4 mW at TT, of which 106 mW is the SRAMs
+(run W2 of the runs table). For each SRAM the figure holds the kit model's
+clock energy and the specification's 2.0 mW (256x64) or 3.0 mW (64x256) on
+top. At that power the static drop is 1.75% (12.3 mV) on VDD and 1.79%
+(12.6 mV) on VSS. Both figures rest on the kit's SRAM models, which are
+typical only, and are estimates.
 
 Scan
 ----
@@ -205,14 +210,19 @@ uncertainty.
 ==========================================  =========  =========
 Figure (ps)                                 SS         FF
 ==========================================  =========  =========
-mean clock arrival at the registers         276.4      170.7
-clock tree path, at zero input slew         218 - 298  136 - 178
-mean clock-to-output, least slew and load   407.0      241.0
-minimum period                              701.6      413.2
+mean clock arrival at the registers         280.1      171.2
+longest clock tree path, zero input slew    296.1      183.3
+mean clock-to-output, least slew and load   408.6      238.1
 ==========================================  =========  =========
 
-These figures were measured on a final build of commit 53512fe. The mean
-arrival is the one that the port budgets count from (see Port budgets).
+The mean arrivals are those of the whole sign-off W2, and the model figures
+come from the views of run R2, both at commit 706fe15. The mean arrival is
+the one that the port budgets count from (see Port budgets). In the session
+that writes each model, with every input undriven, the worst hold slack is
+-0.4 ps at SS and -3.8 ps at FF, at input ports. With the specified
+BUFx2_ASAP7_75t_L drivers the sign-off's hold slack is +9.3 ps at FF, so
+your drivers must not be faster than that buffer, or you must check the
+models' hold arcs at your level.
 
 Note the following when you use the models:
 

@@ -18,7 +18,12 @@ routed netlist, which passed. C4, at commit 53512fe, after the register
 file's entries became slices of one vector, routed with setup +25.5 ps and
 hold +27.1 ps (SS) and +9.9 ps (FF), but global routing left one gcell edge
 over capacity, which the flow check failed; it is now on the pending list.
-C5, at commit ec34f90 with that row, passed every step in 17 minutes. The figures below are C2's, and C3 repeated
+C5, at commit ec34f90 with that row, passed every step in 17 minutes. C6, at
+commit c0a1af4 (RTL frozen, the new grid and routing reserve, coverage in
+the bench step), passed every step in 23 min 25 s with the pending list
+empty: setup +13.3 ps (SS), hold +27.3 ps (SS) and +6.9 ps (FF), no
+global-route overflow and no router violation, and the routed netlist
+equal to the RTL. The figures below are C2's, and C3 repeated
 every one of them.
 
 Synthesis gave 92,702 cells (22,903 registers). The floorplan generator sized

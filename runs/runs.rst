@@ -8,7 +8,7 @@ parasitics; routed rows are timed by the flow checks with the extracted
 SPEF read for each corner. Overflow counts global-route edges over
 capacity. Area is the area of every instance, the 18 SRAMs (13,494 um2) included, in
 um2, and the utilization is that area over the core area, as the
-specification defines it. W1 is a whole sign-off, timed by its own
+specification defines it. W1 and W2 are whole sign-offs, timed by their own
 extraction at SS, TT and FF. Runs P1 to F4 placed working trees between the
 commits named, and the records of the runs that decided something are in
 the files named in the last column.
@@ -33,4 +33,11 @@ C3    c673a3c, clean clone     6       route      +27.9     0          +22.2 / +
 C4    53512fe, clean clone     6       route      +25.5     0          +27.1 / +9.9     1         0    not recorded    ci_runs.rst
 C5    ec34f90, clean clone     6       route      +25.5     0          +27.1 / +9.9     1         0    not recorded    ci_runs.rst
 W1    6811c82, whole run       6       final      +34.3     0          +23.6 / +6.6     0         0    31,203 (65.2%)  signoff_w1.rst
+R1    3fcd1e7, reset sync      6       route      +19.3     0          +22.2 / +2.0     6         0    not recorded    route_overflow.rst
+I1    3fcd1e7 with new grid    6       final      +13.0     0          +22.9 / +4.5     8         0    not recorded    ir_grid.rst
+G1    00083e6 with layer       6       route      +13.3     0          +27.3 / +6.9     0         0    not recorded    route_overflow.rst
+      reserve by layer
+R2    706fe15, clean clone     6       final      +13.3     0          +27.3 / +6.9     0         0    31,352 (65%)    signoff_w2.rst
+W2    706fe15, whole run       6       final      +18.7     0          +28.0 / +9.3     0         0    31,114 (65.0%)  signoff_w2.rst
+C6    c0a1af4, clean clone     6       route      +13.3     0          +27.3 / +6.9     0         0    not recorded    ci_runs.rst
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================

@@ -1,0 +1,15 @@
+name,figure,value
+carpinus_nms,bench_frame_cycles,23354
+carpinus_nms,cell_area_um2,17620.3
+carpinus_nms,core_area_um2,48212
+carpinus_nms,die_area_um2,50166.9
+carpinus_nms,excepted_endpoints,4
+carpinus_nms,exceptions,5
+carpinus_nms,hold_slack_ns,0.009337
+carpinus_nms,max_delays_ns,0.36
+carpinus_nms,period_ns,0.727
+carpinus_nms,power_mw,131.353
+carpinus_nms,setup_slack_ns,0.018652
+carpinus_nms,synth_cells,90739
+carpinus_nms,timed_endpoints,127333
+carpinus_nms,wire_length_um,921458
