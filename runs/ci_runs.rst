@@ -23,7 +23,8 @@ commit c0a1af4 (RTL frozen, the new grid and routing reserve, coverage in
 the bench step), passed every step in 23 min 25 s with the pending list
 empty: setup +13.3 ps (SS), hold +27.3 ps (SS) and +6.9 ps (FF), no
 global-route overflow and no router violation, and the routed netlist
-equal to the RTL. The figures below are C2's, and C3 repeated
+equal to the RTL. C7, at commit 10699aa (run records added to C6's tree), repeated
+every figure of C6 in 19 min 42 s. The figures below are C2's, and C3 repeated
 every one of them.
 
 Synthesis gave 92,702 cells (22,903 registers). The floorplan generator sized

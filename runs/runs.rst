@@ -40,4 +40,5 @@ G1    00083e6 with layer       6       route      +13.3     0          +27.3 / +
 R2    706fe15, clean clone     6       final      +13.3     0          +27.3 / +6.9     0         0    31,352 (65%)    signoff_w2.rst
 W2    706fe15, whole run       6       final      +18.7     0          +28.0 / +9.3     0         0    31,114 (65.0%)  signoff_w2.rst
 C6    c0a1af4, clean clone     6       route      +13.3     0          +27.3 / +6.9     0         0    not recorded    ci_runs.rst
+C7    10699aa, clean clone     6       route      +13.3     0          +27.3 / +6.9     0         0    not recorded    ci_runs.rst
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
