@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: 1.5 x 113,000 is twice the planned 85,000 cells
+# size setting: sign-off allows 1.5 times it, 169,500 synthesized cells,
+# twice the planned 85,000
 cells = 113000
 
 [limits]
@@ -76,6 +77,14 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# frame of 1,024 candidates, 32 survivors and 32 tracks: 36,000 cycles at
+# five lanes; six lanes are faster, so the bound holds as it stands
 [[goal]]
 figure = "bench_frame_cycles"
 max = 36000
+
+# outline fixed at RTL freeze: 3:2 core of 268.92 x 179.28 um at 62%
+# starting utilization, in a 273.24 x 183.60 um die
+[[goal]]
+figure = "die_area_um2"
+max = 50167
