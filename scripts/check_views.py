@@ -135,9 +135,32 @@ def check_lef(path, bits, size):
     for name, use in SUPPLIES.items():
         if name not in pins or pins[name][1] != use or not pins[name][2]:
             wrong.append(f"supply pin {name} missing or not USE {use}")
+    # supplies on the M8 and M9 straps
+    for name in SUPPLIES:
+        pin = re.search(rf"^  PIN {name}\n(.*?)^  END {name}$", body, re.S | re.M)
+        layers = set(re.findall(r"LAYER (\S+) ;", pin.group(1))) if pin else set()
+        if layers != {"M8", "M9"}:
+            wrong.append(f"supply pin {name} on {sorted(layers)}, not on M8 and M9")
     if wrong:
         raise ViewError(f"LEF pins: {len(wrong)} faults, {'; '.join(wrong[:5])}")
-    return f"{len(bits)} port pins on their edges, VDD and VSS with {len(pins['VDD'][2])} and {len(pins['VSS'][2])} shapes"
+
+    # M1 to M7 blocked over the whole outline, M8 and M9 free for the chip's grid
+    obstruction = re.search(r"^  OBS\n(.*?)^  END$", body, re.S | re.M)
+    if not obstruction:
+        raise ViewError("LEF has no obstructions")
+    blocked = {}
+    for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s*RECT[^;]*;\n?)+)", obstruction.group(1)):
+        blocked[layer] = [tuple(float(value) for value in rect)
+                          for rect in re.findall(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", rects)]
+    for layer in [f"M{index}" for index in range(1, 8)]:
+        if (0.0, 0.0, width, height) not in [tuple(round(value, 3) for value in rect)
+                                             for rect in blocked.get(layer, [])]:
+            wrong.append(f"{layer} not blocked over the outline")
+    wrong += [f"{layer} blocked" for layer in ("M8", "M9") if layer in blocked]
+    if wrong:
+        raise ViewError(f"LEF obstructions: {'; '.join(wrong)}")
+    return f"{len(bits)} port pins on their edges, VDD and VSS with {len(pins['VDD'][2])} and " \
+        f"{len(pins['VSS'][2])} shapes on M8 and M9, M1 to M7 blocked"
 
 
 def liberty_groups(text):
@@ -195,6 +218,24 @@ def check_liberty(path, bits, corner):
         wrong.append("core_clk is no clock")
     if wrong:
         raise ViewError(f"Liberty pins: {len(wrong)} faults, {'; '.join(wrong[:5])}")
+
+    # every port's arcs: setup and hold at each input, the reset's recovery as setup,
+    # and clock-to-output at each output
+    for name, (direction, edge) in bits.items():
+        group = pins[name]
+        if name == "core_clk":
+            continue
+        if direction == "output":
+            needed = ["rising_edge"]
+        elif name == "core_rst_n":
+            needed = ["setup_rising"]
+        else:
+            needed = ["setup_rising", "hold_rising"]
+        missing = [kind for kind in needed if f"timing_type : {kind};" not in group]
+        if missing:
+            wrong.append(f"{name} has no {' or '.join(missing)} arc")
+    if wrong:
+        raise ViewError(f"Liberty arcs: {len(wrong)} ports without them, {'; '.join(wrong[:5])}")
 
     arcs = {}
     for kind in ("setup_rising", "hold_rising", "rising_edge"):
