@@ -28,6 +28,7 @@ FINAL_GDS = $(RESULTS)/6_final.gds
 SCAN_CHAINS = $(abspath $(BUILD))/scan_chains.tsv
 FLOW_REPORT = $(abspath $(BUILD))/flow_checks.rpt
 PICTURE = $(abspath $(BUILD))/layout.png
+PLACEMENT_PICTURE = runs/placement.png
 
 # the stock flow with this design's settings
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -111,11 +112,12 @@ check-flow: $(FLOW_REPORT)
 
 ci-flow: check-flow
 
-# a picture of the latest layout, macros shown
+# pictures of the latest layout: the wiring with macros shown, and the placement by unit
 picture:
-	LAYOUT_DEF=$$(ls -t $(ROUTED_DEF) $(CTS_DEF) $(PLACED_DEF) 2>/dev/null | head -1) \
-		PICTURE=$(PICTURE) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -exit -no_init flow/picture.tcl
+	layout=$$(ls -t $(ROUTED_DEF) $(CTS_DEF) $(PLACED_DEF) 2>/dev/null | head -1); \
+	LAYOUT_DEF=$$layout PICTURE=$(PICTURE) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init flow/picture.tcl && \
+	python3 flow/placement.py --def $$layout --platform $(PLATFORM_DIR) --out $(PLACEMENT_PICTURE)
 
 # constraints and taps before routing
 early: $(PLACED_DEF)
@@ -266,17 +268,20 @@ $(VIEWS_DIR)/carpinus_nms.v: $(FINAL_GDS)
 $(VIEWS_DIR)/carpinus_nms.lef: $(FINAL_GDS) flow/abstract.tcl
 	mkdir -p $(VIEWS_DIR)
 	$(call flow_session,abstract,abstract)
+	$(RESTAMP_VIEW) $@
 
 # wires and timing model of one corner, in a session of its own
 $(VIEWS_DIR)/carpinus_nms_%.spef $(VIEWS_DIR)/carpinus_nms_%.lib: $(FINAL_GDS) flow/views.tcl \
 		flow/carpinus_nms_model.sdc constraints/carpinus_nms_func.sdc
 	mkdir -p $(VIEWS_DIR)
 	$(call flow_session,views,views_$*,$(call corner_vars,$*))
+	$(RESTAMP_VIEW) $(VIEWS_DIR)/carpinus_nms_$*.lib
 
 # each mode's constraints, resolved against the tree at SS
 $(VIEWS_DIR)/carpinus_nms_%.sdc: constraints/carpinus_nms_%.sdc $(VIEWS_DIR)/carpinus_nms_SS.spef \
 		flow/mode_sdc.tcl
 	$(call flow_session,mode_sdc,mode_sdc_$*,$(call corner_vars,SS) FLOW_MODE=$*)
+	$(RESTAMP_VIEW) $@
 
 # clock tree and port-register skew, one session a corner
 clock-report: $(VIEWS_DIR)/carpinus_nms_SS.spef $(VIEWS_DIR)/carpinus_nms_FF.spef flow/clock_report.tcl
@@ -287,25 +292,58 @@ clock-report: $(VIEWS_DIR)/carpinus_nms_SS.spef $(VIEWS_DIR)/carpinus_nms_FF.spe
 rf-report: $(VIEWS_DIR)/carpinus_nms_SS.spef flow/rf_report.tcl
 	$(call flow_session,rf_report,rf_report_SS,$(call corner_vars,SS))
 
-# Rebuild to GDS, then run the whole sign-off, the project's own checks and the
-# views. Every step runs, and the target fails if any of them failed. The sign-off
-# passes with SIGNOFF PASS, or with SIGNOFF OPEN where every miss is pending.
-SIGNOFF_OUT = $(abspath $(BUILD))/signoff/whole
-OWN_CHECKS = scan-flush xcheck gated-share slvt-share check-floorplan check-flow clock-report rf-report views
+# Report every endpoint's worst path, one session a mode and corner, and group
+# them into the triage table by unit and path class.
+TRIAGE_DIR = $(abspath $(BUILD))/triage
+triage_session = $(call flow_session,triage_paths,triage_$(1)_$(2),$(call corner_vars,$(2)) \
+	FLOW_MODE=$(1) TRIAGE_REPORT=$(TRIAGE_DIR)/paths_$(1)_$(2).rpt)
 
-.PHONY: signoff
+.PHONY: triage
+
+triage: $(VIEWS_DIR)/carpinus_nms_SS.spef $(VIEWS_DIR)/carpinus_nms_FF.spef flow/triage_paths.tcl \
+		scripts/timing_triage.py constraints/carpinus_nms_func.sdc constraints/carpinus_nms_shift.sdc
+	rm -rf $(TRIAGE_DIR)
+	mkdir -p $(TRIAGE_DIR)
+	$(call triage_session,func,SS)
+	$(call triage_session,func,FF)
+	$(call triage_session,shift,SS)
+	$(call triage_session,shift,FF)
+	python3 scripts/timing_triage.py --reports $(TRIAGE_DIR) --build $(BUILD) --output runs/triage.rst
+
+# Rebuild to GDS and build the views, which the sign-off compares with the committed
+# ones, then run the whole sign-off and the project's own checks. Every step runs,
+# and the target fails if any of them failed. The sign-off passes with SIGNOFF PASS,
+# or with SIGNOFF OPEN where every miss is pending. It records its figures in
+# runs/signoff.csv. RELEASE=1 runs it with the release bars instead, where nothing
+# may be open, and leaves the record as it is.
+SIGNOFF_OUT = $(abspath $(BUILD))/signoff/whole
+OWN_CHECKS = scan-flush xcheck gated-share slvt-share check-floorplan check-flow clock-report rf-report triage
+RELEASE ?= 0
+SIGNOFF_MODE = $(if $(filter 1,$(RELEASE)),--release,--record)
+
+.PHONY: signoff update-views
 
 signoff: final
 	@failed=""; \
+	echo "signoff: make views"; \
+	$(MAKE) --no-print-directory views || failed=" views"; \
 	mkdir -p $(dir $(SIGNOFF_OUT)); \
-	echo "signoff: whole sign-off into $(SIGNOFF_OUT)"; \
-	signoff run signoff/carpinus_nms.toml -j 8 --out $(SIGNOFF_OUT) -D build=$(BUILD) \
-		2>&1 | tee $(SIGNOFF_OUT).log || failed=" sign-off"; \
+	echo "signoff: whole sign-off ($(SIGNOFF_MODE)) into $(SIGNOFF_OUT)"; \
+	$(TIMED) signoff run signoff/carpinus_nms.toml -j 8 $(SIGNOFF_MODE) --out $(SIGNOFF_OUT) \
+		-D build=$(BUILD) 2>&1 | tee $(SIGNOFF_OUT).log || failed="$$failed sign-off"; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
-	echo "$$verdict" | grep -Eq '^SIGNOFF (PASS|OPEN)' || failed=" sign-off"; \
+	echo "$$verdict" | grep -Eq '^SIGNOFF (PASS|OPEN)' || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do \
 		echo "signoff: make $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS, every own check and view passes, and the sign-off gave $$verdict"
+
+# Copy the small views into views/ after a change that moves them. They are committed
+# as built, so that the sign-off can compare them with the views of the next build.
+COMMITTED_VIEWS = carpinus_nms.lef carpinus_nms_SS.lib carpinus_nms_FF.lib \
+	carpinus_nms_func.sdc carpinus_nms_shift.sdc
+
+update-views: views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
