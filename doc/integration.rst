@@ -2,264 +2,390 @@ Carpinus-NMS integration notes
 ==============================
 
 Carpinus-NMS is delivered as one flat ASAP7 hard macro, ``carpinus_nms``, that
-runs on ``core_clk`` at 727 ps. It takes boxes on its west edge, returns
-tracked objects on its east edge, and carries the vision fabric's feature bus
-from its north edge to its south edge. The port functions are defined in
-*Carpinus-NMS interface*, and the design in *Carpinus-NMS specification*.
-These notes give what you need to place, connect, time and power the macro.
+runs on ``core_clk`` at 727 ps. It takes boxes from the decode heads on its
+west edge, returns tracked objects to the fabric port on its east edge, and
+carries the vision fabric's feature bus from its north edge to its south edge
+through two register stages. It holds 90,739 synthesized cells (W2), six IoU
+lanes and 18 SRAMs. The port functions are defined in *Carpinus-NMS interface*,
+and the design in *Carpinus-NMS specification*. These notes give what you
+need to place, route, time, power and test the macro.
 
-**The macro is not signed off yet.** The open items are listed in the
-README. Figures below are budgets or planned values unless they name a run.
+The macro is signed off. The whole sign-off W2 of commit 706fe15 gave
+``SIGNOFF PASS``, and run R2 is the flow's own checks on the same build
+(*Runs*, and *Run W2: whole sign-off of the frozen design*). Every figure
+below names the run that made it, in a Run column or in parentheses. A
+figure without a run is a budget or a setting.
 
-Outline and pins
-----------------
+Outline and placement
+---------------------
 
-The outline is a 3:2 rectangle with its long edges north and south. The
-floorplan generator sizes the core at 62% utilization from the synthesized
-netlist. For the current RTL that gives a core of 268.92 x 179.28 um and a die
-of 273.24 x 183.60 um (run C1 of the runs table). The outline is fixed at RTL
-freeze, which has not been declared yet.
+The outline is fixed at RTL freeze. The core is a 3:2 rectangle with its long
+edges north and south, and it lies 2.16 um inside the die on every side.
 
-=====  =====  ==========================================================
-Edge   Pins   Ports
-=====  =====  ==========================================================
-west   86     ``core_clk``, ``core_rst_n``, ``box_in_valid``,
-              ``box_in_ready``, ``box_in_data[63:0]``, ``box_in_cmd``,
-              ``scan_en``, ``scan_in[15:0]``
-east   83     ``obj_out_valid``, ``obj_out_ready``, ``obj_out_data[63:0]``,
-              ``obj_out_status``, ``scan_out[15:0]``
-north  544    ``fbus_in_data[511:0]``, ``fbus_in_side[31:0]``
-south  544    ``fbus_out_data[511:0]``, ``fbus_out_side[31:0]``
-=====  =====  ==========================================================
+=========  =====================  ============  =====
+Outline    Width x height (um)    Area (um2)    Run
+=========  =====================  ============  =====
+Core       268.92 x 179.28        48,212        W2
+Die        273.24 x 183.60        50,167        W2
+=========  =====================  ============  =====
 
-The bus pins sit in a window of about 110 um in the middle of the north edge,
-and the south window lies exactly below it, so the fabric's bus can run
-straight through the macro's column. The box and object pins are spread along
-the west and east edges. Signals use M1 to M7 inside the macro, and M8 and M9
-carry its power mesh.
+The abstract's origin is the lower left corner of the die. Place the macro
+unrotated (R0). Any other orientation moves ports to an edge where their
+neighbour is not. The pins lie on the kit's M4 and M7 tracks counted from
+that origin, so place the origin on a multiple of 0.064 um in x and of
+0.048 um in y to keep them on your own tracks.
+
+Pins
+----
+
+Every signal pin is one rectangle that touches the die edge. The west and
+east pins run from north to south in the order of the table, and the north
+and south pins from west to east. Positions are pin centres, measured from
+the die's south edge (west and east) or west edge (north and south).
+
+=====  ======  =====  ========  ===============  ==========================  =====
+Edge   Pins    Layer  Pitch     Shape            Window (um)                 Run
+=====  ======  =====  ========  ===============  ==========================  =====
+west   86      M4     0.576 um  0.084 x 0.024    116.268 down to 67.308      R2
+east   83      M4     0.576 um  0.084 x 0.024    115.404 down to 68.172      R2
+north  544     M7     0.192 um  0.032 x 0.070    84.368 to 188.624           R2
+south  544     M7     0.192 um  0.032 x 0.070    84.368 to 188.624           R2
+=====  ======  =====  ========  ===============  ==========================  =====
+
+The shapes are given as width x height. The side windows are centred on
+the middle of the core's height, and the bus window on the middle of its
+width. Each south pin lies exactly below the north pin of the
+same bit, so the fabric's bus can run straight through the macro's column.
+
+=====  ==============================================  ===============  =====
+Edge   Ports, in pin order                             First pin (um)   Run
+=====  ==============================================  ===============  =====
+west   ``core_clk``                                    116.268          R2
+west   ``core_rst_n``                                  115.692          R2
+west   ``box_in_cmd``                                  115.116          R2
+west   ``box_in_data[0]`` to ``box_in_data[63]``       114.540          R2
+west   ``box_in_ready``                                77.676           R2
+west   ``box_in_valid``                                77.100           R2
+west   ``scan_en``                                     76.524           R2
+west   ``scan_in[0]`` to ``scan_in[15]``               75.948           R2
+east   ``obj_out_data[0]`` to ``obj_out_data[63]``     115.404          R2
+east   ``obj_out_ready``                               78.540           R2
+east   ``obj_out_status``                              77.964           R2
+east   ``obj_out_valid``                               77.388           R2
+east   ``scan_out[0]`` to ``scan_out[15]``             76.812           R2
+north  ``fbus_in_data[0]`` to ``fbus_in_data[511]``    84.368           R2
+north  ``fbus_in_side[0]`` to ``fbus_in_side[31]``     182.672          R2
+south  ``fbus_out_data[0]`` to ``fbus_out_data[511]``  84.368           R2
+south  ``fbus_out_side[0]`` to ``fbus_out_side[31]``   182.672          R2
+=====  ==============================================  ===============  =====
+
+Blockages and routing over the macro
+------------------------------------
+
+Inside the macro, signals are routed on M2 to M7 and the clock on M4 to M7.
+M8 and M9 carry only the power mesh. The abstract obstructs M1 to M7 over the
+whole outline, together with the kit's threshold-voltage layers, and gives
+every M8 and M9 strap of the mesh as a shape of the VDD or VSS pin. M8 and M9
+are otherwise free above the block, so your power mesh can run over it and
+land on the straps. Your signal wires must go around it on M1 to M7, and the
+feature bus reaches its south side only through the macro's own pins and
+stages.
 
 Port budgets
 ------------
 
-These are the specification's port budgets. An input budget is the time
-that your logic may use after the clock edge before the signal reaches the
-pin, and an output budget is the time that the signal must still have after
-the pin. The macro's share is the rest of the cycle, from which the setup
+These are the specification's port budgets. They count from the mean clock
+arrival at the macro's registers (see Clock). An input budget is the time
+that your logic may use after that edge before the signal reaches the pin.
+An output budget is the time that your logic needs after the pin before the
+next edge. The macro's share is the rest of the cycle, from which the setup
 uncertainty of 25 ps is still taken.
 
-===================  =====  ============  =============  ==================
-Ports                Mode   Input (ps)    Output (ps)    Macro's share (ps)
-===================  =====  ============  =============  ==================
-``box_in_*``         func   290           290            437
-``obj_out_*``        func   365           365            362
-``fbus_in_*``        func   330                          397
-``fbus_out_*``       func                 330            397
-``scan_*``           func   290           290            437
-every port           shift  1,000         1,000          4,000
-===================  =====  ============  =============  ==================
+=================  =====  ==============  ===============  ======================================
+Ports              Mode   Budget (ps)     Macro's share    Neighbour
+=================  =====  ==============  ===============  ======================================
+``box_in_*``       func   290 in and out  437 ps           decode heads, abutting on the west
+``obj_out_*``      func   365 in and out  362 ps           fabric port, across the die
+``fbus_in_*``      func   330 in          397 ps           fabric bus from the ISP, north
+``fbus_out_*``     func   330 out         397 ps           fabric bus to the NPU, south
+``scan_*``         func   290 in and out  437 ps           test controller
+every port         shift  1,000           4,000 ps         test controller
+=================  =====  ==============  ===============  ======================================
 
-Both directions of a handshake are held to their interface's figure. The
-timing models assume that every input is driven by a BUFx2_ASAP7_75t_L and
-that every output drives 5 fF. In functional mode ``core_rst_n`` has no
-budget, because it is asynchronous.
+Both directions of a handshake are held to their interface's figure, so
+``box_in_ready`` has 290 ps and ``obj_out_ready`` has 365 ps. The scan ports
+take the tightest interface budget in functional mode, where ``scan_en`` is
+held at 0. Every minimum delay is 0. An input may change from the edge at the
+mean arrival on, and an output does not change before that edge, so your own
+path must cover the hold time of your capturing register.
 
-Clock and reset
----------------
+The budgets assume that every input, ``core_clk`` included, is driven by a
+BUFx2_ASAP7_75t_L and that every output drives 5 fF. The sign-off timed the
+macro with these drivers and loads. ``core_rst_n`` has no budget,
+because it is asynchronous (see Reset).
+
+The timing models give the macro's side of each port at the pin, relative to
+the edge at ``core_clk``, with zero input slew and 5 fF. Setup and hold
+leave out the clock uncertainty, so add your own. A negative setup means that
+the data may arrive after the edge at the pin.
+
+======================  =====================  =====================  ======
+Inputs (ps)             Setup / hold, SS       Setup / hold, FF       Run
+======================  =====================  =====================  ======
+``box_in_*``            -16.2 / 219.4          -27.6 / 139.7          R2
+``obj_out_ready``       -126.3 / 220.9         -83.2 / 138.8          R2
+``fbus_in_*``           -26.9 / 233.3          -53.2 / 147.8          R2
+``scan_in``             -23.1 / 194.9          -41.7 / 128.1          R2
+``core_rst_n``          -200.6 / none          -129.5 / none          R2
+======================  =====================  =====================  ======
+
+======================  =====================  =====================  ======
+Outputs (ps)            Clock to output, SS    Clock to output, FF    Run
+======================  =====================  =====================  ======
+``box_in_ready``        449.3 to 481.6         270.5 to 291.3         R2
+``obj_out_*``           387.7 to 510.6         228.1 to 295.2         R2
+``fbus_out_*``          387.8 to 504.1         232.8 to 288.5         R2
+``scan_out``            380.8 to 518.2         224.2 to 304.8         R2
+======================  =====================  =====================  ======
+
+Each input figure is the worst over the group's pins, and each output range
+runs from the earliest pin to the latest.
+
+Clock
+-----
 
 ``core_clk`` is the macro's only clock. It runs at 727 ps in functional mode
 (``func``) and at 5 ns in scan shift (``shift``). The macro is timed with an
-uncertainty of 25 ps for setup and 8 ps for hold and 5% OCV, setup at SS and
-hold at SS and FF. The clock's insertion delay will be given with the
-Liberty views once the clock tree is built.
+uncertainty of 25 ps for setup and 8 ps for hold and with 5% OCV, setup at
+SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C).
+
+====================================================  ==========================  =====
+Figure                                                Value                       Run
+====================================================  ==========================  =====
+Mean clock arrival at the registers, SS / TT / FF     280.1 / 210.2 / 171.2 ps    W2
+Port-register skew at SS, limit 36.35 ps              14.6 ps                     W2
+Clock skew                                            33.6 ps                     W2
+Worst clock-pin slew at TT, limit 60 ps               25.8 ps                     W2
+Mean insertion delay, SS / FF                         277.5 / 169.0 ps            R2
+Earliest and latest register, SS                      260.9 and 298.1 ps          R2
+Earliest and latest register, FF                      158.3 and 183.3 ps          R2
+Skew over all registers, SS / FF                      37.2 / 25.0 ps              R2
+Port-register skew, SS / FF                           13.5 / 10.7 ps              R2
+SRAM clock pins, SS                                   238.0 to 260.8 ps           R2
+SRAM clock pins, FF                                   143.7 to 158.1 ps           R2
+Model clock tree path at zero slew, SS                222.8 to 296.1 ps           R2
+Model clock tree path at zero slew, FF                135.7 to 183.3 ps           R2
+Model minimum period, SS / FF                         713.7 / 416.4 ps            R2
+====================================================  ==========================  =====
+
+The R2 rows on arrivals and skew come from the clock report
+(``make clock-report``), which takes each register's arrival midway between
+its early and late arrival. The sign-off takes the mean arrival its own way,
+so its figures differ by a few ps. The model rows come from the timing
+models of R2, whose minimum period includes the 25 ps setup uncertainty.
+
+Balance the clock pins of your registers that talk to the macro to its mean
+arrival, 280.1 ps at SS and 171.2 ps at FF after the edge at ``core_clk``
+(W2). The port budgets count from that arrival, and every port register lies
+within 14.6 ps of it at SS (W2). Do not balance to the longest clock tree
+path of the models, which is 16 ps later at SS and would take that time from
+the hold margin of the macro's outputs and from the setup margin of its
+inputs. The SRAM clock pins hang on the same tree, 17 to 40 ps before the
+mean at SS (R2), and are not port registers.
+
+Reset
+-----
 
 ``core_rst_n`` is active low and needs no timing relation to ``core_clk``.
-The macro synchronizes both of its edges with two flops, so the ports see
-the reset only from clock edges. Transfers can still complete at the first
-two rising edges at which ``core_rst_n`` is low, and none completes from the
-third edge until the reset has ended. You must hold ``core_rst_n`` low for
-at least 4 rising edges of a running ``core_clk``. What happens at the ports
-during and after the reset is given in *Carpinus-NMS interface*, section
-Reset.
+It reaches only the D pin of the first of two plain flops in series
+(``u_reset_sync``, DFFHQNx1, since commit 3fcd1e7), and the inverted output
+of the second is the internal reset. The synchronizer has no asynchronous set
+or clear, so ``box_in_ready`` and ``obj_out_valid`` change only after rising
+edges of ``core_clk``, in reset as well. The wire from the pin to the first
+flop is bounded to 360 ps, and it has no hold check.
+
+Call edge 1 the first rising edge at which the first flop samples
+``core_rst_n`` low. The ports then behave as follows:
+
+=======================  =====================================================
+Time                     Ports
+=======================  =====================================================
+edges 1 and 2            transfers can still complete on both ports. A word
+                         taken on the west port is lost. Words taken on the
+                         east port are the next words of the frame's output,
+                         and the rest of that output is lost.
+after edge 2             ``box_in_ready`` and ``obj_out_valid`` are low, and
+                         stay low until the reset ends.
+after the release        the engine frees every track (256 writes) and
+                         restores the default configuration.
+                         ``box_in_ready`` rises within 300 cycles, and a word
+                         offered in the first cycle waits for it.
+throughout               the feature bus passes unchanged, because its
+                         stages have no reset.
+=======================  =====================================================
+
+Hold ``core_rst_n`` low for at least 4 rising edges of a running
+``core_clk``. The engine then sees its internal reset for 4 edges, which
+opens every clock gate and clears every register that has a reset. The band
+banks and the cost matrix are not reset, and their contents never reach a
+port before they are written. *Carpinus-NMS interface*, section Reset, gives the full rules.
+
+Scan
+----
+
+The macro has 16 scan chains of SDFH scan flops, stitched by location and
+reordered along the clock tree. Chain i runs from ``scan_in[i]`` on the west
+edge to ``scan_out[i]`` on the east edge. A bit shifted in at ``scan_in[i]``
+appears at ``scan_out[i]`` after as many rising edges as the chain has flops.
+The chains take each flop's inverting output, so a chain of odd length shows
+the complement at ``scan_out``.
+
+=================================  ============  ===================  =====
+Chains                             Flops each    At ``scan_out``      Run
+=================================  ============  ===================  =====
+1, 2, 6, 10, 13                    1,432         the bit shifted in   R2
+0, 3, 4, 5, 7, 8, 9, 11, 12,       1,431         its complement       R2
+14, 15
+=================================  ============  ===================  =====
+
+The chains hold 22,901 flops, with lengths within 0.07% of their mean, and
+the shift simulation passed every bit of all 16 chains (R2). The order of the
+flops in each chain, with the inversion at each link, is written to
+``build/scan_chains.tsv`` by the build that made the layout.
+
+Shift runs at up to 200 MHz (5 ns). Set ``scan_en`` to 1 to shift. It selects
+the scan input of every flop and enables every clock gate (2,958 of them in
+R2) through its test input, so every gated register shifts. Switch ``scan_en``
+only while the clock runs at the shift period. In ``shift`` it is timed like
+every other port, with a budget of 1 ns from the mean arrival, through its
+own buffer tree, and the capture cycle is timed at 5 ns as well. The sign-off
+gave setup +322.8 ps at SS and hold +28.0 ps at SS and +9.3 ps at FF in
+``shift`` (W2). In functional mode hold ``scan_en`` at 0, because the
+functional timing and the models take it as constant.
+
+The two synchronizer flops (``u_reset_sync.u_first`` and
+``u_reset_sync.u_second``) are the only registers off the chains. The first
+samples an asynchronous input, and keeping both off lets the internal reset
+follow ``core_rst_n`` during test rather than scan data. Hold ``core_rst_n``
+high during shift and capture unless the pattern means to reset.
+
+During shift the feature bus stages are part of the chains, so
+``fbus_out_*`` carries chain data and the NPU side must ignore it. The SRAMs
+have no test access of their own and may be written during shift, so reset
+the macro after a scan test.
+
+Power
+-----
+
+The supply pins are the straps of the mesh. On M9 there are 13 VDD and 13 VSS
+straps, 1.6 um wide and 21.6 um apart per net, running the full core height
+(y = 2.151 to 181.449 um). On M8 there are 17 straps of each net, 1.6 um wide
+and 10.8 um apart, running the core's width. Lay your M9 supply straps over
+the M9 pins, or land your M8 straps on the M8 pins.
+
+=====  ==========================  ============  =====
+Net    First strap, x (um)         Pitch (um)    Run
+=====  ==========================  ============  =====
+VSS    5.36 to 6.96                21.6          R2
+VDD    8.56 to 10.16               21.6          R2
+=====  ==========================  ============  =====
+
+Below the straps the grid (*Run I1: static IR drop of the power grid*) has
+M8 pairs 1.6 um wide every 10.8 um, M5 pairs 0.12 um wide every 7.2 um over
+the logic and every 2.16 um over each SRAM, joined to its M4 supply pins, and
+followpin rails on M1 and M2.
+
+The power and the drop come from the testbench's sustained workload at TT
+(0.7 V). The kit's SRAM models are typical only, so each SRAM is counted with its
+model's power and the specification's estimate on top, which is 2.0 mW for
+each of the 17 256x64 macros and 3.0 mW for the 64x256 cost matrix, 37 mW
+in all. Both power and drop are therefore estimates.
+
+======================================  ====================  =====
+Figure                                  Value                 Run
+======================================  ====================  =====
+Power at TT, sustained workload         131.4 mW              W2
+of which the SRAMs                      106.0 mW              W2
+of which the clock                      13.3 mW               W2
+leakage                                 2.5 mW                W2
+Static IR drop, VDD (limit 3%)          1.75% (12.3 mV)       W2
+Static IR drop, VSS (limit 3%)          1.79% (12.6 mV)       W2
+Static IR drop, VDD / VSS, at 3fcd1e7   1.77% / 1.82%         I1
+======================================  ====================  =====
+
+At 0.7 V the workload draws about 188 mA, or 14 mA a strap. The drop
+is measured from the M9 straps as ideal sources. The drop of your grid up to
+the straps adds to it, so your budget for the chip's grid must leave room for
+the macro's own.
 
 Feature bus
 -----------
 
-The two stages of the feature bus belong to the fabric and are placed inside
-the outline on ``core_clk``. The bus leaves on the south edge exactly two
-rising edges after it enters on the north edge, in every cycle, with no reset
-and no enable.
+The two stages of the feature bus belong to the fabric and sit inside the
+outline on ``core_clk``. ``fbus_out_*`` repeats ``fbus_in_*`` exactly two
+rising edges later, in every cycle of functional mode, with no reset and no
+enable. Count these two edges in the bus's pipeline.
 
 =======================  ==============================================
 Path                     Time available
 =======================  ==============================================
 north pins to stage 1    727 - 330 = 397 ps, less uncertainty
-stage 1 to stage 2       one cycle, across the 73 um centre band
+stage 1 to stage 2       one cycle
 stage 2 to south pins    727 - 330 = 397 ps, less uncertainty
 =======================  ==============================================
 
-Stage 1 is placed just inside the north macro row and stage 2 just inside
-the south row, so each port path stays short and the long wire falls between
-the stages. The stages are on the macro's scan chains, so the bus does not
-pass unchanged in scan shift.
+The plan places stage 1 just inside the north macro row and stage 2 just
+inside the south row, so that the long wire falls between the stages.
 
-Power
------
+=======  ================  ================================================  =====
+Stage    Instance          Placed today                                      Run
+=======  ================  ================================================  =====
+1        ``u_fbus_north``  x = 77 to 196 um, y = 118 to 181 um               R2
+2        ``u_fbus_south``  x = 79 to 197 um, y = 106 to 168 um               R2
+=======  ================  ================================================  =====
 
-The supply pins are the M9 straps of the macro's mesh (``VDD`` and ``VSS``,
-13 straps each, 1.6 um wide, at a pitch of 21.6 um), which you connect from
-the SoC grid. Below them the mesh has M8 pairs every 10.8 um, M5 pairs every
-7.2 um over the logic and every 2.16 um over each SRAM, and the M1 and M2
-rails. The macro holds static IR drop to 3% on each rail, measured from its
-M9 straps as ideal sources. That 3% is the macro's share of the chip's
-budget, so the drop of your grid up to the straps must fit within the rest
-of it.
+Today both stages sit in the north half, and the 544 output nets of stage 2
+run 106 um or more south to their pins. The budgets are met as placed (W2).
 
-The sustained workload gives 131.4 mW at TT, of which 106 mW is the SRAMs
-(run W2 of the runs table). For each SRAM the figure holds the kit model's
-clock energy and the specification's 2.0 mW (256x64) or 3.0 mW (64x256) on
-top. At that power the static drop is 1.75% (12.3 mV) on VDD and 1.79%
-(12.6 mV) on VSS. Both figures rest on the kit's SRAM models, which are
-typical only, and are estimates.
+Known weaknesses and what was not run
+-------------------------------------
 
-Scan
-----
-
-The macro has 16 scan chains, from ``scan_in[15:0]`` on the west edge to
-``scan_out[15:0]`` on the east edge, with lengths within 5% of their mean.
-Hold ``scan_en`` at 0 in functional mode. In scan shift, ``scan_en`` at 1
-shifts every chain at up to 200 MHz and enables every clock gate through its
-test input. The two flops of the reset synchronizer are not on a chain.
-Until the chains are stitched, ``scan_out`` is 0.
+* The kit's SRAM timing views are typical only (0.7 V, 25 C). Every timing
+  figure of a path through an SRAM, and the minimum period of the models,
+  rests on them with a derate of 10% each way, and is an estimate. No port
+  path reaches an SRAM pin.
+* Power and IR drop rest on the same SRAM models and on the specification's
+  SRAM estimates, and are estimates. The activity came from a simulation
+  without cell delays, so glitch power is left out. Dynamic drop and current
+  density were not checked.
+* The timing models were written with every input undriven. In the session
+  that writes them (R2) the worst hold is -0.4 ps at SS and -3.8 ps at FF, at input
+  ports, while the sign-off with the specified BUFx2_ASAP7_75t_L drivers gives
+  +9.3 ps at FF (W2). Your drivers must not be faster than that buffer, or you
+  must check the models' hold arcs at your level.
+* The models are written from the ``func`` constraints with ``scan_en`` left
+  switching, so that ``scan_en`` has setup and hold arcs. Its setup arc spans
+  its buffer tree to every scan flop and is meant for the 5 ns of shift. No
+  separate model of ``shift`` is written.
+* DRC ran on 107 of the die's 532 windows, as the sign-off draws them (W2).
+  The 45,596 markers found there lie in 14 rules that stock blocks break too.
+  The kit has no antenna rules, so antennas were not checked.
+* The kit's SRAMs have no layout. The GDS holds their cells empty, and DRC and
+  LVS took them as black boxes. LVS traced the metal and vias to the cells'
+  pins, since the kit has no LVS deck. You must merge the memories' own
+  layout for the chip.
+* The feature bus stages are not placed as the plan places them (see Feature
+  bus).
+* The synchronizer is two plain flops. Its mean time between failures was
+  not computed.
+* Shift power, at-speed capture and the SRAM arrays are not covered by any
+  run or test.
+* Verification weaknesses that do not touch the ports are listed in *Run W2:
+  whole sign-off of the frozen design*.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into
-``build/views/`` and checks each of them. Every view is taken from the routed
-and filled database of one build, and ``make signoff`` writes them after the
-whole sign-off of that same build, so the views and the sign-off report
-describe one layout.
-
-============================  ===============  ==========================================
-File                          Corner           Content
-============================  ===============  ==========================================
-``carpinus_nms.gds``                           full layout, cells and wiring merged
-``carpinus_nms.lef``                           abstract with port pins, supply pins and
-                                               obstructions
-``carpinus_nms_SS.lib``       SS, 0.63 V,      timing model of ``func``
-                              100 C
-``carpinus_nms_FF.lib``       FF, 0.77 V, 0 C  timing model of ``func``
-``carpinus_nms.v``                             routed Verilog netlist
-``carpinus_nms_SS.spef``      SS               extracted parasitics
-``carpinus_nms_FF.spef``      FF               extracted parasitics
-``carpinus_nms_func.sdc``     SS tree          constraints of ``func`` (727 ps)
-``carpinus_nms_shift.sdc``    SS tree          constraints of ``shift`` (5 ns)
-============================  ===============  ==========================================
-
-The check requires every port of the macro in the LEF, both Liberty models,
-both SPEF files and the netlist, with its direction, and each LEF pin on its
-edge as given under Outline and pins. It also requires the FF model to be
-faster than the SS model, both in its clock tree and in its clock-to-output
-delays.
-
-Layout and abstract
-~~~~~~~~~~~~~~~~~~~
-
-The GDS is the flow's merged layout, with the top cell ``carpinus_nms`` of
-273.24 x 183.60 um. The kit's SRAMs have no layout, so the GDS holds the cells
-``fakeram_256x64`` (17 placements) and ``fakeram7_64x256`` (1 placement)
-empty. You must merge the memories' own layout into these cells for the chip.
-The sign-off's DRC and LVS take the kit's SRAMs as black boxes, whose pins
-and the spacing to their metal are checked.
-
-The abstract is written by ``write_abstract_lef -bloat_occupied_layers``. It
-has the outline as ``SIZE``, one pin for each port bit and the supply pins
-``VDD`` and ``VSS``, and it obstructs the whole outline on M1 to M9, so no
-wire of yours can cross the macro.
-
-==========================  ======  ==========================================
-Pins                        Layer   Place
-==========================  ======  ==========================================
-west ports                  M4      67 to 117 um from the south edge
-east ports                  M4      68 to 116 um from the south edge
-``fbus_in_*`` (north)       M7      84.35 to 188.64 um from the west edge
-``fbus_out_*`` (south)      M7      the same window as north
-``VDD``, ``VSS``            M9      13 straps each, 1.6 um wide, the full
-                                    height of the core
-==========================  ======  ==========================================
-
-Timing models
-~~~~~~~~~~~~~
-
-Each model is written by ``write_timing_model`` in a session of its own, in
-which only that corner's Liberty is loaded, from the routed database with
-that corner's SPEF and a propagated clock. With several corners loaded, the
-fast model would get the slow clock-to-output delays and hide hold misses at
-your level. The constraints are those of ``func`` with every input left
-undriven, the clock included, because ``write_timing_model`` counts the
-clock port's driving cell into every arc. The arcs are tables over input
-slew and output load, so your own drivers and loads apply.
-
-The models contain the setup and hold checks of every input against the
-rising edge of ``core_clk``, the clock-to-output arcs of every output, and the
-clock tree delay from ``core_clk`` to the registers. The setup and hold
-checks include the 5% OCV derates of sign-off but not the clock uncertainty,
-so you must add your own. The minimum period does include the 25 ps setup
-uncertainty.
-
-==========================================  =========  =========
-Figure (ps)                                 SS         FF
-==========================================  =========  =========
-mean clock arrival at the registers         280.1      171.2
-longest clock tree path, zero input slew    296.1      183.3
-mean clock-to-output, least slew and load   408.6      238.1
-==========================================  =========  =========
-
-The mean arrivals are those of the whole sign-off W2, and the model figures
-come from the views of run R2, both at commit 706fe15. The mean arrival is
-the one that the port budgets count from (see Port budgets). In the session
-that writes each model, with every input undriven, the worst hold slack is
--0.4 ps at SS and -3.8 ps at FF, at input ports. With the specified
-BUFx2_ASAP7_75t_L drivers the sign-off's hold slack is +9.3 ps at FF, so
-your drivers must not be faster than that buffer, or you must check the
-models' hold arcs at your level.
-
-Note the following when you use the models:
-
-* They describe ``func`` alone. ``scan_en`` is held at 0 there, so it has no
-  arc, and scan shift is not modelled. Time scan shift at the top with the
-  netlist, the SPEF and ``carpinus_nms_shift.sdc``.
-* ``core_rst_n`` has a setup check and no hold check, because the reset is
-  asynchronous at the pin. The constraints bound its wire to 360 ps.
-* The kit's SRAM views are typical only (0.7 V, 25 C), and both models use
-  them with a derate of 10% each way. No port path reaches an SRAM pin, so
-  the port arcs do not depend on them, but the minimum period rests on these
-  views and is an estimate.
-
-Netlist and parasitics
-~~~~~~~~~~~~~~~~~~~~~~
-
-The netlist is the flow's final netlist of the routed design. It is flat, its
-instance names keep the unit path (``g_lane[2].u_lane...``) as escaped
-identifiers, and the SRAMs appear as instances of ``fakeram_256x64`` and
-``fakeram7_64x256``. It has no tap, filler or decap cells and no supply
-pins, so use the GDS for LVS.
-
-Both SPEF files are extracted from the final database with the kit's
-extraction rules and via resistances, each in the session of its model. The
-kit has one set of extraction rules, so the SS and FF files carry the same
-values, to a few parts per million. The sign-off extracts its own parasitics, so its slack can differ
-from a timing run on these files by a few ps.
-
-Constraints
-~~~~~~~~~~~
-
-The committed constraints of each mode count the port budgets from the mean
-clock arrival at the registers, through a helper script of the sign-off. The
-views hold them resolved instead: each mode's constraints were read on the
-final layout after the clock tree at SS and written out whole with
-``write_sdc``, so they need no other file. Every port delay refers, through
-``-reference_pin``, to the clock pin of the register whose arrival lies
-nearest the mean. Times are in ps and capacitances in fF. Use these files
-with the netlist and the SPEF to time the macro alone; at your level the
-Liberty models take their place.
+The committed views are the LEF abstract, the Liberty models at SS and FF and
+the constraints of both modes. *Carpinus-NMS hand-off views* says what each
+holds, how it is generated and what it leaves out.

@@ -286,5 +286,6 @@ matrix are not reset and never reach an output before they are written.
 Scan
 ----
 
-In functional mode hold ``scan_en`` at 0. ``scan_in`` is ignored and
-``scan_out`` is 0 until the chains are stitched in the layout.
+In functional mode hold ``scan_en`` at 0. The chains exist only in the
+netlist of the layout, where ``scan_in[i]`` feeds chain i and ``scan_out[i]``
+shows its last flop. In the RTL ``scan_in`` is unused and ``scan_out`` is 0.

@@ -339,8 +339,8 @@ after the floorplan. The flops form 16 chains whose lengths differ by at most
 5% of their mean, stitched by location after global placement. The two bus
 stages (1,088 flops) are on the chains. In the functional mode ``scan_en`` is
 held at 0 by case analysis. In shift mode it is left free with an input
-delay, so its buffer tree is timed. Until the chains are stitched,
-``scan_out`` is 0.
+delay, so its buffer tree is timed. The RTL has the scan ports but no chains,
+so its ``scan_out`` is 0 and its ``scan_in`` is unused.
 
 Floorplan
 ---------
