@@ -82,6 +82,8 @@ are named as in the testbench (``workload``, ``frames_mixed``, ``ties``,
      - Six cycles a step, with the minimum tree over three. The assignment
        budget is 3,700 cycles.
      - Placed timing report at SS in runs/ (assignment step). ``workload``.
+       The cycle field of every status word in every run, against the
+       model's count of search steps and tie-pass moves.
    * - DR8
      - A new track of score 1 has confidence 0 and read as free, and a new
        object was assigned to a live unmatched track instead of starting one.
@@ -110,6 +112,8 @@ are named as in the testbench (``workload``, ``frames_mixed``, ``ties``,
      - The match vector is ranked in two pipeline cycles, which the budget
        includes.
      - Placed timing report at SS in runs/ (``nms_control``). ``workload``.
+       The cycle field of every status word in every run, against the
+       model's count of cycles for each candidate.
    * - DR11
      - With the SRAM read registers, configuration registers and counters
        ungated, the gated share stops at about 85%.

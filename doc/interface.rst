@@ -225,6 +225,48 @@ previous status word was taken (or after reset) up to this frame's end.
 ``obj_out_status`` is 0 with every object word, and both are undefined while
 ``obj_out_valid`` is low.
 
+The cycle count is exact. Call S the edge that takes the frame start and E
+the edge that takes the frame end. The count is then
+min(131071, (E - S) + F + W), with F and W as follows.
+
+F is the frame's processing time with the east port taking every word at
+once. It depends only on the frame's boxes, the settings and the tracks of
+the frame's camera, and it is the sum of these phases, which *Carpinus-NMS
+specification*, section Frame cycles, and the sections that it names define
+cycle by cycle:
+
+=============================  =====================================================
+Phase                          Cycles
+=============================  =====================================================
+frame end to sort start        4
+sort                           1 + the largest of the eight bands' sort times,
+                               which depend on each band's scores in arrival order
+candidate loop                 3 for a candidate without a kept box to compare
+                               with, 14 + k for one whose comparisons ran in k
+                               issue groups of L (up to the first group that
+                               suppresses it), plus the loop's start, its end
+                               and the cycles in which it waits for the merge
+cost build                     32n + 15 for n survivors, 1 without survivors
+assignment                     1 + the sum over the survivor rows i of
+                               (2 + 6 k_i + p_i), then n + 3, then the sum over
+                               the survivors s of (4 + g_s + m_s)
+update and output              104
+=============================  =====================================================
+
+In the assignment, k_i is the number of search steps of row i and p_i the
+number of columns on its augmenting path, and g_s and m_s are the growth
+rounds and moves of survivor s in the tie pass. A frame without survivors
+takes 1 cycle of assignment.
+
+W counts the cycles by which object words that wait for ``obj_out_ready``
+delay the status word. Number the frame's m object words 1 to m in the
+order sent, let t_j be the track of word j, and let w_j be the number of
+rising edges at which word j is offered (``obj_out_valid`` high) while
+``obj_out_ready`` is low. Then W is the sum of max(0, w_j - 2(t_(j+1) - t_j - 1))
+over j = 1 to m - 1, plus max(0, w_m - 1 - 2(31 - t_m)), and 0 without
+object words. A wait is free while the track walk, which takes two cycles a
+track, is still on its way to the next word's track.
+
 Throughput
 ----------
 

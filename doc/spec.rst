@@ -83,6 +83,59 @@ the earlier run, which keeps arrival order.
 tournament on score, ties to the lower band. It prefetches so that the next
 candidate is waiting when the loop asks for it.
 
+Sort timing
+~~~~~~~~~~~
+
+The sort starts 4 cycles after the frame end is taken: the edge that takes
+the frame end is followed by the decode, the band's last write and the
+start pulse. Count the sort's cycles from that pulse, cycle 0. A band without
+boxes is done in cycle 2. A band of n boxes runs as follows, and its sort
+time is the cycle in which it is done.
+
+* The first pass begins in cycle 1, and each later pass in the cycle after
+  the one that takes the previous pass's last word. Pass p (0 to 7) merges
+  the runs of width w = 2^p in pairs from the start of the band, left run
+  [2jw, 2jw + w) and right run [2jw + w, 2jw + 2w), both cut at n. A left run
+  at the end of the band may have no right run.
+* The reader loads the first pair in the cycle after the pass begins and
+  reads from the cycle after that, one word a cycle, each run in order. A
+  run can be read while it has words left and its queue holds fewer than
+  four words, counting reads in flight. When both runs can be read, the one
+  whose queue holds fewer words is read, the left one on equal counts. The
+  cycle of a pair's last read also loads the next pair, so the reads go on
+  without a gap to the end of the pass.
+* A word read in cycle c can be taken from its queue from cycle c + 3.
+* The merger takes at most one word a cycle. It takes the left head when
+  that head is in its queue and the pair's right run is all taken or absent,
+  or the right head is in its queue with a score not above the left head's.
+  It takes the right head when that head is in its queue and the left run is
+  all taken, or the left head is in its queue with a lower score. A taken
+  word leaves its queue at the end of the cycle.
+* The band is done two cycles after the cycle that takes the last word of
+  pass 7.
+
+The merge and the candidate loop start together, one cycle after the
+first cycle in which every band is done. The sort phase therefore takes one
+cycle more than the largest sort time of the eight bands.
+
+Merge timing
+~~~~~~~~~~~~
+
+Count the cycles of the merge and the loop from their common start, cycle
+0. From cycle 1 each band reads its sorted words in order, one a cycle,
+while its queue holds fewer than two words, counting reads in flight. A
+word read in cycle c shows as the band's head from cycle c + 4.
+
+A selection starts in a cycle in which no selection is in its second cycle,
+every band that still has words not selected shows its head, and the
+candidate queue holds fewer than two candidates or the loop takes one in the
+same cycle. In its second cycle the selection moves the highest head, of the
+lowest band on equal scores, into the candidate queue, and the head leaves
+its band's queue at the end of that cycle. The loop can take the candidate
+from the next cycle. The merge is exhausted from the cycle after one in
+which every band has all its words selected, the candidate queue is empty
+and no selection is in its second cycle.
+
 Candidate loop
 --------------
 
@@ -92,22 +145,22 @@ register file holds up to 32 kept boxes with their band and a valid bit.
 (k at most ceil(31 / L)), runs it as follows, where "issue" stands for the
 cycle in which a group is issued:
 
-======================  =======================================================
-Cycle                   Work
-======================  =======================================================
-t                       match vector (valid, same class, band within one of
-                        the candidate's) and the ranks within each byte
-t + 1                   full ranks and the number of matching entries
-t + 2 to t + 1 + k      issue: each read port's one-hot select for rank
-                        gL + p (group g, port p) is formed and registered
-issue + 1               read: the 32-to-1 AND-OR selection lands in the
-                        lane's operand register
-issue + 2 to issue + 9  lane stages 2 to 9
-issue + 10              IoU compared with the class threshold, OR over the
-                        lanes, keep decision registered
-issue + 11              keep written into the register file, next candidate
-                        taken
-======================  =======================================================
+========================  =====================================================
+Cycle                     Work
+========================  =====================================================
+t                         match vector (valid, same class, band within one of
+                          the candidate's) and the ranks within each byte
+t + 1                     full ranks and the number of matching entries
+t + 2 to t + 1 + k        issue: each read port's one-hot select for rank
+                          gL + p (group g, port p) is formed and registered
+issue + 1                 read: the 32-to-1 AND-OR selection lands in the
+                          lane's operand register
+issue + 2 to issue + 10   lane stages 2 to 10
+issue + 11                IoU compared with the class threshold, OR over the
+                          lanes, keep decision registered
+issue + 12                keep written into the register file, next candidate
+                          taken
+========================  =====================================================
 
 The match vector and its ranking are the two ranking cycles, and groups take
 ranks gL to gL + L - 1 in order of entry index. The write and the taking of
@@ -117,12 +170,23 @@ issued then returns the new box. Neither the one-cycle read nor this
 write-to-read feedback can be pipelined, because each keep decision must
 reach the following candidate.
 
-From the last issue cycle to the keep write is 12 cycles, and a candidate
-takes 2 + k + 11 cycles, at most 13 + ceil(31 / L). A candidate without a
-matching entry is kept in 3 cycles. A group's result returns 10 cycles after
-its issue, and the first suppression that returns ends the candidate, also
-while later groups are still being issued (possible only when k exceeds 10).
-Results still in flight for an ended candidate are discarded.
+From the last issue cycle to the keep write is 12 cycles, and a kept
+candidate takes 2 + k + 12 = 14 + k cycles, at most 14 + ceil(31 / L). A
+candidate without a matching entry is kept in 3 cycles. A group's result is
+compared 11 cycles after its issue, and the first suppression ends the
+candidate in the next cycle, also while later groups are still being issued
+(possible only when k exceeds 11). A candidate suppressed by group g (from
+0) therefore takes 14 + (g + 1) cycles, as if it had g + 1 groups. Results
+still in flight for an ended candidate are discarded.
+
+The loop clears the register file in cycle 1 of the loop (counted as in
+section Merge timing) and waits for a candidate from cycle 2. It takes one
+in a waiting cycle, or in the last cycle of the previous candidate, when the
+candidate queue holds one. Otherwise it waits, one cycle at a time. The loop
+ends in the cycle after the last cycle of the 32nd kept candidate, or in
+the cycle after a waiting cycle in which the merge is exhausted and at
+least 12 cycles have passed since the last issue cycle. The loop phase is
+the number of cycles from the loop start to that cycle.
 
 The register file has L + 1 read ports. Each registers a one-hot select,
 decoded ahead of the register, rather than an entry index, so the read is a
@@ -138,16 +202,17 @@ IoU lane and divider
 A lane computes IoU = min(255, floor(256 x I / U)), with I the intersection
 area, U = A + B - I, and IoU 0 when U is 0. Its pipeline has these stages:
 
-======  ===============================================================
-Stage   Work
-======  ===============================================================
-1       operand register (the register file's read lands here)
-2       widths, heights and overlaps on both axes, clamped at zero
-3       three 12 x 12 multiplications (A, B and I)
-4       union U, forced to 1 when both boxes are empty so that IoU is 0
-5       3U formed once with a parallel-prefix adder
-6 to 9  four radix-4 stages, two quotient bits each
-======  ===============================================================
+=======  ===============================================================
+Stage    Work
+=======  ===============================================================
+1        operand register (the register file's read lands here)
+2        widths, heights and overlaps on both axes, clamped at zero
+3        three 12 x 12 multiplications (A, B and I) to carry-save rows
+4        the three areas added out
+5        union U, forced to 1 when both boxes are empty so that IoU is 0
+6        3U formed once with a parallel-prefix adder
+7 to 10  four radix-4 stages, two quotient bits each
+=======  ===============================================================
 
 Each radix-4 stage shifts the remainder R left by two and forms 4R - U,
 4R - 2U and 4R - 3U at once in three Brent-Kung adders. A 4:1 select keeps
@@ -165,7 +230,9 @@ For each survivor, cost build reads the survivor through read port L and the
 camera's 32 tracks from the track table, streams the 32 pairs through lane 0
 at one IoU a cycle, and writes the survivor's row of 32 eight-bit costs into
 the cost matrix. The rows follow each other without a gap, so the matrix
-takes 32 cycles a survivor plus the pipeline's fill. The cost is defined in
+takes 32 cycles a survivor plus the pipeline's fill. From the loop's end to
+the start of the assignment, cost build takes 32n + 15 cycles for n
+survivors, and 1 cycle without survivors. The cost is defined in
 *Carpinus-NMS interface*, section Assignment. A free track or one of another
 class is sent to the lane as a zero-area box, so its IoU is 0 and its cost
 255 at every gate setting.
@@ -194,11 +261,32 @@ SRAM that pipelining cannot hide, so it takes six cycles, in this order:
 
 Row potentials and negated column potentials stay within 0 to 8,160, so they
 take 13 bits, and slacks take 14 bits with the all-ones value as infinity.
-The survivor in row i (from 0) needs at most i + 1 steps. With k steps its
-search takes at most 2 + 7k cycles: six a step, one for each column on the
-path back, and one each for the row start and the path end. Thirty-two
-survivors need at most 528 steps and therefore take at most
-64 + 7 x 528 = 3,760 cycles.
+
+Every row potential u and negated column potential nv is 0 when the
+assignment starts, and the search takes the rows in survivor order. The
+search of row i starts with every slack infinite and with row i alone in
+its tree. Each step works as follows.
+
+1. It reads the row that last joined the tree (row i in the first step).
+   For every column outside the tree whose reduced cost c - u + nv from
+   that row is below its slack, the slack takes that value and the column
+   remembers the column through which the row joined (none for row i).
+2. It takes the least slack d over all columns, the lowest column on equal
+   slack. Columns in the tree hold an infinite slack.
+3. It adds d to u of every row and to nv of every column in the tree, and
+   subtracts d from the slack of every column outside it.
+4. If the column is free, the path ends. Otherwise the column joins the tree
+   with an infinite slack, and its owner row joins and is read by the next
+   step.
+
+At the path end the owners move back along the remembered columns, one
+column a cycle, so that row i holds the first column of the path. With k_i
+steps and p_i columns on the path (the free column back to the one reached
+from row i), row i takes 2 + 6 k_i + p_i cycles: the row start, six cycles a
+step, the path end and one cycle a column of the path. The row in position i
+(from 0) needs at most i + 1 steps and has at most k_i columns on its path,
+so it takes at most 2 + 7 k_i cycles. Thirty-two survivors need at most 528
+steps and therefore take at most 64 + 7 x 528 = 3,760 cycles.
 
 The tie pass first reads every cost row again to mark the tight edges
 (reduced cost 0), in survivor count + 3 cycles. With fewer than 32 survivors
@@ -212,6 +300,31 @@ takes the lowest such column in its own tight row, and moves the owners
 along the path one column a cycle. A column that a survivor has taken stays
 fixed. Survivor s then needs at most 67 - 2s cycles, so 32 survivors take at
 most 35 + 1,152 = 1,187 cycles.
+
+In detail, each column carries a tight row: its owner's tight edges, or for
+a column that no survivor holds, the idle row (the columns with nv = 0).
+Survivor s takes 4 + g_s + m_s cycles: a start, g_s growth rounds, a
+selection, a first move, m_s further moves and the result.
+
+* Growth starts from the column that s holds, at level 0. In each round,
+  every column that is not fixed, not yet reached and whose tight row has a
+  column already reached is reached, with the round's number (from 1) as
+  its level. The last round is the first in which the lowest column of the
+  tight row of s is already reached, or in which no column is newly reached,
+  and the columns of that round are still reached.
+* s takes the target, the lowest reached column of its own tight row. The
+  target is fixed and takes the tight row of s.
+* Unless the target is the column that s held, its former owner moves with
+  its tight row to the lowest reached column of that row whose level is
+  below the target's. The owner that this move displaces moves in the same
+  way, with the level of the column just taken as the limit, and so on until
+  a move takes the column that s held. m_s counts these moves.
+
+The assignment phase, from the start of the assignment to its result, takes
+1 + the sum over the rows of (2 + 6 k_i + p_i) + (n + 3) + the sum over the
+survivors of (4 + g_s + m_s) cycles for n survivors, and 1 cycle without
+survivors. The model counts the steps and moves by this description,
+separately from the result, which it takes from the definition.
 
 Track update and egress
 -----------------------
@@ -231,6 +344,18 @@ Egress holds one word in its output register and takes the next only when the
 register is empty, so it sends at most one word every two cycles, which is
 the rate of the walk. After the last object word it sends the status word.
 It counts the frame's cycles from the frame start.
+
+With the east port taking every word at once, the status word is presented
+104 cycles after the assignment's result. They hold the read of the 32
+live flags, the walk of 34 two-cycle steps and the handover to egress.
+
+A word that waits for ``obj_out_ready`` holds up the walk only when the
+walk has the next word ready, because egress holds a single word. The walk
+needs two cycles a track, so when the object word of track t waits w edges
+and the next object word is for track t', the walk loses
+max(0, w - 2(t' - t - 1)) cycles. When the last object word, of track t,
+waits w edges, the status word comes max(0, w - 1 - 2(31 - t)) cycles
+later.
 
 A track word holds the box (bits 63:16), the confidence (15:8), the class
 (7:4), the live flag (3) and the unmatched count (2:0). Its address is
@@ -258,33 +383,65 @@ kit ships no simulation model of fakeram7_64x256, and the one for
 fakeram_256x64 ORs a write into the old word, so simulation uses models of
 its own for both.
 
+Frame cycles
+------------
+
+The status word's cycle field counts the edges from the one that takes the
+frame start to the one that first presents the status word
+(*Carpinus-NMS interface*, section Object output). A cycle here ends at an
+edge, and each phase starts in the cycle after the previous one ends. With
+the frame start taken at edge S, the frame end at edge E and the east port
+taking every word at once, the status word is presented at edge E + F, where
+F is the sum of these phases:
+
+=============================  =====================================================
+Phase                          Cycles
+=============================  =====================================================
+frame end to sort start        4
+sort                           1 + the largest sort time of the eight bands
+                               (section Sort timing)
+candidate loop                 from the loop start to its end, with the merge
+                               (sections Merge timing and Candidate loop)
+cost build                     32n + 15 for n survivors, 1 without survivors
+assignment                     search and tie pass (section Assignment)
+update and output              104
+=============================  =====================================================
+
+F depends only on the frame's words and the state of the camera's tracks,
+and the model computes it. The ingest, E - S, depends on the gaps between
+the words on the box input. The waits of object words for
+``obj_out_ready`` add the cycles that section Track update and egress gives.
+Nothing else on the ports changes the count.
+
 Frame budget
 ------------
 
 The budget is the worst case of the sustained workload (1,024 candidates,
-32 survivors, 32 tracks) with the output always ready. The candidate loop,
-the assignment and the tie pass are derived from the RTL as above. The other
-phases are planned values.
+32 survivors, 32 tracks) with the output always ready. The ingest is a
+planned value. The sort is the slowest order of 256 scores in one band
+that the model found (ascending scores). The other phases are derived from
+the RTL as above.
 
 =================================================  =======  =======  ========
 Phase                                                L = 5    L = 2  Source
 =================================================  =======  =======  ========
 ingest, 1,024 boxes and commands                     1,030    1,030  planned
-sort, 8 passes of up to 256 words                    2,120    2,120  planned
-candidate loop, 1,024 x (13 + ceil(31 / L))         20,480   29,696  RTL
-cost build, 32 x 32 IoUs                             1,060    1,060  planned
-assignment, at most 528 steps                        3,760    3,760  RTL
+frame end to sort start                                  4        4  RTL
+sort, 8 passes of up to 256 words                    2,215    2,215  model
+candidate loop, 1,024 x (14 + ceil(31 / L))         21,504   30,720  RTL
+cost build, 32 x 32 IoUs                             1,039    1,039  RTL
+assignment, at most 528 steps                        3,761    3,761  RTL
 tie pass                                             1,187    1,187  RTL
-update and output                                      200      200  planned
-total                                               29,837   39,053
+update and output                                      104      104  RTL
+total                                               30,844   40,060
 bound                                               36,000   48,000
 =================================================  =======  =======  ========
 
-At five lanes a candidate takes at most 13 + 7 = 20 cycles, and at two lanes
-13 + 16 = 29. The margin is 6,163 cycles (17%) at five lanes and 8,947
-(19%) at two. The plan counted 2 + ceil(31 / L) + 12 cycles a candidate,
-3,700 for the assignment and 1,100 for the tie pass, which gave 30,714 and
-39,930.
+At five lanes a candidate takes at most 14 + 7 = 21 cycles, and at two lanes
+14 + 16 = 30. The margin is 5,156 cycles (14%) at five lanes and 7,940
+(17%) at two. An earlier version of this budget counted 13 + ceil(31 / L)
+cycles a candidate, one fewer than the RTL takes, and planned values for
+the sort, cost build and output.
 
 The testbench's ``workload`` run prints ``FIGURE frame_cycles N``, where N is
 the largest count over all frames from the cycle in which the frame start is

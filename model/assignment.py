@@ -144,3 +144,107 @@ def lexicographic_assignment(cost, count, width):
     if fixed_total != best:
         raise AssertionError("lexicographic assignment lost the least total")
     return fixed
+
+
+def assignment_cycles(cost, count, width=32):
+    """Return (cycles, search steps) of the hardware's search and tie pass.
+
+    This follows the search as the specification describes it, step by step,
+    only to count its cycles. The result comes from lexicographic_assignment.
+    """
+    if count == 0:
+        return 1, 0
+    slack_infinite = (1 << 14) - 1
+    row_potential = [0] * width
+    column_potential = [0] * width
+    owner = [None] * width
+    cycles = 1
+    steps = 0
+
+    # search, one survivor row at a time
+    for start in range(count):
+        least = [slack_infinite] * width
+        way = [None] * width
+        used = set()
+        visited = {start}
+        row = start
+        expanded = None
+        while True:
+            steps += 1
+            for column in range(width):
+                if column in used:
+                    continue
+                reduced = cost[row][column] + column_potential[column] - row_potential[row]
+                if reduced < least[column]:
+                    least[column] = reduced
+                    way[column] = expanded
+            delta = min(least)
+            column = least.index(delta)
+            for index in visited:
+                row_potential[index] += delta
+            for index in range(width):
+                if index in used:
+                    column_potential[index] += delta
+                else:
+                    least[index] -= delta
+            if owner[column] is None:
+                break
+            used.add(column)
+            least[column] = slack_infinite
+            row = owner[column]
+            visited.add(row)
+            expanded = column
+
+        # move the owners back along the path
+        path = 1
+        while way[column] is not None:
+            owner[column] = owner[way[column]]
+            column = way[column]
+            path += 1
+        owner[column] = start
+        cycles += 2 + path
+    cycles += 6 * steps + count + 3
+
+    # tie pass over the tight rows, an idle row on each free column
+    tight = []
+    for column in range(width):
+        if owner[column] is None:
+            tight.append({index for index in range(width) if column_potential[index] == 0})
+        else:
+            row = owner[column]
+            tight.append({index for index in range(width)
+                          if cost[row][index] + column_potential[index] == row_potential[row]})
+    fixed = set()
+    for survivor in range(count):
+        root = owner.index(survivor)
+        own = tight[root]
+        good = {root}
+        level = [0] * width
+        rounds = 0
+        while True:
+            rounds += 1
+            grow = {column for column in range(width)
+                    if column not in fixed and column not in good and tight[column] & good}
+            stop = min(own) in good or not grow
+            good |= grow
+            for column in grow:
+                level[column] = rounds
+            if stop:
+                break
+
+        target = min(own & good)
+        carried = (owner[target], tight[target], level[target])
+        fixed.add(target)
+        owner[target] = survivor
+        tight[target] = own
+        moves = 0
+        column = target
+        while column != root:
+            moves += 1
+            carried_owner, carried_tight, carried_level = carried
+            column = min(index for index in carried_tight if index in good and level[index] < carried_level)
+            carried = (owner[column], tight[column], level[column])
+            owner[column] = carried_owner
+            tight[column] = carried_tight
+        cycles += 4 + rounds + moves
+    return cycles, steps

@@ -7,8 +7,9 @@ import os
 import random
 import sys
 
-from assignment import minimum_total, lexicographic_assignment, shortest_paths
-from carpinus_model import Engine, make_box, box_iou, object_word, status_word, replay, TRACKS
+from assignment import minimum_total, lexicographic_assignment, shortest_paths, assignment_cycles
+from carpinus_model import (Engine, make_box, box_iou, object_word, status_word, replay, TRACKS,
+                            band_sort_cycles, candidate_loop_cycles)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -34,6 +35,13 @@ def run_frame(engine, camera, boxes, number=0):
     for word in boxes:
         assert engine.feed(0, word) == []
     return engine.feed(1, FRAME_END)
+
+
+def without_cycles(words):
+    """The words with the cycle field of each status word cleared."""
+    if isinstance(words, tuple):
+        return (words[0], words[1] & ~0x1FFFF if words[0] else words[1])
+    return [without_cycles(word) for word in words]
 
 
 def test_iou():
@@ -64,7 +72,7 @@ def test_review_ties():
     engine.feed(1, (0x3 << 60) | (1 << 8) | 200)
     first = run_frame(engine, 0, [make_box(1000, 500, 1170, 600, 200, 1),
                                   make_box(1000, 500, 1128, 600, 150, 1)], number=1)
-    check("review setup words", first, [
+    check("review setup words", without_cycles(first), [
         (0, object_word((1000, 500, 1170, 600), 100, 0, 0)),
         (0, object_word((1000, 500, 1128, 600), 75, 1, 0)),
         (1, status_word(1, 0, 2, 0, 2, 0, 0)),
@@ -74,7 +82,7 @@ def test_review_ties():
     check("review costs", [row[:3] for row in engine.log[-1]["cost"]], [[105, 55, 255], [105, 55, 255]])
     # track 0 <- S0: c = 100 - 25 + 90 = 165, x1 = 1170 + floor(-70 / 4) = 1152
     # track 1 <- S1: c = 75 - 18 + 85 = 142, x0 = 1000 + floor(28 / 4) = 1007
-    check("review tie words", words, [
+    check("review tie words", without_cycles(words), [
         (0, object_word((1000, 500, 1152, 600), 165, 0, 0)),
         (0, object_word((1007, 500, 1128, 600), 142, 1, 0)),
         (1, status_word(2, 0, 2, 2, 0, 0, 0)),
@@ -101,7 +109,7 @@ def test_tracks():
     engine = Engine()
     run_frame(engine, 0, [make_box(0, 0, 100, 100, 1, 2)])
     words = run_frame(engine, 0, [make_box(0, 0, 100, 100, 1, 2)])
-    check("score-1 track matched with confidence 0", words,
+    check("score-1 track matched with confidence 0", without_cycles(words),
           [(0, object_word((0, 0, 100, 100), 0, 0, 0)), (1, status_word(0, 0, 1, 1, 0, 0, 0))])
 
     # free after four unmatched frames, started again one frame later
@@ -111,13 +119,13 @@ def test_tracks():
     check("track 0 freed after four unmatched frames", engine.tracks[0][0], None)
     check("track 1 live", engine.tracks[0][1] is not None, True)
     words = run_frame(engine, 0, [make_box(1000, 1000, 1100, 1100, 50, 2), make_box(0, 0, 100, 100, 90, 2)])
-    check("freed track started again", words[-2:],
+    check("freed track started again", without_cycles(words[-2:]),
           [(0, object_word((1000, 1000, 1100, 1100), 77, 1, 0)), (1, status_word(0, 0, 2, 1, 1, 0, 0))])
 
     # camera clear between frames
     engine.feed(1, (0x6 << 60) | 0)
     words = run_frame(engine, 0, [make_box(1000, 1000, 1100, 1100, 50, 2)])
-    check("camera clear frees tracks", words[-1], (1, status_word(0, 0, 1, 0, 1, 0, 0)))
+    check("camera clear frees tracks", without_cycles(words[-1]), (1, status_word(0, 0, 1, 0, 1, 0, 0)))
 
 
 def test_expiry_with_every_track_live():
@@ -133,14 +141,14 @@ def test_expiry_with_every_track_live():
     # track 7 is freed in the frame, and the unmatched survivor finds no track free at its start
     stranger = make_box(3500, 3700, 3620, 3800, 201, 12)
     words = run_frame(engine, 1, rest + [stranger])
-    check("expiry frame status", words[-1], (1, status_word(0, 1, 32, 31, 0, 0, 0)))
+    check("expiry frame status", without_cycles(words[-1]), (1, status_word(0, 1, 32, 31, 0, 0, 0)))
     check("expiry frame sends no word for track 7",
           [word >> 3 & 0x1F for _, word in words[:-1]], [k for k in range(32) if k != 7])
     check("track 7 freed", engine.tracks[1][7], None)
 
     # the next frame of the camera starts track 7 at floor(201 / 2)
     words = run_frame(engine, 1, rest + [stranger])
-    check("restart frame status", words[-1], (1, status_word(0, 1, 32, 31, 1, 0, 0)))
+    check("restart frame status", without_cycles(words[-1]), (1, status_word(0, 1, 32, 31, 1, 0, 0)))
     check("track 7 started at confidence 100", words[7], (0, object_word((3500, 3700, 3620, 3800), 100, 7, 1)))
 
 
@@ -155,9 +163,9 @@ def test_decoding():
     engine.feed(1, (0x6 << 60) | 2)
     engine.feed(1, (0x5 << 60) | 1)
     words = engine.feed(1, FRAME_END)
-    check("rejected words counted", words, [(1, status_word(77, 2, 0, 0, 0, 0, 7))])
+    check("rejected words counted", without_cycles(words), [(1, status_word(77, 2, 0, 0, 0, 0, 7))])
     words = run_frame(engine, 2, [])
-    check("rejected count cleared by status", words, [(1, status_word(0, 2, 0, 0, 0, 0, 0))])
+    check("rejected count cleared by status", without_cycles(words), [(1, status_word(0, 2, 0, 0, 0, 0, 0))])
     for _ in range(40):
         engine.feed(1, 0xF << 60)
     check("rejected count saturates", run_frame(engine, 2, [])[-1][1] >> 17 & 0xF, 15)
@@ -181,7 +189,7 @@ def test_decoding():
     engine.feed(1, frame_start(1))
     engine.reset()
     words = run_frame(engine, 1, [make_box(0, 0, 100, 100, 9, 1), make_box(1, 1, 101, 101, 8, 1)])
-    check("reset restores threshold and frees tracks", words[-1], (1, status_word(0, 1, 1, 0, 1, 0, 0)))
+    check("reset restores threshold and frees tracks", without_cycles(words[-1]), (1, status_word(0, 1, 1, 0, 1, 0, 0)))
 
 
 def brute_force(cost, count, width):
@@ -313,10 +321,42 @@ def test_committed_cases():
         check("case %s matches the model" % name, got == want, True)
 
 
+def test_frame_cycles():
+    # an empty frame: 4 to the sort, 1 + 2 for empty bands, a loop of 3, 1 + 1, then 104
+    engine = Engine()
+    words = run_frame(engine, 0, [])
+    check("empty frame cycles by hand", words[-1][1] & 0x1FFFF, 116)
+
+    # one word: a pass takes 5 cycles (pair load, read, 2 of read latency, take)
+    check("sort of an empty band", band_sort_cycles([]), 2)
+    check("sort of one word by hand", band_sort_cycles([7]), 1 + 5 * 8 + 2)
+
+    # read in cycle 1, head in 5, selected 5 and 6, taken 7, kept 8 to 10, exhausted from 9
+    check("loop of one candidate by hand", candidate_loop_cycles([1] + [0] * 7, [0], [(0, None)]), 12)
+
+    # one step to a free column, a path of 1, the build of 4 and a tie pass of 5 cycles
+    check("assignment of one survivor by hand", assignment_cycles([[255] * TRACKS], 1), (19, 1))
+
+    # The workload's first frame was simulated on the RTL with the frame end taken 1,026
+    # edges after the frame start and its status word presented 23,349 edges after it.
+    with open(os.path.join(CASES, "workload.in.hex")) as handle:
+        lines = [line for line in handle]
+    engine = Engine()
+    for line in lines:
+        if line.startswith("//") or line[0] == "2":
+            continue
+        engine.feed(int(line[0], 16), int(line[1:], 16))
+        if engine.log:
+            break
+    check("workload frame cycles as simulated", engine.log[0]["cycles"], 23349 - 1026)
+    check("workload frame search steps", engine.log[0]["phases"]["steps"], 528)
+
+
 def main():
     for test in (test_iou, test_review_ties, test_update_by_hand, test_tracks,
                  test_expiry_with_every_track_live, test_decoding,
-                 test_assignment_brute_force, test_shared_tracks, test_committed_cases):
+                 test_assignment_brute_force, test_shared_tracks, test_frame_cycles,
+                 test_committed_cases):
         print("-- %s" % test.__name__)
         test()
     print("%d passed, %d failed" % (results["passed"], results["failed"]))

@@ -11,6 +11,7 @@ module carpinus_nms_tb;
   localparam int FRAME_BOUND = 36000;
   localparam int DRAIN_CYCLES = 1000;
   localparam int CYCLE_FIELD_MAX = 131071;
+  localparam int LAST_TRACK = 31;
   localparam logic [67:0] EMPTY_ENTRY = {68{1'b1}};
 
   // device ports
@@ -94,7 +95,12 @@ module carpinus_nms_tb;
   bit in_frame;
   bit awaiting_status;
   int frame_start_cycle;
+  int frame_end_cycle;
   int status_present_cycle;
+  int word_waits;
+  int last_track;
+  int last_waits;
+  int stall_cycles;
   bit hold_valid;
   logic [63:0] hold_data;
   logic hold_status;
@@ -209,10 +215,17 @@ module carpinus_nms_tb;
              case_name, in_count, out_count, frame_count, reset_count, cycle_bound);
   endtask
 
+  // Count the cycles by which an object word's waits hold up the track walk.
+  // The walk needs two cycles a track, so a wait is free while the next word's
+  // track is still being reached.
+  function automatic int walk_stall(input int waits, input int track_gap);
+    return waits > 2 * track_gap ? waits - 2 * track_gap : 0;
+  endfunction
+
   // check one word taken on the east port
   task automatic check_east_word(input logic [63:0] data, input logic status);
     logic [67:0] expected;
-    logic [63:0] mask;
+    int expected_cycles;
     int counted;
     int taken_cycles;
     expected = out_words[out_ptr];
@@ -220,17 +233,32 @@ module carpinus_nms_tb;
       fail($sformatf("extra east word after the last expected one: status %0b data %016h", status, data));
     if (expected[67:64] == 4'h3)
       fail($sformatf("extra east word before a reset: status %0b data %016h", status, data));
-    mask = status ? 64'hffff_ffff_fffe_0000 : 64'hffff_ffff_ffff_ffff;
-    if (status !== expected[64] || (data & mask) !== (expected[63:0] & mask))
+
+    // Complete the expected cycle field from the ingest and the waits seen on this port
+    if (status === 1'b1 && expected[64]) begin
+      if (frame_start_cycle < 0 || frame_end_cycle < 0)
+        fail("status word without a frame start and end");
+      if (last_track >= 0)
+        stall_cycles += walk_stall(last_waits - 1, LAST_TRACK - last_track);
+      expected_cycles = int'(expected[16:0]) + frame_end_cycle - frame_start_cycle + stall_cycles;
+      if (expected_cycles > CYCLE_FIELD_MAX)
+        expected_cycles = CYCLE_FIELD_MAX;
+      expected[16:0] = 17'(expected_cycles);
+    end
+    if (status !== expected[64] || data !== expected[63:0])
       fail($sformatf("east word %0d: expected status %0b data %016h, received status %0b data %016h",
                      out_ptr, expected[64], expected[63:0], status, data));
     out_ptr++;
     words_checked++;
-    if (!status)
+    if (!status) begin
+      if (last_track >= 0)
+        stall_cycles += walk_stall(last_waits, int'(data[7:3]) - last_track - 1);
+      last_track = int'(data[7:3]);
+      last_waits = word_waits;
+      word_waits = 0;
       return;
+    end
 
-    if (frame_start_cycle < 0)
-      fail("status word without a frame start");
     counted = status_present_cycle - frame_start_cycle;
     if (counted > CYCLE_FIELD_MAX)
       counted = CYCLE_FIELD_MAX;
@@ -302,10 +330,15 @@ module carpinus_nms_tb;
       if (word[64] && word[63:60] == 4'h1 && !in_frame) begin
         in_frame = 1;
         frame_start_cycle = cycle;
+        frame_end_cycle = -1;
+        word_waits = 0;
+        last_track = -1;
+        stall_cycles = 0;
         $display("cycle %0d: frame start taken, camera %0d frame %0d", cycle, word[2:0], word[27:16]);
       end else if (word[64] && word[63:60] == 4'h2 && in_frame) begin
         in_frame = 0;
         awaiting_status = 1;
+        frame_end_cycle = cycle;
       end
       in_ptr++;
       offering = 0;
@@ -341,6 +374,7 @@ module carpinus_nms_tb;
         hold_valid = 1;
         hold_data = obj_out_data;
         hold_status = obj_out_status;
+        word_waits++;
       end
     end else if (hold_valid) begin
       fail("obj_out_valid fell before the offered word was taken");
@@ -364,8 +398,11 @@ module carpinus_nms_tb;
     in_frame = 0;
     awaiting_status = 0;
     frame_start_cycle = -1;
+    frame_end_cycle = -1;
     status_present_cycle = -1;
     hold_valid = 0;
+    word_waits = 0;
+    last_track = -1;
     $display("cycle %0d: engine in reset after edge 2, %0d east words taken and %0d west words lost at edges 1 and 2",
              cycle, east_at_reset, west_at_reset);
   endtask
@@ -568,7 +605,12 @@ module carpinus_nms_tb;
     in_frame = 0;
     awaiting_status = 0;
     frame_start_cycle = -1;
+    frame_end_cycle = -1;
     status_present_cycle = -1;
+    word_waits = 0;
+    last_track = -1;
+    last_waits = 0;
+    stall_cycles = 0;
     hold_valid = 0;
     hold_data = '0;
     hold_status = 0;
