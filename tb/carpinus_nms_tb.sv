@@ -12,6 +12,7 @@ module carpinus_nms_tb;
   localparam int DRAIN_CYCLES = 1000;
   localparam int CYCLE_FIELD_MAX = 131071;
   localparam int LAST_TRACK = 31;
+  localparam int DEFAULT_PERIOD_PS = 727;
   localparam logic [67:0] EMPTY_ENTRY = {68{1'b1}};
 
   // device ports
@@ -154,6 +155,38 @@ module carpinus_nms_tb;
       return 0;
     return 1 + int'(r[18:16]);
   endfunction
+
+  // Wait in steps of constant length. After a delay computed at run time the
+  // simulator computes the next value of every register in an extra step of
+  // each cycle, which slows the runs by about a fifth.
+  task automatic wait_ps(input int ps);
+    repeat (ps >> 12)
+      #4096ps;
+    if (ps[11])
+      #2048ps;
+    if (ps[10])
+      #1024ps;
+    if (ps[9])
+      #512ps;
+    if (ps[8])
+      #256ps;
+    if (ps[7])
+      #128ps;
+    if (ps[6])
+      #64ps;
+    if (ps[5])
+      #32ps;
+    if (ps[4])
+      #16ps;
+    if (ps[3])
+      #8ps;
+    if (ps[2])
+      #4ps;
+    if (ps[1])
+      #2ps;
+    if (ps[0])
+      #1ps;
+  endtask
 
   // read and check the case files
   task automatic load_case();
@@ -638,16 +671,25 @@ module carpinus_nms_tb;
     load_case();
     drive_inputs();
 
+    // run the clock, on two constant delays at the default period
     fork
-      forever begin
-        #((period_ps - period_ps / 2) * 1ps) core_clk = 1;
-        #((period_ps / 2) * 1ps) core_clk = 0;
-      end
+      if (period_ps == DEFAULT_PERIOD_PS)
+        forever begin
+          #((DEFAULT_PERIOD_PS - DEFAULT_PERIOD_PS / 2) * 1ps) core_clk = 1;
+          #((DEFAULT_PERIOD_PS / 2) * 1ps) core_clk = 0;
+        end
+      else
+        forever begin
+          wait_ps(period_ps - period_ps / 2);
+          core_clk = 1;
+          wait_ps(period_ps / 2);
+          core_clk = 0;
+        end
     join_none
 
     // assert the power-on reset before the first edge
     event_ps = 1 + draw_offset() % (period_ps - period_ps / 2 - 1);
-    #(event_ps * 1ps);
+    wait_ps(event_ps);
     apply_fall(event_ps);
 
     forever begin
@@ -682,10 +724,10 @@ module carpinus_nms_tb;
             if (event_kind == 1) begin
               #(1ps);
               prepare_fall();
-              #((event_ps - 1) * 1ps);
+              wait_ps(event_ps - 1);
               apply_fall(event_ps);
             end else begin
-              #(event_ps * 1ps);
+              wait_ps(event_ps);
               apply_rise(event_ps);
             end
           end
