@@ -535,11 +535,9 @@ The macros sit in two rows, with a centre band between them:
   46.8 um high) with track update and egress at the east edge.
 * The feature bus pins sit in one window of about 110 um in the middle of the
   north edge, with the south window exactly below it, which gives about
-  0.2 um a pin for 544 pins. The first stage is placed just inside the north
-  macro row and the second just inside the south row. The bus runs straight
-  down on M7 over the register file and lanes, whose own wiring is kept on M2
-  to M6 there. The macros block M1 to M4 only, so the bus can cross the macro
-  rows above them.
+  0.2 um a pin for 544 pins. The macros block M1 to M4 only, so the bus can
+  cross the macro rows above them. Where its two stages sit is given under
+  Feature bus stages below.
 
 Signal routing uses M2 to M7. The power grid has followpin rails on M1 and M2,
 a sparse strap layer that reaches them and the macros' M4 supply pins, and a
@@ -568,6 +566,25 @@ Die        273.24 x 183.60        50,167
 The core ratio is 1.500, its utilization at the start 61.9%, and the core
 lies 2.16 um inside the die on every side. The estimate above was smaller,
 because the plan's 9,400 um2 of cells came out at 16,351 um2.
+
+Feature bus stages
+~~~~~~~~~~~~~~~~~~
+
+The two stages of the feature bus are left to the placer, which puts them
+where their wires are shortest, near the north pins and across the bus
+window. In the signed-off layout (run W2) the first stage lies
+between y = 118 and 181 um and the second between y = 106 and 169 um. The
+nets from the second stage to the south pins then run down across the
+register file, and of the bus's 106 mm of wire 55% is on M7, 30% on M5 and
+11% on M3. The plan placed the first stage just inside the north macro row
+and the second just inside the south row, with the bus straight down on M7.
+Fencing each stage into a strip of 15 rows along its macro row, with the
+bus held to M6 and M7, put 99% of the bus on those layers and removed a
+fifth to a third of its hold buffers. In each of three placements, though,
+it lengthened the total wire by 0.5 to 2.8% and cut the register file's
+worst read slack by 3 to 15 ps. The two strips take 8 um of the centre
+band's height across the register file's columns. The stages are therefore
+not fenced, and run L1 of the runs table gives the figures.
 
 Vt plan
 -------

@@ -41,4 +41,6 @@ R2    706fe15, clean clone     6       final      +13.3     0          +27.3 / +
 W2    706fe15, whole run       6       final      +18.7     0          +28.0 / +9.3     0         0    31,114 (65.0%)  signoff_w2.rst
 C6    c0a1af4, clean clone     6       route      +13.3     0          +27.3 / +6.9     0         0    not recorded    ci_runs.rst
 C7    10699aa, clean clone     6       route      +13.3     0          +27.3 / +6.9     0         0    not recorded    ci_runs.rst
+L1    f0494b0 with the bus     6       final      +34.7     0          +29.1 / +5.2     0         0    31,583 (66%)    fbus_placement.rst
+      stages fenced, not kept
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
