@@ -48,3 +48,24 @@ reason = "the synchronizer flops stay off the chains, so shift has no reset bypa
 # power from the sustained workload
 [power]
 workload = "case=workload"
+
+# hand-off views, committed as make views builds them
+[[rebuilt]]
+committed = "views/carpinus_nms.lef"
+built = "$build/views/carpinus_nms.lef"
+
+[[rebuilt]]
+committed = "views/carpinus_nms_SS.lib"
+built = "$build/views/carpinus_nms_SS.lib"
+
+[[rebuilt]]
+committed = "views/carpinus_nms_FF.lib"
+built = "$build/views/carpinus_nms_FF.lib"
+
+[[rebuilt]]
+committed = "views/carpinus_nms_func.sdc"
+built = "$build/views/carpinus_nms_func.sdc"
+
+[[rebuilt]]
+committed = "views/carpinus_nms_shift.sdc"
+built = "$build/views/carpinus_nms_shift.sdc"
