@@ -24,8 +24,10 @@ the bench step), passed every step in 23 min 25 s with the pending list
 empty: setup +13.3 ps (SS), hold +27.3 ps (SS) and +6.9 ps (FF), no
 global-route overflow and no router violation, and the routed netlist
 equal to the RTL. C7, at commit 10699aa (run records added to C6's tree), repeated
-every figure of C6 in 19 min 42 s. The figures below are C2's, and C3 repeated
-every one of them.
+every figure of C6 in 19 min 42 s. C8, at commit 755756d (the status word's
+cycle field checked), passed every step in 18 minutes with the same flow
+figures as C6, and its mutant check caught 29 of 30 and 20 of 20. The figures
+below are C2's, and C3 repeated every one of them.
 
 Synthesis gave 92,702 cells (22,903 registers). The floorplan generator sized
 the core at 268.92 x 179.28 um (48,212 um2) for 62.1% utilization, with the
