@@ -5,14 +5,15 @@ Carpinus-NMS is delivered as one flat ASAP7 hard macro, ``carpinus_nms``, that
 runs on ``core_clk`` at 727 ps. It takes boxes from the decode heads on its
 west edge, returns tracked objects to the fabric port on its east edge, and
 carries the vision fabric's feature bus from its north edge to its south edge
-through two register stages. It holds 90,739 synthesized cells (W2), six IoU
+through two register stages. It holds 90,739 synthesized cells (W3), six IoU
 lanes and 18 SRAMs. The port functions are defined in *Carpinus-NMS interface*,
 and the design in *Carpinus-NMS specification*. These notes give what you
 need to place, route, time, power and test the macro.
 
-The macro is signed off. The whole sign-off W2 of commit 706fe15 gave
-``SIGNOFF PASS``, and run R2 is the flow's own checks on the same build
-(*Runs*, and *Run W2: whole sign-off of the frozen design*). Every figure
+The macro is signed off. Run W3, one ``make signoff`` on a clean clone of
+commit c75ced7, rebuilt it to GDS, built these views, gave ``SIGNOFF PASS``
+and passed every own check on the same build (*Runs*, and *Run W3: closing
+sign-off from a clean make signoff*). Every figure
 below names the run that made it, in a Run column or in parentheses. A
 figure without a run is a budget or a setting.
 
@@ -25,8 +26,8 @@ edges north and south, and it lies 2.16 um inside the die on every side.
 =========  =====================  ============  =====
 Outline    Width x height (um)    Area (um2)    Run
 =========  =====================  ============  =====
-Core       268.92 x 179.28        48,212        W2
-Die        273.24 x 183.60        50,167        W2
+Core       268.92 x 179.28        48,212        W3
+Die        273.24 x 183.60        50,167        W3
 =========  =====================  ============  =====
 
 The abstract's origin is the lower left corner of the die. Place the macro
@@ -46,10 +47,10 @@ the die's south edge (west and east) or west edge (north and south).
 =====  ======  =====  ========  ===============  ==========================  =====
 Edge   Pins    Layer  Pitch     Shape            Window (um)                 Run
 =====  ======  =====  ========  ===============  ==========================  =====
-west   86      M4     0.576 um  0.084 x 0.024    116.268 down to 67.308      R2
-east   83      M4     0.576 um  0.084 x 0.024    115.404 down to 68.172      R2
-north  544     M7     0.192 um  0.032 x 0.070    84.368 to 188.624           R2
-south  544     M7     0.192 um  0.032 x 0.070    84.368 to 188.624           R2
+west   86      M4     0.576 um  0.084 x 0.024    116.268 down to 67.308      W3
+east   83      M4     0.576 um  0.084 x 0.024    115.404 down to 68.172      W3
+north  544     M7     0.192 um  0.032 x 0.070    84.368 to 188.624           W3
+south  544     M7     0.192 um  0.032 x 0.070    84.368 to 188.624           W3
 =====  ======  =====  ========  ===============  ==========================  =====
 
 The shapes are given as width x height. The side windows are centred on
@@ -60,23 +61,23 @@ same bit, so the fabric's bus can run straight through the macro's column.
 =====  ==============================================  ===============  =====
 Edge   Ports, in pin order                             First pin (um)   Run
 =====  ==============================================  ===============  =====
-west   ``core_clk``                                    116.268          R2
-west   ``core_rst_n``                                  115.692          R2
-west   ``box_in_cmd``                                  115.116          R2
-west   ``box_in_data[0]`` to ``box_in_data[63]``       114.540          R2
-west   ``box_in_ready``                                77.676           R2
-west   ``box_in_valid``                                77.100           R2
-west   ``scan_en``                                     76.524           R2
-west   ``scan_in[0]`` to ``scan_in[15]``               75.948           R2
-east   ``obj_out_data[0]`` to ``obj_out_data[63]``     115.404          R2
-east   ``obj_out_ready``                               78.540           R2
-east   ``obj_out_status``                              77.964           R2
-east   ``obj_out_valid``                               77.388           R2
-east   ``scan_out[0]`` to ``scan_out[15]``             76.812           R2
-north  ``fbus_in_data[0]`` to ``fbus_in_data[511]``    84.368           R2
-north  ``fbus_in_side[0]`` to ``fbus_in_side[31]``     182.672          R2
-south  ``fbus_out_data[0]`` to ``fbus_out_data[511]``  84.368           R2
-south  ``fbus_out_side[0]`` to ``fbus_out_side[31]``   182.672          R2
+west   ``core_clk``                                    116.268          W3
+west   ``core_rst_n``                                  115.692          W3
+west   ``box_in_cmd``                                  115.116          W3
+west   ``box_in_data[0]`` to ``box_in_data[63]``       114.540          W3
+west   ``box_in_ready``                                77.676           W3
+west   ``box_in_valid``                                77.100           W3
+west   ``scan_en``                                     76.524           W3
+west   ``scan_in[0]`` to ``scan_in[15]``               75.948           W3
+east   ``obj_out_data[0]`` to ``obj_out_data[63]``     115.404          W3
+east   ``obj_out_ready``                               78.540           W3
+east   ``obj_out_status``                              77.964           W3
+east   ``obj_out_valid``                               77.388           W3
+east   ``scan_out[0]`` to ``scan_out[15]``             76.812           W3
+north  ``fbus_in_data[0]`` to ``fbus_in_data[511]``    84.368           W3
+north  ``fbus_in_side[0]`` to ``fbus_in_side[31]``     182.672          W3
+south  ``fbus_out_data[0]`` to ``fbus_out_data[511]``  84.368           W3
+south  ``fbus_out_side[0]`` to ``fbus_out_side[31]``   182.672          W3
 =====  ==============================================  ===============  =====
 
 Blockages and routing over the macro
@@ -132,20 +133,21 @@ the data may arrive after the edge at the pin.
 ======================  =====================  =====================  ======
 Inputs (ps)             Setup / hold, SS       Setup / hold, FF       Run
 ======================  =====================  =====================  ======
-``box_in_*``            -16.2 / 219.4          -27.6 / 139.7          R2
-``obj_out_ready``       -126.3 / 220.9         -83.2 / 138.8          R2
-``fbus_in_*``           -26.9 / 233.3          -53.2 / 147.8          R2
-``scan_in``             -23.1 / 194.9          -41.7 / 128.1          R2
-``core_rst_n``          -200.6 / none          -129.5 / none          R2
+``box_in_*``            -16.2 / 219.4          -27.6 / 139.7          W3
+``obj_out_ready``       -126.3 / 220.9         -83.2 / 138.8          W3
+``fbus_in_*``           -26.9 / 233.3          -53.2 / 147.8          W3
+``scan_in``             -23.1 / 194.9          -41.7 / 128.1          W3
+``scan_en``             1,522.8 / 169.4        711.1 / 116.0          W3
+``core_rst_n``          -200.6 / none          -129.5 / none          W3
 ======================  =====================  =====================  ======
 
 ======================  =====================  =====================  ======
 Outputs (ps)            Clock to output, SS    Clock to output, FF    Run
 ======================  =====================  =====================  ======
-``box_in_ready``        449.3 to 481.6         270.5 to 291.3         R2
-``obj_out_*``           387.7 to 510.6         228.1 to 295.2         R2
-``fbus_out_*``          387.8 to 504.1         232.8 to 288.5         R2
-``scan_out``            380.8 to 518.2         224.2 to 304.8         R2
+``box_in_ready``        449.3 to 481.6         270.5 to 291.3         W3
+``obj_out_*``           387.7 to 510.6         228.1 to 295.2         W3
+``fbus_out_*``          387.8 to 504.1         232.8 to 288.5         W3
+``scan_out``            380.8 to 518.2         224.2 to 304.8         W3
 ======================  =====================  =====================  ======
 
 Each input figure is the worst over the group's pins, and each output range
@@ -162,36 +164,36 @@ SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C).
 ====================================================  ==========================  =====
 Figure                                                Value                       Run
 ====================================================  ==========================  =====
-Mean clock arrival at the registers, SS / TT / FF     280.1 / 210.2 / 171.2 ps    W2
-Port-register skew at SS, limit 36.35 ps              14.6 ps                     W2
-Clock skew                                            33.6 ps                     W2
-Worst clock-pin slew at TT, limit 60 ps               25.8 ps                     W2
-Mean insertion delay, SS / FF                         277.5 / 169.0 ps            R2
-Earliest and latest register, SS                      260.9 and 298.1 ps          R2
-Earliest and latest register, FF                      158.3 and 183.3 ps          R2
-Skew over all registers, SS / FF                      37.2 / 25.0 ps              R2
-Port-register skew, SS / FF                           13.5 / 10.7 ps              R2
-SRAM clock pins, SS                                   238.0 to 260.8 ps           R2
-SRAM clock pins, FF                                   143.7 to 158.1 ps           R2
-Model clock tree path at zero slew, SS                222.8 to 296.1 ps           R2
-Model clock tree path at zero slew, FF                135.7 to 183.3 ps           R2
-Model minimum period, SS / FF                         713.7 / 416.4 ps            R2
+Mean clock arrival at the registers, SS / TT / FF     280.1 / 210.2 / 171.2 ps    W3
+Port-register skew at SS, limit 36.35 ps              14.6 ps                     W3
+Clock skew                                            33.6 ps                     W3
+Worst clock-pin slew at TT, limit 60 ps               25.8 ps                     W3
+Mean insertion delay, SS / FF                         277.5 / 169.0 ps            W3
+Earliest and latest register, SS                      260.9 and 298.1 ps          W3
+Earliest and latest register, FF                      158.3 and 183.3 ps          W3
+Skew over all registers, SS / FF                      37.2 / 25.0 ps              W3
+Port-register skew, SS / FF                           13.5 / 10.7 ps              W3
+SRAM clock pins, SS                                   238.0 to 260.8 ps           W3
+SRAM clock pins, FF                                   143.7 to 158.1 ps           W3
+Model clock tree path at zero slew, SS                222.8 to 296.1 ps           W3
+Model clock tree path at zero slew, FF                135.7 to 183.3 ps           W3
+Model minimum period, SS / FF                         713.7 / 416.4 ps            W3
 ====================================================  ==========================  =====
 
-The R2 rows on arrivals and skew come from the clock report
-(``make clock-report``), which takes each register's arrival midway between
+The rows below the first four, on insertion, registers and skew, come from
+the clock report (``make clock-report``), which takes each register's arrival midway between
 its early and late arrival. The sign-off takes the mean arrival its own way,
 so its figures differ by a few ps. The model rows come from the timing
-models of R2, whose minimum period includes the 25 ps setup uncertainty.
+models of W3, whose minimum period includes the 25 ps setup uncertainty.
 
 Balance the clock pins of your registers that talk to the macro to its mean
 arrival, 280.1 ps at SS and 171.2 ps at FF after the edge at ``core_clk``
-(W2). The port budgets count from that arrival, and every port register lies
-within 14.6 ps of it at SS (W2). Do not balance to the longest clock tree
+(W3). The port budgets count from that arrival, and every port register lies
+within 14.6 ps of it at SS (W3). Do not balance to the longest clock tree
 path of the models, which is 16 ps later at SS and would take that time from
 the hold margin of the macro's outputs and from the setup margin of its
 inputs. The SRAM clock pins hang on the same tree, 17 to 40 ps before the
-mean at SS (R2), and are not port registers.
+mean at SS (W3), and are not port registers.
 
 Reset
 -----
@@ -243,25 +245,27 @@ the complement at ``scan_out``.
 =================================  ============  ===================  =====
 Chains                             Flops each    At ``scan_out``      Run
 =================================  ============  ===================  =====
-1, 2, 6, 10, 13                    1,432         the bit shifted in   R2
-0, 3, 4, 5, 7, 8, 9, 11, 12,       1,431         its complement       R2
+1, 2, 6, 10, 13                    1,432         the bit shifted in   W3
+0, 3, 4, 5, 7, 8, 9, 11, 12,       1,431         its complement       W3
 14, 15
 =================================  ============  ===================  =====
 
 The chains hold 22,901 flops, with lengths within 0.07% of their mean, and
-the shift simulation passed every bit of all 16 chains (R2). The order of the
+the shift simulation passed every bit of all 16 chains (W3). The order of the
 flops in each chain, with the inversion at each link, is written to
 ``build/scan_chains.tsv`` by the build that made the layout.
 
 Shift runs at up to 200 MHz (5 ns). Set ``scan_en`` to 1 to shift. It selects
 the scan input of every flop and enables every clock gate (2,958 of them in
-R2) through its test input, so every gated register shifts. Switch ``scan_en``
+W3) through its test input, so every gated register shifts. Switch ``scan_en``
 only while the clock runs at the shift period. In ``shift`` it is timed like
 every other port, with a budget of 1 ns from the mean arrival, through its
 own buffer tree, and the capture cycle is timed at 5 ns as well. The sign-off
 gave setup +322.8 ps at SS and hold +28.0 ps at SS and +9.3 ps at FF in
-``shift`` (W2). In functional mode hold ``scan_en`` at 0, because the
-functional timing and the models take it as constant.
+``shift`` (W3). In functional mode hold ``scan_en`` at 0, because the
+functional timing takes it as constant. The models give ``scan_en`` setup
+and hold arcs, whose setup (1,522.8 ps at SS) spans its buffer tree and is
+met only at the shift period.
 
 The two synchronizer flops (``u_reset_sync.u_first`` and
 ``u_reset_sync.u_second``) are the only registers off the chains. The first
@@ -286,8 +290,8 @@ the M9 pins, or land your M8 straps on the M8 pins.
 =====  ==========================  ============  =====
 Net    First strap, x (um)         Pitch (um)    Run
 =====  ==========================  ============  =====
-VSS    5.36 to 6.96                21.6          R2
-VDD    8.56 to 10.16               21.6          R2
+VSS    5.36 to 6.96                21.6          W3
+VDD    8.56 to 10.16               21.6          W3
 =====  ==========================  ============  =====
 
 Below the straps the grid (*Run I1: static IR drop of the power grid*) has
@@ -304,12 +308,12 @@ in all. Both power and drop are therefore estimates.
 ======================================  ====================  =====
 Figure                                  Value                 Run
 ======================================  ====================  =====
-Power at TT, sustained workload         131.4 mW              W2
-of which the SRAMs                      106.0 mW              W2
-of which the clock                      13.3 mW               W2
-leakage                                 2.5 mW                W2
-Static IR drop, VDD (limit 3%)          1.75% (12.3 mV)       W2
-Static IR drop, VSS (limit 3%)          1.79% (12.6 mV)       W2
+Power at TT, sustained workload         131.4 mW              W3
+of which the SRAMs                      106.0 mW              W3
+of which the clock                      13.3 mW               W3
+leakage                                 2.5 mW                W3
+Static IR drop, VDD (limit 3%)          1.75% (12.3 mV)       W3
+Static IR drop, VSS (limit 3%)          1.79% (12.6 mV)       W3
 Static IR drop, VDD / VSS, at 3fcd1e7   1.77% / 1.82%         I1
 ======================================  ====================  =====
 
@@ -334,18 +338,23 @@ stage 1 to stage 2       one cycle
 stage 2 to south pins    727 - 330 = 397 ps, less uncertainty
 =======================  ==============================================
 
-The plan places stage 1 just inside the north macro row and stage 2 just
-inside the south row, so that the long wire falls between the stages.
+The placer puts both stages where their wires are shortest, near the north
+pins and across the bus window. The plan placed stage 1 just inside the north
+macro row and stage 2 just inside the south row, with the bus on M6 and M7.
+That placement was built and measured (run L1) and is not used, because it
+lengthened the total wire and cut the register file's read slack in each of
+three placements.
 
 =======  ================  ================================================  =====
-Stage    Instance          Placed today                                      Run
+Stage    Instance          Placed                                            Run
 =======  ================  ================================================  =====
-1        ``u_fbus_north``  x = 77 to 196 um, y = 118 to 181 um               R2
-2        ``u_fbus_south``  x = 79 to 197 um, y = 106 to 168 um               R2
+1        ``u_fbus_north``  x = 77 to 196 um, y = 118 to 181 um               W3
+2        ``u_fbus_south``  x = 79 to 197 um, y = 106 to 168 um               W3
 =======  ================  ================================================  =====
 
-Today both stages sit in the north half, and the 544 output nets of stage 2
-run 106 um or more south to their pins. The budgets are met as placed (W2).
+Both stages sit in the north half, and the 544 output nets of stage 2 run
+106 um or more south to their pins, 55% of the bus wire on M7, 30% on M5 and
+11% on M3 (run L1). The budgets are met as placed (W3).
 
 Known weaknesses and what was not run
 -------------------------------------
@@ -359,29 +368,29 @@ Known weaknesses and what was not run
   without cell delays, so glitch power is left out. Dynamic drop and current
   density were not checked.
 * The timing models were written with every input undriven. In the session
-  that writes them (R2) the worst hold is -0.4 ps at SS and -3.8 ps at FF, at input
+  that writes them (W3) the worst hold is -0.4 ps at SS and -3.8 ps at FF, at input
   ports, while the sign-off with the specified BUFx2_ASAP7_75t_L drivers gives
-  +9.3 ps at FF (W2). Your drivers must not be faster than that buffer, or you
+  +9.3 ps at FF (W3). Your drivers must not be faster than that buffer, or you
   must check the models' hold arcs at your level.
 * The models are written from the ``func`` constraints with ``scan_en`` left
   switching, so that ``scan_en`` has setup and hold arcs. Its setup arc spans
   its buffer tree to every scan flop and is meant for the 5 ns of shift. No
   separate model of ``shift`` is written.
-* DRC ran on 107 of the die's 532 windows, as the sign-off draws them (W2).
+* DRC ran on 107 of the die's 532 windows, as the sign-off draws them (W3).
   The 45,596 markers found there lie in 14 rules that stock blocks break too.
   The kit has no antenna rules, so antennas were not checked.
 * The kit's SRAMs have no layout. The GDS holds their cells empty, and DRC and
   LVS took them as black boxes. LVS traced the metal and vias to the cells'
   pins, since the kit has no LVS deck. You must merge the memories' own
   layout for the chip.
-* The feature bus stages are not placed as the plan places them (see Feature
-  bus).
+* The feature bus stages are not placed as the plan places them, and the bus
+  runs partly on M3 and M5 (see Feature bus).
 * The synchronizer is two plain flops. Its mean time between failures was
   not computed.
 * Shift power, at-speed capture and the SRAM arrays are not covered by any
   run or test.
-* Verification weaknesses that do not touch the ports are listed in *Run W2:
-  whole sign-off of the frozen design*.
+* Verification weaknesses that do not touch the ports are listed in *Run W3:
+  closing sign-off from a clean make signoff*.
 
 Views
 -----

@@ -110,12 +110,21 @@ caught are 29 of 30 and 19 of 20 in control logic. The survivors are
 runs of that bench check took 35.4 s together at a load average of about
 8, while the coverage check ran beside them.
 
+With the cycle-field check
+--------------------------
+
+Run B4 is the same sign-off run, at 4 jobs, on a clean clone of 4517a09,
+which holds both this change and the cycle-field check of runs B1 and B2.
+Its bench check gave the eleven runs 24.5 s together at a load average of
+about 8, with 29 of 30 and 20 of 20 mutants caught and coverage unchanged.
+In the closing sign-off W3, with every other check running beside it on 8
+jobs, they took 25.4 s, and the gatesim check passed on both netlists.
+
 Not checked
 -----------
 
-The gatesim check was not run, because this build folder holds no
-netlists. The change keeps every event time, so the gate-level runs should
-see the same stimulus, but this is not shown. Under heavy load the runs can
+In B3 the gatesim check was not run, because that build folder held no
+netlists; W3 ran it and it passed. Under heavy load the runs can
 still approach the budget (36.0 s was seen), because the design's own
 evaluation, fixed by the frozen RTL and the sign-off's simulator options,
 is over 90% of the remaining time.
