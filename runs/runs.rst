@@ -8,7 +8,7 @@ parasitics; routed rows are timed by the flow checks with the extracted
 SPEF read for each corner. Overflow counts global-route edges over
 capacity. Area is the area of every instance, the 18 SRAMs (13,494 um2) included, in
 um2, and the utilization is that area over the core area, as the
-specification defines it. W1 to W3 are whole sign-offs, timed by their own
+specification defines it. W1 to W3 and V1 are whole sign-offs, timed by their own
 extraction at SS, TT and FF. Runs P1 to F4 placed working trees between the
 commits named, and the records of the runs that decided something are in
 the files named in the last column.
@@ -45,6 +45,8 @@ L1    f0494b0 with the bus     6       final      +34.7     0          +29.1 / +
       stages fenced, not kept
 W3    c75ced7, make signoff    6       final      +18.7     0          +28.0 / +9.3     0         0    31,114 (65.0%)  signoff_w3.rst
       on a clean clone
+V1    6412493 (v1.0),          6       final      +18.7     0          +28.0 / +9.3     0         0    31,114 (65.0%)  release_1.0.rst
+      release run
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
 The testbench runs B1 to B4 are recorded in ``status_cycles.rst`` (B1, B2) and
