@@ -26,7 +26,8 @@ global-route overflow and no router violation, and the routed netlist
 equal to the RTL. C7, at commit 10699aa (run records added to C6's tree), repeated
 every figure of C6 in 19 min 42 s. C8, at commit 755756d (the status word's
 cycle field checked), passed every step in 18 minutes with the same flow
-figures as C6, and its mutant check caught 29 of 30 and 20 of 20. The figures
+figures as C6, and its mutant check caught 29 of 30 and 20 of 20. C9, at the release tag
+v1.0 (6412493), passed every step in 16 minutes with the same figures. The figures
 below are C2's, and C3 repeated every one of them.
 
 Synthesis gave 92,702 cells (22,903 registers). The floorplan generator sized
