@@ -55,9 +55,9 @@ def liberty_files(platform):
     return files
 
 
-def rtl_sources():
+def rtl_sources(file_list):
     sources = []
-    for line in (ROOT / "rtl" / "files.f").read_text().splitlines():
+    for line in (ROOT / file_list).read_text().splitlines():
         line = line.strip()
         if line and not line.startswith(("#", "//")):
             sources.append(line)
@@ -111,6 +111,7 @@ def main():
     parser.add_argument("--checker", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, required=True, help="wall-time budget in seconds")
+    parser.add_argument("--file-list", default="rtl/files.f", help="RTL file list, from the project root")
     args = parser.parse_args()
 
     for path in (args.netlist, args.stages / "hints.lec"):
@@ -134,7 +135,7 @@ def main():
         reference += ["-G", parameter]
     for name in args.drop_output:
         reference += ["--remove-port", name]
-    if run(reference + rtl_sources(), ROOT) != 0 or not (inputs / "ref.v").is_file():
+    if run(reference + rtl_sources(args.file_list), ROOT) != 0 or not (inputs / "ref.v").is_file():
         fail("the reference was not written")
 
     # list the reference findings that leave values open

@@ -29,15 +29,18 @@ FLOW_TOOL_VARS += CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew
 # Equivalence of a netlist with the RTL by eqcheck, against a reference that gatesyn
 # writes. Scan shift is held off and the chain outputs are left out of both designs.
 EQUIV_BUDGET ?= 1200
-CHECK_EQUIVALENCE = python3 tools/equiv.py --top carpinus_nms --parameter LANES=$(LANES) \
+EQUIV_FILE_LIST ?= rtl/files.f
+CHECK_EQUIVALENCE = python3 tools/equiv.py --top carpinus_nms --parameter LANES=$(LANES) --file-list $(EQUIV_FILE_LIST) \
 	--clock core_clk --hold scan_en=0 --drop-output scan_out --platform $(PLATFORM_DIR) \
 	--synthesis $(GATESYN) --checker $(EQCHECK) --threads $(NUM_THREADS) --budget $(EQUIV_BUDGET)
 
 # Four-state simulation of the RTL by poppy, which starts every register and memory
 # at X when no initialization option is given.
 XCHECK_SEED ?= 1
+XCHECK_FILE_LIST ?= rtl/files.f
+XCHECK_BENCH ?= tb/xcheck_tb.sv
 SIMULATE_XCHECK = $(POPPY) sim --top carpinus_nms_xcheck_tb -G LANES=$(LANES) --seed $(XCHECK_SEED) \
-	--threads $(NUM_THREADS) --timescale 1ns/1ps -f rtl/files.f $(SIM_MODELS) tb/xcheck_tb.sv
+	--threads $(NUM_THREADS) --timescale 1ns/1ps -f $(XCHECK_FILE_LIST) $(SIM_MODELS) $(XCHECK_BENCH)
 
 # unit testbenches, in four states
 SIMULATE_UNIT = $(POPPY) sim --timescale 1ns/1ps --threads $(UNIT_THREADS)
