@@ -347,3 +347,6 @@ COMMITTED_VIEWS = carpinus_nms.lef carpinus_nms_SS.lib carpinus_nms_FF.lib \
 
 update-views: views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# release 1.1: the track expiry ECO on the routed 1.0 layout
+include eco/eco1.mk

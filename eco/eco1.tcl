@@ -24,12 +24,17 @@ proc fail {text} {
     error "eco1: $text"
 }
 
-# Index the registers by their RTL names, without the synthesis suffix
+# Index the scan flops by name as the chain file gives it, and by their RTL
+# names without the synthesis suffix. The database escapes the brackets.
 set registers [dict create]
+set flops [dict create]
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match SDFH* [[$inst getMaster] getName]] && [regexp {^(.*)\$_[A-Z0-9_]+$} $name -> base]} {
-        dict set registers $base $inst
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set flops $name $inst
+        if {[regexp {^(.*)\$_[A-Z0-9_]+$} $name -> base]} {
+            dict set registers $base $inst
+        }
     }
 }
 
@@ -254,9 +259,9 @@ foreach bit {0 1} {
     hook $data_gate B $word($bit)
     hook $data_gate Y $limit_data($bit)
 
-    set flop [new_cell "u_ingest.expiry_limit\[$bit\]\$_SDFFE_PP1P_" SDFHx1_ASAP7_75t_L $config_flop]
+    set flop [new_cell "u_ingest.expiry_limit\\\[$bit\\\]\$_SDFFE_PP1P_" SDFHx1_ASAP7_75t_L $config_flop]
     set limit_flop($bit) $flop
-    set limit_low($bit) [new_net "u_ingest.expiry_limit_n\[$bit\]"]
+    set limit_low($bit) [new_net u_ingest.expiry_limit_n$bit]
     hook $flop CLK $limit_clock
     hook $flop D $limit_data($bit)
     hook $flop SE $scan_enable
@@ -264,7 +269,7 @@ foreach bit {0 1} {
 
     # Drive the long wire to the track update from a buffer beside the register
     set buffer [new_cell u_ingest.eco_limit_buffer_$bit BUFx4f_ASAP7_75t_L $config_flop]
-    set limit_far($bit) [new_net "u_track_update.expiry_limit_n\[$bit\]"]
+    set limit_far($bit) [new_net u_track_update.expiry_limit_n$bit]
     hook $buffer A $limit_low($bit)
     hook $buffer Y $limit_far($bit)
 }
@@ -347,7 +352,7 @@ foreach bit {0 1} {
     dict for {chain rows} $chain_rows {
         if {[lsearch $used_chains $chain] >= 0 || [chain_length $rows] != $shortest} continue
         for {set position 0} {$position < [llength $rows] - 2} {incr position} {
-            set inst [$block findInst [lindex $rows $position 0]]
+            set inst [dict get $flops [lindex $rows $position 0]]
             lassign [$inst getLocation] x y
             set distance [expr {abs($x - $fx) + abs($y - $fy)}]
             if {$best eq "" || $distance < $best_distance} {
@@ -359,8 +364,8 @@ foreach bit {0 1} {
     lassign $best chain position
     lappend used_chains $chain
     set rows [dict get $chain_rows $chain]
-    set before [$block findInst [lindex $rows $position 0]]
-    set after [$block findInst [lindex $rows [expr {$position + 1}] 0]]
+    set before [dict get $flops [lindex $rows $position 0]]
+    set after [dict get $flops [lindex $rows [expr {$position + 1}] 0]]
     if {[pin_net $after SI] ne [pin_net $before QN]} {
         fail "chain $chain: [$after getName] is not shifted from [$before getName]"
     }
@@ -372,7 +377,7 @@ foreach bit {0 1} {
     # QN inverts, so every bit after the new flop arrives inverted
     set inverted [expr {1 - [lindex $rows $position 1]}]
     set updated [lrange $rows 0 $position]
-    lappend updated [list [$flop getName] $inverted]
+    lappend updated [list [string map {\\ {}} [$flop getName]] $inverted]
     foreach row [lrange $rows [expr {$position + 1}] end] {
         lappend updated [list [lindex $row 0] [expr {1 - [lindex $row 1]}]]
     }
@@ -402,7 +407,7 @@ note "nets: [llength $touched] existing nets rewired, [llength $added] cells add
 foreach net [lsort [lmap net $touched {$net getName}]] {
     note "rewired $net"
 }
-global_route -end_incremental
+global_route -end_incremental -verbose
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![design_is_routed]} {
     fail "the design has unrouted nets"
