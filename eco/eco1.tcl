@@ -163,7 +163,11 @@ global_route -start_incremental
 set added {}
 set touched {}
 
+# Keep cell and net names apart, since a netlist reader takes them as one namespace
 proc new_net {name} {
+    if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
+        fail "the name $name is taken"
+    }
     set net [odb::dbNet_create $::block $name]
     if {$net eq "NULL"} {
         fail "cannot create net $name"
@@ -175,6 +179,9 @@ proc new_cell {name master anchor} {
     set cell [$::db findMaster $master]
     if {$cell eq "NULL"} {
         fail "no master $master"
+    }
+    if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
+        fail "the name $name is taken"
     }
     set inst [odb::dbInst_create $::block $cell $name]
     lassign [$anchor getLocation] x y
@@ -226,13 +233,13 @@ hook $accept_gate Y $accept_expiry
 # Stop counting an accepted expiry command as rejected, unless reset or
 # frame_done_q clears the counter in the same cycle
 set count_hold [new_cell u_ingest.eco_count_hold NAND2x1_ASAP7_75t_L $count_gate]
-set count_hold_net [new_net u_ingest.eco_count_hold]
+set count_hold_net [new_net u_ingest.count_hold]
 hook $count_hold A $accept_expiry
 hook $count_hold B $no_clear
 hook $count_hold Y $count_hold_net
 
 set count_mask [new_cell u_ingest.eco_count_enable AND2x2_ASAP7_75t_L $count_gate]
-set count_enable_new [new_net u_ingest.eco_count_enable]
+set count_enable_new [new_net u_ingest.count_enable]
 hook $count_mask A $count_enable
 hook $count_mask B $count_hold_net
 hook $count_mask Y $count_enable_new
@@ -240,7 +247,7 @@ hook $count_gate ENA $count_enable_new
 
 # Limit register: loads on an accepted command and on reset, which sets it to 3
 set limit_enable_gate [new_cell u_ingest.eco_limit_enable OR2x2_ASAP7_75t_L $config_gate]
-set limit_enable [new_net u_ingest.eco_limit_enable]
+set limit_enable [new_net u_ingest.limit_enable]
 hook $limit_enable_gate A $accept_expiry
 hook $limit_enable_gate B $reset_net
 hook $limit_enable_gate Y $limit_enable
@@ -254,7 +261,7 @@ hook $limit_gate GCLK $limit_clock
 
 foreach bit {0 1} {
     set data_gate [new_cell u_ingest.eco_limit_data_$bit NAND2x1_ASAP7_75t_L $config_flop]
-    set limit_data($bit) [new_net u_ingest.eco_limit_data_$bit]
+    set limit_data($bit) [new_net u_ingest.limit_data_$bit]
     hook $data_gate A $not_reset
     hook $data_gate B $word($bit)
     hook $data_gate Y $limit_data($bit)
@@ -276,7 +283,7 @@ foreach bit {0 1} {
 
 # Free an aged track when (count + 1) > limit: keep = ~(count + 1)[2] & ~(low bits > limit)
 set above_low [new_cell u_track_update.eco_above_low OA211x2_ASAP7_75t_L $keep_gate]
-set above_low_net [new_net u_track_update.eco_above_low]
+set above_low_net [new_net u_track_update.above_low]
 hook $above_low A1 $count_sum
 hook $above_low A2 $limit_far(1)
 hook $above_low B $count(0)
@@ -284,7 +291,7 @@ hook $above_low C $limit_far(0)
 hook $above_low Y $above_low_net
 
 set not_above [new_cell u_track_update.eco_not_above AOI21x1_ASAP7_75t_L $keep_gate]
-set not_above_net [new_net u_track_update.eco_not_above]
+set not_above_net [new_net u_track_update.not_above]
 hook $not_above A1 $count_sum
 hook $not_above A2 $limit_far(1)
 hook $not_above B $above_low_net
@@ -418,9 +425,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 note [format "worst setup %.1f ps, worst hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-report_checks -path_delay max -through [get_nets u_track_update.eco_not_above] -format full_clock_expanded
-report_checks -path_delay min -through [get_nets u_ingest.eco_limit_data_0]
-report_checks -path_delay min -through [get_nets u_ingest.eco_limit_data_1]
+report_checks -path_delay max -through [get_nets u_track_update.not_above] -format full_clock_expanded
+report_checks -path_delay min -through [get_nets u_ingest.limit_data_0]
+report_checks -path_delay min -through [get_nets u_ingest.limit_data_1]
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 close $report
