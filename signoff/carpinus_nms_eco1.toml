@@ -30,7 +30,8 @@ model = ["sim/fakeram7_64x256.sv"]
 [frozen]
 start = "$build/flow/results/asap7/carpinus_nms/base/5_2_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on the routed layout of release 1.0"
+except = ["u_ingest.eco_limit_clock_gate", "u_ingest.expiry_limit*"]
+reason = "release 1.1 is a functional ECO on the routed layout of release 1.0; the track expiry limit register adds its clock gate and two flops to the clock tree, on the leaf of the assignment gate's clock gate"
 
 # scan chains
 [[inserted]]
