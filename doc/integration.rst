@@ -17,6 +17,46 @@ sign-off from a clean make signoff*). Every figure
 below names the run that made it, in a Run column or in parentheses. A
 figure without a run is a budget or a setting.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the release 1.0 layout. It adds the track
+expiry command (*Carpinus-NMS interface*, section Changes in release 1.1),
+held in a two-bit register of ``nms_ingest``. Your software must know the
+command. Opcode 0x7 was rejected and counted by 1.0, and is taken between
+frames by 1.1. A stream that never sends it gets the same results from both
+releases.
+
+==============================  ================================================
+Item                            Release 1.1
+==============================  ================================================
+ports, pin shapes and order     unchanged
+outline and supply pins         unchanged
+constraints (SDC)               unchanged, with the same clock, budgets,
+                                drivers and loads in both modes
+LEF abstract                    expected unchanged; compared by the sign-off's
+                                rebuilt check
+Liberty models, SS and FF       rebuilt from the ECO layout, arcs can move by a
+                                few ps
+command set                     track expiry added, opcode 0x7
+==============================  ================================================
+
+The ECO run gave these figures. Every other figure in these notes is from
+the release 1.0 layout and names its run.
+
+==========================================  ===========================================================
+Figure                                      ECO run
+==========================================  ===========================================================
+Run and sign-off verdict                    [[FIGURE: ECO run name and sign-off verdict]]
+LEF abstract against release 1.0            [[FIGURE: rebuilt check result for the LEF, ECO run]]
+Largest change of a port arc, SS and FF     [[FIGURE: largest setup, hold and clock-to-output change
+                                            against the 1.0 models in ps, ECO run]]
+Cells                                       [[FIGURE: synthesized and placed cells, ECO run]]
+Setup at SS, hold at SS and FF              [[FIGURE: sign-off setup and hold slack, ECO run]]
+Port-register skew at SS                    [[FIGURE: port_skew items of the clocks check in func and
+                                            shift, ECO run]]
+==========================================  ===========================================================
+
 Outline and placement
 ---------------------
 
@@ -165,14 +205,15 @@ SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C).
 Figure                                                Value                       Run
 ====================================================  ==========================  =====
 Mean clock arrival at the registers, SS / TT / FF     280.1 / 210.2 / 171.2 ps    W3
-Port-register skew at SS, limit 36.35 ps              14.6 ps                     W3
+Port-register skew, ``func``, SS / TT / FF            14.6 / 12.8 / 11.5 ps       W4
+Port-register skew, ``shift``, SS / TT / FF           19.0 / 15.5 / 14.2 ps       W4
 Clock skew                                            33.6 ps                     W3
 Worst clock-pin slew at TT, limit 60 ps               25.8 ps                     W3
 Mean insertion delay, SS / FF                         277.5 / 169.0 ps            W3
 Earliest and latest register, SS                      260.9 and 298.1 ps          W3
 Earliest and latest register, FF                      158.3 and 183.3 ps          W3
 Skew over all registers, SS / FF                      37.2 / 25.0 ps              W3
-Port-register skew, SS / FF                           13.5 / 10.7 ps              W3
+Port-register skew, ``func``, SS / FF                 13.5 / 10.7 ps              W3
 SRAM clock pins, SS                                   238.0 to 260.8 ps           W3
 SRAM clock pins, FF                                   143.7 to 158.1 ps           W3
 Model clock tree path at zero slew, SS                222.8 to 296.1 ps           W3
@@ -180,19 +221,35 @@ Model clock tree path at zero slew, FF                135.7 to 183.3 ps         
 Model minimum period, SS / FF                         713.7 / 416.4 ps            W3
 ====================================================  ==========================  =====
 
-The rows below the first four, on insertion, registers and skew, come from
-the clock report (``make clock-report``), which takes each register's arrival midway between
-its early and late arrival. The sign-off takes the mean arrival its own way,
-so its figures differ by a few ps. The model rows come from the timing
-models of W3, whose minimum period includes the 25 ps setup uncertainty.
+The first five rows are the sign-off's. The rows from the mean insertion
+delay to the SRAM clock pins come from the clock report
+(``make clock-report``). It measures as the sign-off does, with each
+register's arrival midway between its early and late arrival under the 5%
+derates and the mean over the same 22,903 registers, but it reads the
+flow's extraction instead of the sign-off's own and times ``func`` alone. Its
+arrivals therefore differ by a few ps, and its port-register skew at SS is
+1.1 ps below the sign-off's (*Run W4: port-register skew*). The model rows
+come from the timing models of W3, whose minimum period includes the 25 ps
+setup uncertainty.
+
+The port-register skew is the largest distance of a register on a port path
+from the mean arrival. In ``func`` these are the 1,252 registers that launch
+or capture a path at a port with a budget. In ``shift``, ``scan_en`` reaches
+every scan flop, so all registers but the first synchronizer flop count,
+and the latest register of the tree sets the figure. The limit is 36.35 ps
+in ``func`` and 250 ps in ``shift``, 5% of the period.
 
 Balance the clock pins of your registers that talk to the macro to its mean
 arrival, 280.1 ps at SS and 171.2 ps at FF after the edge at ``core_clk``
-(W3). The port budgets count from that arrival, and every port register lies
-within 14.6 ps of it at SS (W3). Do not balance to the longest clock tree
-path of the models, which is 16 ps later at SS and would take that time from
-the hold margin of the macro's outputs and from the setup margin of its
-inputs. The SRAM clock pins hang on the same tree, 17 to 40 ps before the
+(W3). The port budgets count from that arrival. Every register on a
+functional port lies within 14.6 ps of it at SS, and every register that
+``scan_en`` reaches in scan shift within 19.0 ps (W4). The sign-off's single
+port-skew figure is the larger, 19.0 ps, and bounds every port in both
+modes. The sign-off timed each port path with its own register's arrival, so
+this skew is already inside the macro's share of each budget. Do not balance
+to the longest clock tree path of the models, which is 16 ps later at SS
+and would take that time from the hold margin of the macro's outputs and
+from the setup margin of its inputs. The SRAM clock pins hang on the same tree, 17 to 40 ps before the
 mean at SS (W3), and are not port registers.
 
 Reset

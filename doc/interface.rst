@@ -7,6 +7,16 @@ that passes from north to south, and the scan ports. Every port is sampled
 or driven on the rising edge of ``core_clk``. ``core_rst_n`` may change at
 any time and is synchronized inside.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the track expiry command (opcode 0x7), which sets after how
+many consecutive unmatched frames of its camera a live track is freed.
+Release 1.0 rejected opcode 0x7 as unknown and counted it. After reset the
+limit frees a track after 4 unmatched frames, as release 1.0 always did, so
+a stream that never sends the command gets exactly the results of release
+1.0. Nothing else at the ports changes.
+
 Ports
 -----
 
@@ -79,9 +89,10 @@ Opcode  Command          Fields                              Taken
 0x4     band row         boundary = 14:12, row = 11:0        between frames
 0x5     assignment gate  gate = 7:0                          between frames
 0x6     camera clear     camera = 2:0                        between frames
+0x7     track expiry     limit = 1:0                         between frames
 ======  ===============  ==================================  ===============
 
-Every other opcode is unknown. The configuration after reset is:
+Opcodes 0x0 and 0x8 to 0xF are unknown. The configuration after reset is:
 
 =================  ===========================================================
 Setting            Value after reset
@@ -89,6 +100,7 @@ Setting            Value after reset
 class threshold    128 for every class
 band row k         135 x k, for boundary k = 1 to 7 (135, 270, ... 945)
 assignment gate    64
+expiry limit       3, so a track is freed after 4 unmatched frames
 tracks             every track of every camera free
 =================  ===========================================================
 
@@ -101,8 +113,9 @@ A word that is not taken where the table above allows it is rejected. A
 rejected word is consumed (the handshake completes) and has no other effect
 than to increment the rejected-word count of the next status word. This
 covers a box word outside a frame, a frame start inside a frame, a frame end
-outside a frame, any configuration command or camera clear inside a frame,
-and every unknown opcode, wherever it stands. A camera clear inside a frame
+outside a frame, any configuration command (class threshold, band row,
+assignment gate, track expiry) or camera clear inside a frame, and every
+unknown opcode, wherever it stands. A camera clear inside a frame
 is therefore rejected and clears nothing.
 
 Frames
@@ -182,8 +195,18 @@ class, confidence floor(s / 2) and unmatched count 0, and is live even with
 confidence 0. A survivor that finds no such free track is not tracked.
 
 Every live track that was not matched in the frame increments its
-unmatched count. When the count reaches 4 the track is freed. A track freed
-in a frame can be started again from the next frame of its camera.
+unmatched count, and is freed when the incremented count is at least the
+expiry limit + 1. With a limit of n (0 to 3) a track is therefore freed in
+the (n + 1)th consecutive frame of its camera in which it goes unmatched,
+and a stored count never exceeds 3. A track freed in a frame can be started
+again from the next frame of its camera.
+
+One expiry limit serves every camera, and a track expiry command changes no
+stored count. A lowered limit frees nothing by itself. A live track whose
+count already reaches the new limit stays live until the next frame of its
+camera, where it is freed if it goes unmatched, and its count returns to 0
+if it is matched. After a raised limit, counting continues from the stored
+count.
 
 A camera clear frees all 32 tracks of its camera.
 

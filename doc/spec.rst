@@ -72,6 +72,21 @@ Ingest takes one word a cycle. A box goes to band b, as defined in
 set-A bank at the band's fill count. A box that finds its band holding 256
 boxes is dropped and counted.
 
+Ingest also holds the configuration registers. Each is loaded by its
+command when the command is taken between frames (*Carpinus-NMS interface*,
+section Command word), and set to its reset value by reset.
+
+==================  =======  ===========  ===============  ======================
+Register            Bits     Reset value  Loaded by        Read by
+==================  =======  ===========  ===============  ======================
+``threshold``       16 x 8   128          class threshold  ``nms_control``
+``band_row``        7 x 12   135 x k      band row         ingest's band binning
+``assign_gate``     8        64           assignment gate  ``nms_cost_build``
+``expiry_limit``    2        3            track expiry     ``nms_track_update``
+==================  =======  ===========  ===============  ======================
+
+No register changes inside a frame, because its command is rejected there.
+
 At the frame end all eight sorters start together. Each runs a bottom-up merge
 sort in eight passes, with runs of 1, 2, 4 and so on up to 128 words. A pass
 reads set A and writes set B, or the reverse, so the band finishes in set A.
@@ -335,10 +350,13 @@ takes the confidence and coordinate update of *Carpinus-NMS interface*,
 section Update. A track that was free when the frame's assignment began goes
 to the lowest unmatched survivor not yet given one, and a new track starts
 with confidence floor(s / 2). A track freed in this frame is not started
-again before the camera's next frame. A live unmatched track counts one more unmatched frame and is
-freed when its count reaches 4. Each changed track is written back, and each
-matched or started track is passed to egress as an object word. The walk
-waits while egress holds a word that it cannot take.
+again before the camera's next frame. A live unmatched track adds one to its
+stored count, and is freed when the sum exceeds the limit
+(``age_count > {1'b0, expiry_limit}``, with ``age_count`` the three-bit
+sum). Otherwise the sum is written back, so a stored count never exceeds 3.
+Each changed track is written back, and each matched or started track is
+passed to egress as an object word. The walk waits while egress holds a
+word that it cannot take.
 
 Egress holds one word in its output register and takes the next only when the
 register is empty, so it sends at most one word every two cycles, which is
@@ -550,9 +568,14 @@ RTL freeze and outline
 
 The RTL is frozen at commit 030c5c3, the last change to ``rtl/``. From then
 on a change to the RTL needs a reason from a report, a review case or a
-failing test. The frozen netlist (90,757 cells, 22,903 registers, six lanes)
-has 16,351 um2 of standard cells with scan flops and 13,494 um2 of macros,
-so a core of 62% utilization is (16,351 + 13,494) / 0.62 = 48,137 um2.
+failing test. Release 1.1 keeps ``rtl/`` as frozen. Its change, the expiry
+limit in ``nms_ingest`` and ``nms_track_update``, is a patch that the build
+applies to a copy, and it is placed and routed as an ECO on the 1.0 layout,
+so the outline and pins below stay as they are.
+
+The frozen netlist (90,757 cells, 22,903 registers, six lanes) has
+16,351 um2 of standard cells with scan flops and 13,494 um2 of macros, so a
+core of 62% utilization is (16,351 + 13,494) / 0.62 = 48,137 um2.
 Rounded out to the row and track grid, the outline is fixed at these
 figures:
 

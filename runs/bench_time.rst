@@ -94,9 +94,10 @@ After       22.5         27.0    36.0
 ==========  ===========  ======  =======
 
 The sign-off run ``--only lock,design,bench,coverage,mutants -j 3`` with the
-new testbench passed, with the same figures as run W2::
+new testbench passed, with the same figures as run W2. The lock check was
+not applicable, because no locked copy of the limits was present on that
+machine, so nothing was compared::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 6 s
     PASS  bench        14 of 14 items passed, 113 s
     PASS  coverage     3 of 3 items passed, 114 s
