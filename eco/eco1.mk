@@ -8,7 +8,7 @@ ECO_RESULTS = $(FLOW_DIR)/results/asap7/carpinus_nms/eco1
 ECO_REPORTS = $(FLOW_DIR)/reports/asap7/carpinus_nms/eco1
 ECO_LOGS = $(FLOW_DIR)/logs/asap7/carpinus_nms/eco1
 ECO_COPY = $(ECO_DIR)/design.json
-ECO_SOURCES = rtl tb model tests design.json
+ECO_SOURCES = rtl sim tb model tests design.json
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/carpinus_nms.v
 ECO_CHAINS = $(ECO_DIR)/scan_chains.tsv
@@ -19,7 +19,7 @@ ECO_VIEWS_DIR = $(ECO_DIR)/views
 ECO_FLOW_REPORT = $(ECO_DIR)/flow_checks.rpt
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco1 SCAN_CHAIN_FILE=$(ECO_CHAINS)
 ECO_SKIP_SYNTH = -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
-ECO_SOURCE_FILES := $(RTL_FILES) rtl/files.f design.json $(shell find tb model tests -type f -not -name '*.pyc')
+ECO_SOURCE_FILES := $(RTL_FILES) rtl/files.f design.json $(shell find sim tb model tests -type f -not -name '*.pyc')
 
 .PHONY: eco1-copy eco1-synth eco1-route eco1-final eco1-model eco1-unit eco1-bench eco1-check-flow \
 	eco1-equiv eco1-scan-flush eco1-xcheck eco1-gated-share eco1-slvt-share eco1-check-floorplan \
@@ -32,7 +32,7 @@ eco1-final: $(ECO_FINAL_GDS)
 
 # Copy the released sources, apply the patch, and point the copy's file lists,
 # bench and case folder at the copy.
-$(ECO_COPY): eco/eco1.patch $(ECO_SOURCE_FILES)
+$(ECO_COPY): eco/eco1.patch eco/eco1.mk $(ECO_SOURCE_FILES)
 	rm -rf $(addprefix $(ECO_DIR)/,$(ECO_SOURCES))
 	mkdir -p $(ECO_DIR)
 	cp -r $(ECO_SOURCES) $(ECO_DIR)/
