@@ -78,3 +78,73 @@ moved, and at most 40 nets rerouted (the 36 above and the nets of those
 buffers). A trial before the ECO rerouted 18 existing nets of the
 unchanged layout in place, and the frozen check then counted 13 changed
 nets and no other, so the router is not expected to move neighbours.
+
+Runs E1 and E2
+--------------
+
+E1 ran the script on the routed 1.0 database of a rebuild of commit
+40f03b8 (the layout of ``v1.0``, 1,431 or 1,432 flops a chain). It added the
+16 planned cells, rewired the 20 planned nets and rerouted 36 nets in all,
+and the router ended with no violation in 12 s. Its sign-off stopped in
+yosys, which read the new cell ``u_ingest.eco_count_enable`` and the new net
+of the same name as one object::
+
+    ERROR equiv  ... Cannot add cell `\u_ingest.eco_count_enable' because a
+    signal with the same name was already created
+
+E2 (commit 6171b59) gives every new net a name of its own and checks that
+no new name is taken. The layout is otherwise that of E1: the same cells in
+the same places and the same chains.
+
+===============================  ==================  ==================
+Figure                           1.0 (rebuild)       E2
+===============================  ==================  ==================
+Flow setup at SS                 +13.3 ps            +13.3 ps
+Flow hold at SS / FF             +26.8 / +6.5 ps     +20.3 / +5.8 ps
+Flow setup at FF                 +184.9 ps           +184.8 ps
+Cells added, by the script       0                   16
+Nets rewired / rerouted          0                   20 / 36
+Global-route overflow            0                   0
+Router violations                0                   0
+Scan chain lengths               1,431 to 1,432      1,431 to 1,432
+===============================  ==================  ==================
+
+The new paths have room. The limit register reaches the write word of the
+track update with +56.7 ps of setup slack, and the limit data reaches the
+register with +34.4 and +33.6 ps of hold slack, on the script's estimate
+after routing.
+
+Checks of E2, each run once on the ECO layout or the patched copy:
+
+* equivalence of the routed ECO netlist with the patched RTL: equivalent,
+  18 macros compared at their pins, scan shift held off, in 41 s;
+* router and flow checks (``make eco1-check-flow``): 16 items, none failed;
+* scan flush through every chain with the rewritten chain file: 16 of 16
+  chains traced as the file gives them, PASS;
+* floorplan and scan check on the ECO layout: PASS;
+* four-state reset bench on the patched RTL: XCHECK PASS;
+* model self-test and the patched cases against their generator, and the
+  four unit benches on the patched RTL: PASS.
+
+A whole sign-off of E2 with ``signoff/carpinus_nms_eco1.toml`` was stopped
+by a kill signal after 1,050 s, while a second whole run had been started
+beside it by mistake, so E2 has no verdict. By
+then these checks had passed: lock, design (14 items), bench (15 items,
+the 12 runs), equiv (6 items), structure, crossings, placement, size, grid,
+macros, parasitics, electrical, slack (36 items) and corners. Two failed:
+
+* frozen, clock_tree: the limit register's clock gate and its two flops
+  were added to the tree, as planned. They are now listed under
+  ``except`` with their reason. Its figures were not printed before the
+  stop, so the frozen figures of the ECO are still to be measured.
+* rebuilt: the Liberty views of the ECO layout differ from the committed
+  ones of 1.0 in table indices (for example an index of 298.503 fF against
+  296.212 fF), which the check counts as a change of groups. The LEF and
+  both SDC views are equal.
+
+Not yet run on the ECO layout: coverage and mutants through the ECO
+configuration (the testbench writer's run of the same runs through the base
+configuration gave 99.84% of lines, 99.49% of branches, 29 of 30 and 20 of
+20 mutants), gate-level simulation, rtl, routing, antennas, power, IR drop,
+DRC, LVS, clocks, SDC checks, goals and record, and the own clock,
+register-file, triage and picture reports.

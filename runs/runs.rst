@@ -51,3 +51,16 @@ V1    6412493 (v1.0),          6       final      +18.7     0          +28.0 / +
 
 The testbench runs B1 to B4 are recorded in ``status_cycles.rst`` (B1, B2) and
 ``bench_time.rst`` (B3, B4).
+
+Runs of release 1.1:
+
+====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
+Run   RTL and flow             Lanes   Stage      WNS       TNS        Hold SS / FF     Overflow  DRC  Area (util)     Record
+====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
+W4    40f03b8, make signoff    6       final      +18.7     0          +28.0 / +9.3     0         0    31,114 (65.0%)  port_skew.rst
+      on a clean clone
+E1    ECO on the W4 layout     6       final      +13.3     0          +20.3 / +5.8     0         0    not recorded    eco1.rst
+E2    6171b59, ECO             6       final      +13.3     0          +20.3 / +5.8     0         0    not recorded    eco1.rst
+====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
+
+W4 is timed by the sign-off, E1 and E2 by the flow's final report.
