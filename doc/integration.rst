@@ -44,18 +44,16 @@ command set                     track expiry added, opcode 0x7
 The ECO run gave these figures. Every other figure in these notes is from
 the release 1.0 layout and names its run.
 
-==========================================  ===========================================================
-Figure                                      ECO run
-==========================================  ===========================================================
-Run and sign-off verdict                    [[FIGURE: ECO run name and sign-off verdict]]
-LEF abstract against release 1.0            [[FIGURE: rebuilt check result for the LEF, ECO run]]
-Largest change of a port arc, SS and FF     [[FIGURE: largest setup, hold and clock-to-output change
-                                            against the 1.0 models in ps, ECO run]]
-Cells                                       [[FIGURE: synthesized and placed cells, ECO run]]
-Setup at SS, hold at SS and FF              [[FIGURE: sign-off setup and hold slack, ECO run]]
-Port-register skew at SS                    [[FIGURE: port_skew items of the clocks check in func and
-                                            shift, ECO run]]
-==========================================  ===========================================================
+==========================================  ============================================================================================================
+Figure                                      Release 1.1 (ECO)
+==========================================  ============================================================================================================
+Run and sign-off verdict                    E2 (runs/eco1.rst); its whole sign-off gave no verdict
+LEF abstract against release 1.0            equal, by the rebuilt check of E2
+Timing models against release 1.0           table indices differ by a few fF (298.503 against 296.212 fF in one template), run E2; arcs not yet compared
+Cells                                       16 added to the 1.0 layout, none moved, removed or resized by the ECO script (E2)
+Flow setup at SS, hold at SS and FF         +13.3 ps, +20.3 and +5.8 ps (E2, flow final report)
+Port-register skew                          not yet measured on the ECO layout
+==========================================  ============================================================================================================
 
 Outline and placement
 ---------------------
