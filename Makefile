@@ -356,13 +356,14 @@ signoff: final
 	echo "signoff: 1.0 layout: $$verdict"; \
 	echo "signoff: ECO layout: $$eco_verdict"
 
-# Copy the small views into views/ after a change that moves them. They are committed
-# as built, so that the sign-off can compare them with the views of the next build.
+# Copy the small views of the 1.0 layout into views/1.0 after a change that moves
+# them. They are committed as built, so that the sign-off can compare them with the
+# views of the next build.
 COMMITTED_VIEWS = carpinus_nms.lef carpinus_nms_SS.lib carpinus_nms_FF.lib \
 	carpinus_nms_func.sdc carpinus_nms_shift.sdc
 
 update-views: views
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/1.0/
 
 # release 1.1: the track expiry ECO on the routed 1.0 layout
 include eco/eco1.mk

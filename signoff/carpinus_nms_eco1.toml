@@ -79,7 +79,7 @@ max = 0
 figure = "nets_rerouted"
 max = 40
 
-# hand-off views, committed as make eco1-views builds them from the ECO layout
+# hand-off views of release 1.1, committed as make eco1-views builds them from the ECO layout
 [[rebuilt]]
 committed = "views/carpinus_nms.lef"
 built = "$build/eco1/views/carpinus_nms.lef"
