@@ -21,7 +21,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco1 SCAN_CHAIN_FILE=$(ECO_CHAINS)
 ECO_SKIP_SYNTH = -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
 ECO_SOURCE_FILES := $(RTL_FILES) rtl/files.f design.json $(shell find sim tb model tests -type f -not -name '*.pyc')
 
-.PHONY: eco1-copy eco1-synth eco1-route eco1-final eco1-model eco1-unit eco1-bench eco1-check-flow \
+.PHONY: eco1-copy eco1-synth eco1-route eco1-final eco1-model eco1-unit eco1-bench eco1-bench-runs eco1-check-flow \
 	eco1-equiv eco1-scan-flush eco1-xcheck eco1-gated-share eco1-slvt-share eco1-check-floorplan \
 	eco1-views eco1-clock-report eco1-rf-report eco1-triage eco1-picture eco1-ci eco1-update-views
 
@@ -82,6 +82,12 @@ eco1-unit: $(ECO_COPY)
 eco1-bench: $(ECO_COPY)
 	signoff run signoff/carpinus_nms_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
 		--out $(BUILD)/signoff/eco1-bench -D build=$(BUILD)
+
+# The runs alone, for CI. Coverage and mutants of the patched RTL take about
+# 12 minutes, so they run in the ECO's whole sign-off and in eco1-bench.
+eco1-bench-runs: $(ECO_COPY)
+	signoff run signoff/carpinus_nms_eco1.toml --only lock,design,bench -j 4 \
+		--out $(BUILD)/signoff/eco1-bench-runs -D build=$(BUILD)
 
 # the router's and the flow's checks on the ECO's routed database
 $(ECO_FLOW_REPORT): $(ECO_ROUTED_DEF) flow/flow_checks.tcl $(CONSTRAINTS)
@@ -195,5 +201,5 @@ eco1-picture: $(ECO_FINAL_GDS)
 		--out runs/placement_eco1.png
 
 # what every landing runs for the ECO: the layout stage with the router's
-# checks, equivalence with the patched RTL, and the patched testbench
-eco1-ci: eco1-model eco1-unit eco1-bench eco1-check-flow eco1-equiv eco1-scan-flush eco1-check-floorplan
+# checks, equivalence with the patched RTL, and the patched testbench's runs
+eco1-ci: eco1-model eco1-unit eco1-bench-runs eco1-check-flow eco1-equiv eco1-scan-flush eco1-check-floorplan
