@@ -32,28 +32,38 @@ Item                            Release 1.1
 ==============================  ================================================
 ports, pin shapes and order     unchanged
 outline and supply pins         unchanged
-constraints (SDC)               unchanged, with the same clock, budgets,
-                                drivers and loads in both modes
-LEF abstract                    expected unchanged; compared by the sign-off's
-                                rebuilt check
-Liberty models, SS and FF       rebuilt from the ECO layout, arcs can move by a
-                                few ps
+constraints (SDC)               unchanged, byte for byte
+LEF abstract                    unchanged, byte for byte
+Liberty models, SS and FF       written again from the ECO layout, with the
+                                same clock tree delay and minimum period
 command set                     track expiry added, opcode 0x7
 ==============================  ================================================
 
-The ECO run gave these figures. Every other figure in these notes is from
-the release 1.0 layout and names its run.
+Run E3, the whole sign-off of the ECO layout (``signoff/carpinus_nms_eco1.toml``,
+commit 891124b), gave ``SIGNOFF PASS`` with 30 checks passed and gave these
+figures. Every other figure in these notes is from the release 1.0 layout
+and names its run. The ECO added cells and wires only, so each of those
+figures holds for 1.1 within the differences shown here.
 
-==========================================  ============================================================================================================
-Figure                                      Release 1.1 (ECO)
-==========================================  ============================================================================================================
-Run and sign-off verdict                    E2 (runs/eco1.rst); its whole sign-off gave no verdict
-LEF abstract against release 1.0            equal, by the rebuilt check of E2
-Timing models against release 1.0           table indices differ by a few fF (298.503 against 296.212 fF in one template), run E2; arcs not yet compared
-Cells                                       16 added to the 1.0 layout, none moved, removed or resized by the ECO script (E2)
-Flow setup at SS, hold at SS and FF         +13.3 ps, +20.3 and +5.8 ps (E2, flow final report)
-Port-register skew                          not yet measured on the ECO layout
-==========================================  ============================================================================================================
+==========================================  ==================  ==================
+Figure                                      Release 1.0 (W3)    Release 1.1 (E3)
+==========================================  ==================  ==================
+Cells added, removed, resized, moved        none                16, 0, 0, 0
+Nets rerouted                               none                37
+Sign-off setup at SS, ``func``              +18.7 ps            +18.7 ps
+Sign-off hold at SS / FF                    +28.0 / +9.3 ps     +19.7 / +5.5 ps
+Port-register skew, ``func`` at SS          14.6 ps (W4)        14.2 ps
+Port-register skew, ``shift`` at SS         19.0 ps (W4)        19.0 ps
+Mean clock arrival at the registers, SS     280.1 ps            280.1 ps
+Power at TT, sustained workload             131.4 mW            131.4 mW
+Static IR drop, VDD / VSS                   1.75% / 1.79%       1.75% / 1.79%
+Wire length                                 921,458 um          921,959 um
+==========================================  ==================  ==================
+
+The worst hold path of 1.1 in both modes runs from the new limit register
+(``u_ingest.expiry_limit[0]``) to the scan input of the next flop on its
+chain. Hold inside the macro therefore has 3.8 ps less margin at FF than in
+1.0, and the port arcs of the models do not include that path.
 
 Outline and placement
 ---------------------
