@@ -128,23 +128,126 @@ Checks of E2, each run once on the ECO layout or the patched copy:
 
 A whole sign-off of E2 with ``signoff/carpinus_nms_eco1.toml`` was stopped
 by a kill signal after 1,050 s, while a second whole run had been started
-beside it by mistake, so E2 has no verdict. By
-then these checks had passed: lock, design (14 items), bench (15 items,
-the 12 runs), equiv (6 items), structure, crossings, placement, size, grid,
-macros, parasitics, electrical, slack (36 items) and corners. Two failed:
+beside it by mistake, so E2 has no verdict. By then two checks had failed:
 
 * frozen, clock_tree: the limit register's clock gate and its two flops
   were added to the tree, as planned. They are now listed under
-  ``except`` with their reason. Its figures were not printed before the
-  stop, so the frozen figures of the ECO are still to be measured.
+  ``except`` with their reason.
 * rebuilt: the Liberty views of the ECO layout differ from the committed
   ones of 1.0 in table indices (for example an index of 298.503 fF against
   296.212 fF), which the check counts as a change of groups. The LEF and
   both SDC views are equal.
 
-Not yet run on the ECO layout: coverage and mutants through the ECO
-configuration (the testbench writer's run of the same runs through the base
-configuration gave 99.84% of lines, 99.49% of branches, 29 of 30 and 20 of
-20 mutants), gate-level simulation, rtl, routing, antennas, power, IR drop,
-DRC, LVS, clocks, SDC checks, goals and record, and the own clock,
-register-file, triage and picture reports.
+The views of the ECO layout are now committed in ``views/`` and compared by
+the ECO's configuration, and those of the 1.0 layout moved to ``views/1.0``,
+compared by the configuration of 1.0 (commit 891124b).
+
+Run E3: whole sign-off of the ECO layout
+----------------------------------------
+
+E3 is ``signoff run signoff/carpinus_nms_eco1.toml -j 8 --record`` at commit
+891124b, on the ECO layout of E2 and the views that ``make eco1-views``
+wrote from it. It passed every check in 6,209 s::
+
+    PASS  frozen       7 of 7 items passed, 1340 s
+            note: clock_tree: frozen.except allows 3 changes
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS carpinus_nms-eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+The record check was not applicable because this run wrote the ECO's
+figures into ``runs/signoff.csv`` for the first time. The frozen figures
+against the routed 1.0 database, each within the goal set from the plan:
+
+===============  =====  ====
+Figure           E3     Goal
+===============  =====  ====
+cells_added      16     20
+cells_removed    0      0
+cells_resized    0      0
+cells_moved      0      0
+nets_rerouted    37     40
+===============  =====  ====
+
+Ports, pins, pin order, outline and placement show no change, and the clock
+tree changes only in the three names under ``except``. The plan counted 36
+nets (20 rewired and 16 new). The sign-off counts 37, one more than the
+script's own count, and no extra cell.
+
+Before and after
+----------------
+
+The 1.0 column is the sign-off of W3 (the layout of ``v1.0``), with the
+register-file read from W3's report. The 1.1 column is E3, with the
+register-file read from ``make eco1-rf-report`` on the ECO layout. Power and
+IR drop rest on the kit's typical-only SRAM views and are estimates.
+
+=========================================  ======================  ======================
+Figure                                     1.0 (W3)                1.1 (E3)
+=========================================  ======================  ======================
+Setup at SS, ``func``                      +18.7 ps                +18.7 ps
+Setup at FF, ``func``                      +227.0 ps               +226.8 ps
+Setup at SS, ``shift``                     +322.8 ps               +322.8 ps
+Hold at SS                                 +28.0 ps                +19.7 ps
+Hold at FF                                 +9.3 ps                 +5.5 ps
+Port-register skew, ``func`` / ``shift``   14.6 / 19.0 ps (W4)     14.2 / 19.0 ps
+Static IR drop, VDD / VSS                  1.75% / 1.79%           1.75% / 1.79%
+Power at TT, sustained workload            131.4 mW                131.4 mW
+Cells synthesized                          90,739                  91,097
+Cells in the layout                        104,272                 104,288
+Wire length                                921,458 um              921,959 um
+Register-file read at SS, worst lane       +66.5 ps                +67.0 ps
+Frame cycles, sustained workload           23,354                  23,354
+Mutants caught, all / control              29 of 30, 20 of 20      29 of 30, 20 of 20
+Coverage, lines / branches                 99.84% / 99.49%         99.84% / 99.49%
+=========================================  ======================  ======================
+
+Synthesized cells count the whole patched RTL synthesized afresh, which is
+the reference of the equivalence. The layout is not synthesized again and
+holds 16 cells more than 1.0.
+
+The hold margin fell at both corners, and in both modes the worst hold path
+is now one that the ECO made::
+
+    hold/func/FF | 0.005526 ns (at least 0), u_ingest.expiry_limit[0]$_SDFFE_PP1P_/QN to u_ingest.band_fill[5][5]$_SDFFE_PP0P_/SI
+
+This is the scan link from the new flop to the flop after it on chain 11,
+which stand about 2 um apart. The script times the new functional paths
+after routing (+34.4 ps of hold on the limit data) but not this link, and
+the 1.0 flow's hold repair never saw it. It passes with 5.5 ps at FF,
+after the 8 ps hold uncertainty, so no buffer was added. The surviving
+mutant is the one of 1.0 (``nms_assign.sv:684``), and the lines and branches
+left uncovered are those of 1.0.
+
+Own checks on the ECO layout
+----------------------------
+
+Each ran once on the ECO layout of E2 at commit 891124b:
+
+==========================  ===============================================================
+Check                       Result
+==========================  ===============================================================
+gated share                 95.09% (20,744 of 21,815 flops), final netlist; 95.08% synthesized
+SLVT share                  6.84% (7,135 of 104,288 cells), final netlist; 7.51% synthesized
+clock report, SS            insertion 277.6 ps mean, skew 37.2 ps, port-register skew 13.3 ps
+clock report, FF            insertion 169.0 ps mean, skew 24.9 ps, port-register skew 10.6 ps
+register-file report, SS    box 98.39 x 61.02 um, read +67.0 ps (lane 4), entry +80.9 ps
+timing triage               ``runs/triage_eco1.rst``, setup +13.3 ps SS, hold +5.8 ps FF
+placement picture           ``runs/placement_eco1.png``
+==========================  ===============================================================
+
+The scan flush, the floorplan check, the four-state reset bench, equivalence
+and the router checks are those of E2 above. The triage and the clock report
+read the flow's extraction, so their figures differ from the sign-off's by a
+few ps.
+
+What failed on the way
+----------------------
+
+* E1's sign-off stopped in equivalence on a cell and a net of one name.
+* E2's first sign-off was killed, and had failed the frozen clock tree (the
+  planned flops, not yet listed) and the rebuilt views (1.0's views compared
+  with the ECO layout's).
+* The testbench's 12 runs took 67 s in E3 (64 s in a run of the runs alone beside the release run),
+  over the 40 s that the sign-off advises for the bench. The 11 runs of 1.0
+  took 43 s on this machine in the same session as E2 (25.4 s in W3), so most
+  of the rise is the machine, and the new ``expiry`` run adds a few seconds.

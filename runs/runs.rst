@@ -61,6 +61,8 @@ W4    40f03b8, make signoff    6       final      +18.7     0          +28.0 / +
       on a clean clone
 E1    ECO on the W4 layout     6       final      +13.3     0          +20.3 / +5.8     0         0    not recorded    eco1.rst
 E2    6171b59, ECO             6       final      +13.3     0          +20.3 / +5.8     0         0    not recorded    eco1.rst
+E3    891124b, sign-off of     6       final      +18.7     0          +19.7 / +5.5     0         0    31,116 (65.0%)  eco1.rst
+      the E2 layout
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
-W4 is timed by the sign-off, E1 and E2 by the flow's final report.
+W4 and E3 are timed by the sign-off, E1 and E2 by the flow's final report.
