@@ -340,8 +340,8 @@ signoff: final
 		echo "signoff: make $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "signoff: make eco1-final eco1-views"; \
-	$(MAKE) --no-print-directory eco1-final eco1-views || failed="$$failed eco1-views"; \
+	echo "signoff: make eco1-synth eco1-final eco1-views"; \
+	$(MAKE) --no-print-directory eco1-synth eco1-final eco1-views || failed="$$failed eco1-views"; \
 	echo "signoff: ECO sign-off ($(SIGNOFF_MODE)) into $(ECO_SIGNOFF_OUT)"; \
 	$(TIMED) signoff run signoff/carpinus_nms_eco1.toml -j 8 $(SIGNOFF_MODE) --out $(ECO_SIGNOFF_OUT) \
 		-D build=$(BUILD) 2>&1 | tee $(ECO_SIGNOFF_OUT).log || failed="$$failed eco1-sign-off"; \
