@@ -251,3 +251,29 @@ What failed on the way
   over the 40 s that the sign-off advises for the bench. The 11 runs of 1.0
   took 43 s on this machine in the same session as E2 (25.4 s in W3), so most
   of the rise is the machine, and the new ``expiry`` run adds a few seconds.
+
+Run V2: the first release run of 1.1
+------------------------------------
+
+V2 is ``make signoff RELEASE=1 NUM_THREADS=8`` on a fresh clone of commit
+8b95080, beside the locked files, started as the README says. It ran from
+20:54 to 22:43 UTC (6,545 s) and exited with an error::
+
+    SIGNOFF PASS carpinus_nms: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL carpinus_nms-eco1 (not signed off): 2 passed; failed: design, bench, ...
+            error run: design: there is no file build/eco1/design.json
+    signoff: FAIL: eco1-sign-off eco1-sign-off
+
+The sign-off of the 1.0 layout passed under the release bars in 4,454 s,
+with the record check (16 of 16 figures within 2% of ``runs/signoff.csv``)
+and the rebuilt check of the views in ``views/1.0``. Every own check of
+both layouts passed, and the ECO's views equal the committed ones byte for
+byte. The ECO's sign-off failed at once. ``make signoff`` built the ECO
+layout and its views but ran the sign-off before anything had made the
+patched copy (``build/eco1``) and its synthesis, which the configuration
+reads. The checks that followed made them, which is why the same folder
+worked in E3. Commit 31ebb3a makes ``make signoff`` synthesize the patched
+RTL ahead of the ECO's sign-off. No tag was made.
+
+The clean clone rebuilt the ECO layout exactly: its routed netlist and SPEF
+have the same SHA-256 as those of E3.

@@ -63,6 +63,8 @@ E1    ECO on the W4 layout     6       final      +13.3     0          +20.3 / +
 E2    6171b59, ECO             6       final      +13.3     0          +20.3 / +5.8     0         0    not recorded    eco1.rst
 E3    891124b, sign-off of     6       final      +18.7     0          +19.7 / +5.5     0         0    31,116 (65.0%)  eco1.rst
       the E2 layout
+V2    8b95080, release run,    6       final      +18.7     0          +28.0 / +9.3     0         0    31,114 (65.0%)  eco1.rst
+      ECO sign-off not run
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
-W4 and E3 are timed by the sign-off, E1 and E2 by the flow's final report.
+W4, E3 and V2 are timed by the sign-off, E1 and E2 by the flow's final report. The V2 row gives its sign-off of the 1.0 layout.
