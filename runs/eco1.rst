@@ -277,3 +277,19 @@ RTL ahead of the ECO's sign-off. No tag was made.
 
 The clean clone rebuilt the ECO layout exactly: its routed netlist and SPEF
 have the same SHA-256 as those of E3.
+
+To test the rest of the candidate, the ECO's sign-off was then run by hand
+in the same clone, once the checks had made the patched copy and its
+synthesis, with ``signoff run signoff/carpinus_nms_eco1.toml -j 8 --release``.
+It passed in 4,442 s, with its largest process at 16.9 GB::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 776 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS carpinus_nms-eco1: 31 passed; not applicable: antenna, levels, faults
+
+Its frozen figures and its timing, power and IR drop equal E3's (16 cells
+added, 37 nets rerouted, setup +18.7 ps, hold +5.5 ps at FF). This hand run
+is not the release form, so it does not stand in for a release run of
+31ebb3a, and ``v1.1`` is not tagged.
