@@ -65,6 +65,8 @@ E3    891124b, sign-off of     6       final      +18.7     0          +19.7 / +
       the E2 layout
 V2    8b95080, release run,    6       final      +18.7     0          +28.0 / +9.3     0         0    31,114 (65.0%)  eco1.rst
       ECO sign-off not run
+V3    5f49150 (v1.1),          6       final      +18.7     0          +19.7 / +5.5     0         0    31,116 (65.0%)  release_1.1.rst
+      release run
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
-W4, E3 and V2 are timed by the sign-off, E1 and E2 by the flow's final report. The V2 row gives its sign-off of the 1.0 layout.
+W4, E3, V2 and V3 are timed by the sign-off, E1 and E2 by the flow's final report. The V2 row gives its sign-off of the 1.0 layout, the V3 row its sign-off of the ECO layout (its 1.0 layout gave W3's figures).
