@@ -185,7 +185,7 @@ bench:
 		--out $(BUILD)/signoff/bench
 
 # what every landing runs
-ci: model unit bench ci-flow early check-floorplan equiv scan-flush gated-share slvt-share xcheck eco1-ci
+ci: model unit bench ci-flow early check-floorplan equiv scan-flush gated-share slvt-share xcheck
 
 # scan shift through every chain of the routed netlist
 SCAN_FLUSH_DIR = $(abspath $(BUILD))/scan_flush
@@ -318,9 +318,6 @@ triage: $(VIEWS_DIR)/carpinus_nms_SS.spef $(VIEWS_DIR)/carpinus_nms_FF.spef flow
 # may be open, and leaves the record as it is.
 SIGNOFF_OUT = $(abspath $(BUILD))/signoff/whole
 OWN_CHECKS = scan-flush xcheck gated-share slvt-share check-floorplan check-flow clock-report rf-report triage
-ECO_SIGNOFF_OUT = $(abspath $(BUILD))/signoff/eco1-whole
-ECO_OWN_CHECKS = eco1-model eco1-unit eco1-scan-flush eco1-xcheck eco1-gated-share eco1-slvt-share \
-	eco1-check-floorplan eco1-check-flow eco1-equiv eco1-clock-report eco1-rf-report eco1-triage eco1-picture
 RELEASE ?= 0
 SIGNOFF_MODE = $(if $(filter 1,$(RELEASE)),--release,--record)
 
@@ -340,30 +337,14 @@ signoff: final
 		echo "signoff: make $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "signoff: make eco1-synth eco1-final eco1-views"; \
-	$(MAKE) --no-print-directory eco1-synth eco1-final eco1-views || failed="$$failed eco1-views"; \
-	echo "signoff: ECO sign-off ($(SIGNOFF_MODE)) into $(ECO_SIGNOFF_OUT)"; \
-	$(TIMED) signoff run signoff/carpinus_nms_eco1.toml -j 8 $(SIGNOFF_MODE) --out $(ECO_SIGNOFF_OUT) \
-		-D build=$(BUILD) 2>&1 | tee $(ECO_SIGNOFF_OUT).log || failed="$$failed eco1-sign-off"; \
-	eco_verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(ECO_SIGNOFF_OUT).log | tail -1); \
-	echo "$$eco_verdict" | grep -Eq '^SIGNOFF (PASS|OPEN)' || failed="$$failed eco1-sign-off"; \
-	for check in $(ECO_OWN_CHECKS); do \
-		echo "signoff: make $$check"; \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS, every own check and view passes"; \
-	echo "signoff: 1.0 layout: $$verdict"; \
-	echo "signoff: ECO layout: $$eco_verdict"
+	echo "signoff: $$verdict"
 
-# Copy the small views of the 1.0 layout into views/1.0 after a change that moves
-# them. They are committed as built, so that the sign-off can compare them with the
+# Copy the small views into views/ after a change that moves them. They are committed as built, so that the sign-off can compare them with the
 # views of the next build.
 COMMITTED_VIEWS = carpinus_nms.lef carpinus_nms_SS.lib carpinus_nms_FF.lib \
 	carpinus_nms_func.sdc carpinus_nms_shift.sdc
 
 update-views: views
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/1.0/
-
-# release 1.1: the track expiry ECO on the routed 1.0 layout
-include eco/eco1.mk
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/

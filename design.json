@@ -50,6 +50,7 @@
       "+case=ties",
       "+case=tracks",
       "+case=lanes",
+      "+case=expiry +stall=1 +seed=6",
       "+case=limits +stall=1",
       "+case=reset_mid",
       "+case=reset_mid +stall=1 +seed=5 +reset_takes=1",

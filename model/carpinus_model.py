@@ -8,7 +8,6 @@ SURVIVOR_LIMIT = 32
 TRACKS = 32
 CAMERAS = 8
 CLASSES = 16
-FREE_AFTER = 4
 COST_NONE = 255
 
 OPCODE_FRAME_START = 0x1
@@ -17,10 +16,14 @@ OPCODE_THRESHOLD = 0x3
 OPCODE_BAND_ROW = 0x4
 OPCODE_GATE = 0x5
 OPCODE_CLEAR = 0x6
+OPCODE_EXPIRY = 0x7
 
 DEFAULT_THRESHOLD = 128
 DEFAULT_BAND_ROWS = tuple(135 * boundary for boundary in range(8))
 DEFAULT_GATE = 64
+DEFAULT_EXPIRY = 3
+FREE_AFTER = DEFAULT_EXPIRY + 1
+EXPIRY_MASK = 0x3
 
 REJECTED_LIMIT = 15
 DROPPED_LIMIT = 1023
@@ -374,9 +377,15 @@ class Engine:
         self.thresholds = [DEFAULT_THRESHOLD] * CLASSES
         self.band_rows = list(DEFAULT_BAND_ROWS)
         self.gate = DEFAULT_GATE
+        self.expiry = DEFAULT_EXPIRY
         self.tracks = [[None] * TRACKS for _ in range(CAMERAS)]
         self.rejected = 0
         self.frame = None
+
+    @property
+    def free_after(self):
+        """Unmatched frames of its camera after which a track is freed, the limit + 1."""
+        return self.expiry + 1
 
     # word decoding
 
@@ -402,7 +411,7 @@ class Engine:
             return self._finish()
         if opcode == OPCODE_BAND_ROW and (word >> 12) & 0x7 == 0:
             return self._reject()
-        if opcode not in (OPCODE_THRESHOLD, OPCODE_BAND_ROW, OPCODE_GATE, OPCODE_CLEAR):
+        if opcode not in (OPCODE_THRESHOLD, OPCODE_BAND_ROW, OPCODE_GATE, OPCODE_CLEAR, OPCODE_EXPIRY):
             return self._reject()
         if self.frame is not None:
             return self._reject()
@@ -413,6 +422,8 @@ class Engine:
             self.band_rows[(word >> 12) & 0x7] = word & 0xFFF
         elif opcode == OPCODE_GATE:
             self.gate = word & 0xFF
+        elif opcode == OPCODE_EXPIRY:
+            self.expiry = word & EXPIRY_MASK
         else:
             self.tracks[word & 0x7] = [None] * TRACKS
         return []
@@ -439,7 +450,7 @@ class Engine:
         record = {"camera": frame.camera, "number": frame.number,
                   "boxes": sum(len(band) for band in frame.bands),
                   "band_counts": [len(band) for band in frame.bands],
-                  "dropped": frame.dropped}
+                  "dropped": frame.dropped, "expiry": self.expiry}
 
         survivors = self._suppress(frame, record)
         cost = self._cost_matrix(frame.camera, survivors)
@@ -547,13 +558,14 @@ class Engine:
             matched.add(track_index)
             touched.add(track_index)
 
-        # age every track that was live before this frame and went unmatched
+        # Age every track that was live before this frame and went unmatched. A
+        # count left at or above a lowered limit frees the track only here.
         for track_index in live:
             if track_index in matched:
                 continue
             track = tracks[track_index]
             track.unmatched += 1
-            if track.unmatched >= FREE_AFTER:
+            if track.unmatched >= self.free_after:
                 tracks[track_index] = None
 
         # start new tracks from the tracks free when the assignment began

@@ -41,6 +41,7 @@ DROPPED_BITS = 10
 REJECTED_BITS = 4
 SURVIVOR_COUNT_BITS = 6
 UNMATCHED_BITS = 3
+EXPIRY_BITS = 2
 CANDIDATE_COUNT_BITS = 12
 CYCLE_BITS = 17
 FRAME_BOUND_TWO_LANES = 48000
@@ -424,6 +425,10 @@ def check_counters():
            "survivor, match and new-track counts 0 to 32 fit %d bits" % SURVIVOR_COUNT_BITS)
     report(fits_unsigned(4, UNMATCHED_BITS),
            "unmatched count 0 to 4 fits %d bits (a live track holds at most 3)" % UNMATCHED_BITS)
+    aged = [(count + 1, count + 1 >= limit + 1) for count in range(4) for limit in range(1 << EXPIRY_BITS)]
+    report(all(fits_unsigned(after, UNMATCHED_BITS) and (freed or after <= 3) for after, freed in aged),
+           "every expiry limit of %d bits frees a track at 4 or less, so a live track holds at most 3"
+           % EXPIRY_BITS)
     report((1 << CYCLE_BITS) - 1 == 131071 and FRAME_BOUND_TWO_LANES < 131071,
            "cycle field saturates at 131071, above the 48,000-cycle bound at two lanes")
 

@@ -72,6 +72,9 @@ class Case:
     def clear(self, camera, extra=0):
         self.word(1, command(0x6, (camera & 0x7) | extra))
 
+    def expiry(self, limit, extra=0):
+        self.word(1, command(0x7, (limit & 0x3) | (extra & ~0x3)))
+
     def box(self, x0, y0, x1, y1, score, klass, scale=0):
         self.word(0, make_box(x0, y0, x1, y1, score, klass, scale))
 
@@ -231,11 +234,16 @@ def case_frames_mixed():
     case = Case("frames_mixed", seed=12)
     rng = case.random
 
-    # send out-of-place words before any frame
+    # Send out-of-place words before any frame. Opcode 0x7 is the expiry command,
+    # sent here at its default limit with stray bits where an unknown opcode stood.
     case.box(10, 10, 50, 50, 100, 1)
     case.word(1, command(0x2))
     for opcode in (0x0, 0x7, 0x8, 0x9, 0xA, 0xB, 0xC, 0xD, 0xE, 0xF):
-        case.word(1, command(opcode, rng.getrandbits(60)))
+        stray = rng.getrandbits(60)
+        if opcode == 0x7:
+            case.expiry(3, extra=stray)
+        else:
+            case.word(1, command(opcode, stray))
     case.band_row(0, 100)
 
     # run frames of two cameras, then of one
@@ -268,7 +276,8 @@ def case_frames_mixed():
     case.band_row(0, 10)
     case.gate(0)
     case.clear(2)
-    for opcode in (0x0, 0x7, 0xF):
+    case.expiry(0)
+    for opcode in (0x0, 0x8, 0xF):
         case.word(1, command(opcode))
     case.boxes(spread_boxes(2, 4, 1500, rng))
     case.frame_end()
@@ -1349,6 +1358,280 @@ def lane_band_sweep(case):
     case.threshold(klass, 128)
 
 
+# expiry
+
+EXPIRY_CLASS = 5
+
+
+def expiry_scene(count, row, score=200, left=100):
+    """Separate boxes in one row, the one for track k with score score - 3k."""
+    return [make_box(left + 300 * index, 300 + 500 * row, left + 120 + 300 * index, 400 + 500 * row,
+                     score - 3 * index, EXPIRY_CLASS, index % 16) for index in range(count)]
+
+
+class Background:
+    """Frames of other cameras, each leaving some of its tracks unmatched."""
+
+    def __init__(self, case):
+        self.case = case
+        self.scene = expiry_scene(5, 6, score=180, left=160)
+        self.step = 0
+
+    def frame(self, camera):
+        self.step += 1
+        words = [moved(word, self.step % 9, -(self.step % 5)) for index, word in enumerate(self.scene)
+                 if (index + self.step) % 3 != 0]
+        self.case.frame(camera, words)
+
+
+def expect_live(case, camera, want, message):
+    """want holds, for each listed track, its unmatched count or None for a free track."""
+    tracks = case.engine.tracks[camera]
+    got = {track: None if tracks[track] is None else tracks[track].unmatched for track in want}
+    expect(got == want, "%s: %r, want %r" % (message, got, want))
+
+
+def expiry_each_limit(case, background):
+    """A track unmatched up to its limit is matched, one frame more frees it."""
+    rng = case.random
+    for limit, camera, other in ((2, 0, 4), (0, 1, 5), (3, 2, 6), (1, 3, 7)):
+        case.expiry(limit, extra=rng.getrandbits(60))
+        probe, anchor, steady = expiry_scene(3, camera)
+        stranger = make_box(3000, 2500, 3120, 2600, 99, EXPIRY_CLASS, 7)
+        case.clear(camera)
+        record = case.frame(camera, [probe, anchor, steady])
+        expect(record["new"] == 3, "expiry probe tracks not started")
+        shift = 0
+
+        # leave the probe unmatched for limit frames, then match it
+        for count in range(1, limit + 1):
+            shift += 1
+            background.frame(other)
+            case.frame(camera, [moved(anchor, shift, 0), moved(steady, 0, shift)])
+            expect_live(case, camera, {0: count}, "probe aging at limit %d" % limit)
+            expect_words(case, [1, 2], "unmatched probe sent at limit %d" % limit)
+        shift += 1
+        record = case.frame(camera, [moved(probe, 2, 2), moved(anchor, shift, 0), moved(steady, 0, shift)])
+        expect(record["matches"] == 3 and record["new"] == 0, "probe lost at limit %d" % limit)
+
+        # One frame more frees it. The stranger of that frame starts track 3,
+        # because track 0 was live when the assignment began.
+        for count in range(1, limit + 2):
+            shift += 1
+            background.frame(other)
+            words = [moved(anchor, shift, 0), moved(steady, 0, shift)]
+            if count == limit + 1:
+                words.append(stranger)
+            record = case.frame(camera, words)
+        expect_live(case, camera, {0: None, 3: 0}, "probe not freed at limit %d" % limit)
+        expect(record["new"] == 1, "stranger not started at limit %d" % limit)
+        expect_words(case, [1, 2, 3], "freed probe sent at limit %d" % limit)
+
+        # the probe's box starts track 0 again
+        shift += 1
+        background.frame(other)
+        record = case.frame(camera, [moved(probe, 3, 3), moved(anchor, shift, 0), moved(steady, 0, shift),
+                                     moved(stranger, 1, 1)])
+        expect(record["new"] == 1 and record["matches"] == 3, "probe not restarted at limit %d" % limit)
+        expect(case.engine.tracks[camera][0].confidence == 100, "restarted probe confidence")
+        expect_words(case, [0, 1, 2, 3], "restart words at limit %d" % limit)
+
+
+def expiry_full_grid(case, limit, camera):
+    """All 32 tracks live: the expiring track is not reused in its own frame."""
+    case.expiry(limit)
+    case.clear(camera)
+    grid = full_grid(EXPIRY_CLASS)
+    record = case.frame(camera, grid)
+    expect(record["new"] == 32, "full grid not started")
+    rest = [word for index, word in enumerate(grid) if index != 7]
+    for step in range(limit):
+        case.frame(camera, [moved(word, step + 1, -step) for word in rest])
+        expect_live(case, camera, {7: step + 1}, "track 7 aging at limit %d" % limit)
+    stranger = make_box(3500, 3700, 3620, 3800, 201, EXPIRY_CLASS, 5)
+    record = case.frame(camera, [moved(word, limit + 1, 1) for word in rest] + [stranger])
+    expect(record["survivors"] == 32 and record["matches"] == 31 and record["new"] == 0,
+           "expiring track 7 taken in its own frame at limit %d" % limit)
+    expect_live(case, camera, {7: None}, "track 7 not freed at limit %d" % limit)
+    expect_words(case, [track for track in range(TRACKS) if track != 7], "words of the expiry frame")
+    record = case.frame(camera, [moved(word, limit + 2, 2) for word in rest] + [stranger])
+    expect(record["new"] == 1 and case.engine.tracks[camera][7].confidence == 100, "track 7 not started again")
+    expect_words(case, list(range(TRACKS)), "words of the restart frame")
+
+
+def expiry_lower_raise(case, background):
+    """Lower the limit under stored counts of 3, 2, 1 and 0, then raise it again."""
+    camera = 5
+    for lowered, raised in ((2, 3), (1, 2), (0, 3)):
+        case.expiry(3)
+        case.clear(camera)
+        scene = expiry_scene(6, 3)
+        case.frame(camera, scene)
+        for first in (1, 2, 3):
+            case.frame(camera, scene[first:])
+        expect_live(case, camera, {0: 3, 1: 2, 2: 1, 3: 0, 4: 0, 5: 0}, "counts before lowering")
+
+        # lowering frees nothing until the camera's next frame
+        case.expiry(lowered)
+        background.frame(6)
+        expect_live(case, camera, {0: 3, 1: 2, 2: 1, 3: 0, 4: 0}, "lowering freed a track")
+        case.frame(camera, [moved(scene[0], 4, 4), moved(scene[5], 1, 0)])
+        want = {0: 0}
+        for track, count in ((1, 2), (2, 1), (3, 0), (4, 0)):
+            want[track] = None if count >= lowered else count + 1
+        expect_live(case, camera, want, "frame after lowering to %d" % lowered)
+
+        # A later command wins. Raising keeps every stored count, so track 3 is
+        # matched once it reaches the raised limit and track 4 is freed one frame later.
+        background.frame(7)
+        case.expiry(0, extra=0x5A5A << 20)
+        case.expiry(raised, extra=0xF0 << 4)
+        keepers = {0, 3, 5}
+        done = set()
+        shift = 1
+        while True:
+            tracks = case.engine.tracks[camera]
+            due = [track for track in sorted(keepers - done)
+                   if tracks[track] is not None and tracks[track].unmatched == raised]
+            leaving = [track for track in (2, 4) if tracks[track] is not None]
+            if not leaving and not [track for track in keepers - done - {5} if tracks[track] is not None]:
+                break
+            shift += 1
+            case.frame(camera, [moved(scene[track], shift, 0) for track in due + [5]])
+            done |= set(due)
+            for track in due:
+                expect_live(case, camera, {track: 0}, "track %d lost at raised limit %d" % (track, raised))
+            if shift % 2:
+                background.frame(6)
+        expect(done >= {0} and (lowered == 0 or 3 in done), "raised limit kept no track")
+
+        # freed tracks start again from their boxes
+        record = case.frame(camera, [moved(word, shift + 1, 1) for word in scene])
+        expect(record["new"] + record["matches"] == 6, "restart after raising")
+    case.expiry(3)
+
+
+def expiry_rejected(case, background):
+    """Expiry commands inside a frame are counted and change nothing."""
+    rng = case.random
+    camera = 2
+    for limit, inside in ((3, (0, 1, 0)), (1, (3, 2, 3))):
+        case.expiry(limit)
+        case.clear(camera)
+        probe, anchor = expiry_scene(2, 5)
+        case.frame(camera, [probe, anchor])
+        case.frame_start(camera)
+        case.expiry(inside[0], extra=rng.getrandbits(60))
+        case.word(0, moved(anchor, 1, 0))
+        case.expiry(inside[1])
+        case.word(0, make_box(1800, 3000, 1900, 3100, 40, EXPIRY_CLASS))
+        case.expiry(inside[2], extra=rng.getrandbits(60))
+        case.frame_end()
+        expect(case.engine.expiry == limit, "expiry taken inside a frame")
+
+        # a box word whose top bits read 0x7 is rejected outside a frame
+        case.word(0, make_box(1800, 100, 1900, 200, 90, EXPIRY_CLASS))
+        for count in range(2, limit + 1):
+            background.frame(4)
+            case.frame(camera, [moved(anchor, count, 0)])
+        record = case.frame(camera, [moved(probe, 1, 1), moved(anchor, 5, 0)])
+        expect(record["matches"] == 2, "probe lost after a rejected expiry at limit %d" % limit)
+        for count in range(limit + 1):
+            case.frame(camera, [moved(anchor, 6 + count, 0)])
+        record = case.frame(camera, [moved(probe, 2, 2), moved(anchor, 12, 0)])
+        expect(record["new"] == 1 and record["matches"] == 1, "probe kept past limit %d" % limit)
+    case.expiry(3)
+
+
+def expiry_after_frame_end(case):
+    """An expiry command right after a frame end applies from the next frame."""
+    camera = 6
+    case.clear(camera)
+    probe, anchor = expiry_scene(2, 4)
+    case.frame(camera, [probe, anchor])
+    case.frame(camera, [moved(anchor, 1, 0)])
+    case.frame(camera, [moved(anchor, 2, 0)])
+    case.frame_start(camera)
+    case.word(0, moved(anchor, 3, 0))
+    case.frame_end()
+    case.expiry(0)
+    expect_live(case, camera, {0: 3}, "probe freed before the expiry command")
+    record = case.frame(camera, [moved(probe, 1, 0), moved(anchor, 4, 0)])
+    expect(record["matches"] == 2, "expiry command applied to the earlier frame")
+    case.frame(camera, [moved(anchor, 5, 0)])
+    expect_live(case, camera, {0: None}, "probe kept at limit 0")
+    record = case.frame(camera, [moved(probe, 2, 0), moved(anchor, 6, 0)])
+    expect(record["new"] == 1, "probe not restarted at limit 0")
+    case.expiry(3)
+
+
+def expiry_reset(case):
+    """A reset in mid-traffic restores the limit of 3, seen from the first frame after it."""
+    camera = 3
+    probe, anchor = expiry_scene(2, 2)
+
+    def show_limit_one(shift):
+        case.expiry(1)
+        case.clear(camera)
+        case.frame(camera, [probe, anchor])
+        case.frame(camera, [moved(anchor, shift, 0)])
+        case.frame(camera, [moved(anchor, shift + 1, 0)])
+        expect_live(case, camera, {0: None}, "limit 1 not in effect")
+
+    def show_default(shift, unmatched):
+        """The frame start after the reset line is offered in the first cycle after the release."""
+        record = case.frame(camera, [probe, moved(anchor, shift, 0)])
+        expect(record["new"] == 2, "tracks survived the reset")
+        for count in range(unmatched):
+            case.frame(camera, [moved(anchor, shift + count + 1, 0)])
+        record = case.frame(camera, [moved(probe, 1, 1), moved(anchor, shift + 5, 0)])
+        expect(record["matches"] == 2, "limit after reset is not 3")
+
+    # reset among the boxes of a frame
+    show_limit_one(1)
+    case.frame_start(camera)
+    case.word(0, moved(probe, 2, 2))
+    case.word(0, moved(anchor, 3, 0))
+    case.reset(3)
+    show_default(4, 3)
+
+    # reset in the middle of a frame's processing
+    show_limit_one(10)
+    words = [moved(anchor, 12, 0)]
+    delay = case.preview(camera, words)["cycles"] // 2
+    case.frame(camera, words)
+    case.frame_start(camera)
+    case.boxes(words)
+    case.frame_end()
+    case.reset(delay)
+    show_default(14, 3)
+    for count in range(4):
+        case.frame(camera, [moved(anchor, 20 + count, 0)])
+    expect_live(case, camera, {0: None}, "probe kept past four frames after reset")
+    record = case.frame(camera, [moved(probe, 3, 3), moved(anchor, 25, 0)])
+    expect(record["new"] == 1, "probe not restarted after reset")
+
+    # a reset right after an expiry command undoes it
+    case.expiry(0)
+    case.reset(2)
+    show_default(30, 1)
+    return delay
+
+
+def case_expiry():
+    case = Case("expiry", seed=18)
+    background = Background(case)
+    expiry_each_limit(case, background)
+    expiry_full_grid(case, 0, 4)
+    expiry_full_grid(case, 2, 1)
+    expiry_lower_raise(case, background)
+    expiry_rejected(case, background)
+    expiry_after_frame_end(case)
+    delay = expiry_reset(case)
+    case.note = "reset %d cycles after a frame end, half its processing time" % delay
+    return case
+
+
 # random streams
 
 def random_scene(rng):
@@ -1385,8 +1668,14 @@ def random_detections(objects, rng):
 def case_random(index, seed, resets, frames=18):
     case = Case("random_%d" % index, seed=seed)
     rng = case.random
+    # Expiry commands draw from their own generator, so that every other word of
+    # the stream stays as it was before the command existed.
+    expiry_rng = random.Random(seed + 7)
     scenes = [random_scene(rng) for _ in range(8)]
     for _ in range(frames):
+        if expiry_rng.random() < 0.3:
+            case.expiry(expiry_rng.randint(0, 3), extra=expiry_rng.getrandbits(60))
+        inside = expiry_rng.randint(0, 60) if expiry_rng.random() < 0.2 else None
         roll = rng.random()
         if roll < 0.25:
             for _ in range(rng.randint(1, 4)):
@@ -1411,9 +1700,11 @@ def case_random(index, seed, resets, frames=18):
             case.reset(rng.choice((1, 30, 400, 1500, 3000, 6000)))
             continue
         case.frame_start(camera)
-        for word in words:
+        for position, word in enumerate(words):
             if rng.random() < 0.02:
                 case.word(1, command(rng.choice((0x1, 0x3, 0x4, 0x6, 0x9)), rng.getrandbits(60)))
+            if position == inside:
+                case.expiry(expiry_rng.randint(0, 3), extra=expiry_rng.getrandbits(60))
             case.word(0, word)
         case.frame_end()
     return case
@@ -1427,6 +1718,7 @@ CASES = {
     "limits": case_limits,
     "reset_mid": case_reset_mid,
     "lanes": case_lanes,
+    "expiry": case_expiry,
     "random_1": lambda: case_random(1, 101, False),
     "random_2": lambda: case_random(2, 202, False),
     "random_3": lambda: case_random(3, 303, True, frames=30),

@@ -9,11 +9,12 @@ import sys
 
 from assignment import minimum_total, lexicographic_assignment, shortest_paths, assignment_cycles
 from carpinus_model import (Engine, make_box, box_iou, object_word, status_word, replay, TRACKS,
-                            band_sort_cycles, candidate_loop_cycles)
+                            band_sort_cycles, candidate_loop_cycles, DEFAULT_EXPIRY, FREE_AFTER)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 FRAME_END = 0x2 << 60
+EXPIRY = 0x7 << 60
 results = {"passed": 0, "failed": 0}
 
 
@@ -156,7 +157,7 @@ def test_decoding():
     engine = Engine()
     engine.feed(0, make_box(1, 1, 2, 2, 3, 4))
     engine.feed(1, FRAME_END)
-    engine.feed(1, 0x7 << 60)
+    engine.feed(1, 0x8 << 60)
     engine.feed(1, (0x4 << 60) | (0 << 12) | 5)
     engine.feed(1, frame_start(2, 77))
     engine.feed(1, frame_start(3, 78))
@@ -190,6 +191,119 @@ def test_decoding():
     engine.reset()
     words = run_frame(engine, 1, [make_box(0, 0, 100, 100, 9, 1), make_box(1, 1, 101, 101, 8, 1)])
     check("reset restores threshold and frees tracks", without_cycles(words[-1]), (1, status_word(0, 1, 1, 0, 1, 0, 0)))
+
+
+def age_track(limit, unmatched):
+    """Camera 2 with one track, its limit set, after some unmatched frames."""
+    engine = Engine()
+    engine.feed(1, EXPIRY | limit)
+    run_frame(engine, 2, [make_box(500, 500, 600, 600, 120, 4)])
+    for _ in range(unmatched):
+        run_frame(engine, 2, [])
+    return engine
+
+
+def test_expiry_limits():
+    check("expiry limit after reset", (Engine().expiry, FREE_AFTER), (DEFAULT_EXPIRY, 4))
+    seen = Engine()
+    for word in (EXPIRY | 2, EXPIRY | 0xFFFFFFFFFFFFFFC, EXPIRY | 0x5):
+        seen.feed(1, word)
+    check("expiry takes bits 1:0 only, later one wins", (seen.expiry, seen.rejected), (1, 0))
+
+    # The track survives limit unmatched frames and is matched; one more frame frees it,
+    # and the same box then starts track 0 again at floor(score / 2).
+    box = make_box(502, 498, 600, 603, 90, 4)
+    for limit in range(4):
+        engine = age_track(limit, limit)
+        check("limit %d: live after %d unmatched frames" % (limit, limit), engine.tracks[2][0] is not None, True)
+        words = without_cycles(run_frame(engine, 2, [box]))
+        check("limit %d: matched after %d unmatched frames" % (limit, limit), words[-1],
+              (1, status_word(0, 2, 1, 1, 0, 0, 0)))
+        engine = age_track(limit, limit + 1)
+        check("limit %d: freed after %d unmatched frames" % (limit, limit + 1), engine.tracks[2][0], None)
+        words = without_cycles(run_frame(engine, 2, [box]))
+        check("limit %d: started again after %d unmatched frames" % (limit, limit + 1), words,
+              [(0, object_word((502, 498, 600, 603), 45, 0, 2)), (1, status_word(0, 2, 1, 0, 1, 0, 0))])
+
+
+def test_expiry_changes():
+    # tracks 0 to 3 of camera 5 with unmatched counts 3, 2, 1 and 0
+    boxes = [make_box(100 + 300 * index, 100, 200 + 300 * index, 200, 200 - index, 1) for index in range(4)]
+    engine = Engine()
+    run_frame(engine, 5, boxes)
+    for kept in (1, 2, 3):
+        run_frame(engine, 5, boxes[kept:])
+    check("counts before lowering", [engine.tracks[5][index].unmatched for index in range(4)], [3, 2, 1, 0])
+
+    # lowering frees nothing until the camera's next frame
+    engine.feed(1, EXPIRY | 1)
+    run_frame(engine, 6, [make_box(0, 0, 50, 50, 100, 1)])
+    check("lowered limit frees nothing by itself",
+          [engine.tracks[5][index].unmatched for index in range(4)], [3, 2, 1, 0])
+    words = without_cycles(run_frame(engine, 5, boxes[:1]))
+    check("count 3 at limit 1 matched", words[-1], (1, status_word(0, 5, 1, 1, 0, 0, 0)))
+    check("counts 2 and 1 freed, count 0 ages at limit 1",
+          [None if track is None else track.unmatched for track in engine.tracks[5][:4]], [0, None, None, 1])
+
+    # raising keeps the stored count
+    engine.feed(1, EXPIRY | 3)
+    for frame in range(2):
+        run_frame(engine, 6, [])
+        run_frame(engine, 5, boxes[:1])
+    check("count continues after raising", engine.tracks[5][3].unmatched, 3)
+    run_frame(engine, 5, boxes[:1])
+    check("freed at four after raising", engine.tracks[5][3], None)
+
+    # limit 0 after a count of 3: matched, or freed when unmatched
+    engine = Engine()
+    run_frame(engine, 5, boxes[:2])
+    for _ in range(3):
+        run_frame(engine, 5, [])
+    engine.feed(1, EXPIRY | 0)
+    words = without_cycles(run_frame(engine, 5, boxes[1:2]))
+    check("count 3 at limit 0: one matched, one freed", (words[-1], engine.tracks[5][0], engine.tracks[5][1].unmatched),
+          ((1, status_word(0, 5, 1, 1, 0, 0, 0)), None, 0))
+
+    # every stored count stays at most the limit of its camera's last frame, and at most 3
+    rng = random.Random(21)
+    engine = Engine()
+    worst = 0
+    wrong = 0
+    for _ in range(400):
+        if rng.random() < 0.3:
+            engine.feed(1, EXPIRY | rng.getrandbits(60))
+        camera = rng.randint(0, 2)
+        run_frame(engine, camera, [make_box(100 * index, 100, 100 * index + 80, 180, 100, 1)
+                                   for index in range(8) if rng.random() < 0.4])
+        counts = [track.unmatched for track in engine.tracks[camera] if track is not None]
+        worst = max([worst] + counts)
+        wrong += any(count > engine.expiry for count in counts)
+    check("stored counts within the limit over random frames, up to 3", (wrong, worst), (0, 3))
+
+
+def test_expiry_rejected_and_reset():
+    engine = Engine()
+    engine.feed(1, frame_start(3, 9))
+    engine.feed(1, EXPIRY | 0)
+    engine.feed(0, make_box(10, 10, 90, 90, 100, 1))
+    engine.feed(1, EXPIRY | 1)
+    words = without_cycles(engine.feed(1, FRAME_END))
+    check("expiry inside a frame rejected", (words[-1][1] >> 17 & 0xF, engine.expiry), (2, DEFAULT_EXPIRY))
+    engine.feed(0, EXPIRY | 0)
+    check("box word with opcode bits 0x7 outside a frame", (engine.rejected, engine.expiry), (1, DEFAULT_EXPIRY))
+    for _ in range(3):
+        run_frame(engine, 3, [])
+    check("track kept after a rejected expiry", engine.tracks[3][0].unmatched, 3)
+
+    # a reset restores the default limit and frees every track
+    engine.feed(1, EXPIRY | 1)
+    engine.reset()
+    check("reset restores the limit", engine.expiry, DEFAULT_EXPIRY)
+    run_frame(engine, 3, [make_box(10, 10, 90, 90, 100, 1)])
+    for _ in range(3):
+        run_frame(engine, 3, [])
+    words = without_cycles(run_frame(engine, 3, [make_box(10, 10, 90, 90, 100, 1)]))
+    check("four frames to expiry after reset", words[-1], (1, status_word(0, 3, 1, 1, 0, 0, 0)))
 
 
 def brute_force(cost, count, width):
@@ -354,7 +468,8 @@ def test_frame_cycles():
 
 def main():
     for test in (test_iou, test_review_ties, test_update_by_hand, test_tracks,
-                 test_expiry_with_every_track_live, test_decoding,
+                 test_expiry_with_every_track_live, test_expiry_limits, test_expiry_changes,
+                 test_expiry_rejected_and_reset, test_decoding,
                  test_assignment_brute_force, test_shared_tracks, test_frame_cycles,
                  test_committed_cases):
         print("-- %s" % test.__name__)

@@ -41,6 +41,7 @@ module carpinus_nms #(
     logic [3:0]   rejected_count;
     logic [127:0] class_threshold;
     logic [7:0]   assign_gate;
+    logic [1:0]   expiry_limit;
     logic [7:0]   band_we;
     logic [7:0]   band_waddr;
     logic [63:0]  band_wdata;
@@ -139,6 +140,7 @@ module carpinus_nms #(
         .rejected_count  (rejected_count),
         .class_threshold (class_threshold),
         .assign_gate     (assign_gate),
+        .expiry_limit    (expiry_limit),
         .band_we         (band_we),
         .band_waddr      (band_waddr),
         .band_wdata      (band_wdata),
@@ -319,6 +321,7 @@ module carpinus_nms #(
         .camera         (frame_camera),
         .assigned_track (assigned_track),
         .assigned_hit   (assigned_hit),
+        .expiry_limit   (expiry_limit),
         .done           (update_done),
         .surv_rd_en     (update_surv_rd_en),
         .surv_rd_index  (update_surv_rd_index),

@@ -20,6 +20,7 @@ module nms_ingest (
   output logic [3:0]   rejected_count,
   output logic [127:0] class_threshold,
   output logic [7:0]   assign_gate,
+  output logic [1:0]   expiry_limit,
   output logic [7:0]   band_we,
   output logic [7:0]   band_waddr,
   output logic [63:0]  band_wdata,
@@ -32,6 +33,7 @@ module nms_ingest (
   localparam logic [3:0] OP_BAND_ROW    = 4'h4;
   localparam logic [3:0] OP_GATE        = 4'h5;
   localparam logic [3:0] OP_CLEAR       = 4'h6;
+  localparam logic [3:0] OP_EXPIRY      = 4'h7;
 
   logic        ready_q;
   logic        taken;
@@ -92,6 +94,7 @@ module nms_ingest (
   logic       accept_row;
   logic       accept_gate;
   logic       accept_clear;
+  logic       accept_expiry;
   logic       reject;
 
   assign opcode = word_data[63:60];
@@ -107,7 +110,8 @@ module nms_ingest (
   assign accept_row = is_cmd & (opcode == OP_BAND_ROW) & (boundary != 3'd0) & ~in_frame;
   assign accept_gate = is_cmd & (opcode == OP_GATE) & ~in_frame;
   assign accept_clear = is_cmd & (opcode == OP_CLEAR) & ~in_frame;
-  assign reject = word_valid & ~(accept_box | accept_start | accept_end | accept_threshold | accept_row | accept_gate | accept_clear);
+  assign accept_expiry = is_cmd & (opcode == OP_EXPIRY) & ~in_frame;
+  assign reject = word_valid & ~(accept_box | accept_start | accept_end | accept_threshold | accept_row | accept_gate | accept_clear | accept_expiry);
 
   // Track frame state
   always_ff @(posedge clk) begin
@@ -209,6 +213,14 @@ module nms_ingest (
       assign_gate <= 8'd64;
     end else if (accept_gate) begin
       assign_gate <= word_data[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      expiry_limit <= 2'd3;
+    end else if (accept_expiry) begin
+      expiry_limit <= word_data[1:0];
     end
   end
 

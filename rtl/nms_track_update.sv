@@ -8,6 +8,7 @@ module nms_track_update (
     input  logic [2:0]   camera,
     input  logic [159:0] assigned_track,
     input  logic [31:0]  assigned_hit,
+    input  logic [1:0]   expiry_limit,
     output logic         done,
     output logic         surv_rd_en,
     output logic [4:0]   surv_rd_index,
@@ -304,7 +305,7 @@ module nms_track_update (
         case (fetch_kind)
             KIND_MATCH: update_word = {moved[3], moved[2], moved[1], moved[0], confidence_new, mem_rdata[7:4], 1'b1, 3'd0};
             KIND_START: update_word = {survivor_word[63:16], 1'b0, survivor_word[15:9], survivor_word[7:4], 1'b1, 3'd0};
-            KIND_AGE:   update_word = age_count[2] ? 64'd0 : {mem_rdata[63:3], age_count};
+            KIND_AGE:   update_word = age_count > {1'b0, expiry_limit} ? 64'd0 : {mem_rdata[63:3], age_count};
             default:    update_word = mem_rdata;
         endcase
     end

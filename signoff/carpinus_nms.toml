@@ -49,23 +49,23 @@ reason = "the synchronizer flops stay off the chains, so shift has no reset bypa
 [power]
 workload = "case=workload"
 
-# views of the 1.0 layout, committed as make views builds them
+# views, committed as make views builds them
 [[rebuilt]]
-committed = "views/1.0/carpinus_nms.lef"
+committed = "views/carpinus_nms.lef"
 built = "$build/views/carpinus_nms.lef"
 
 [[rebuilt]]
-committed = "views/1.0/carpinus_nms_SS.lib"
+committed = "views/carpinus_nms_SS.lib"
 built = "$build/views/carpinus_nms_SS.lib"
 
 [[rebuilt]]
-committed = "views/1.0/carpinus_nms_FF.lib"
+committed = "views/carpinus_nms_FF.lib"
 built = "$build/views/carpinus_nms_FF.lib"
 
 [[rebuilt]]
-committed = "views/1.0/carpinus_nms_func.sdc"
+committed = "views/carpinus_nms_func.sdc"
 built = "$build/views/carpinus_nms_func.sdc"
 
 [[rebuilt]]
-committed = "views/1.0/carpinus_nms_shift.sdc"
+committed = "views/carpinus_nms_shift.sdc"
 built = "$build/views/carpinus_nms_shift.sdc"

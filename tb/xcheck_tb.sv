@@ -97,11 +97,12 @@ module carpinus_nms_xcheck_tb;
   // Queue one frame, with a configuration word or an unknown opcode ahead of it
   task automatic queue_frame(input int number);
     logic [64:0] start;
-    case ($urandom_range(0, 5))
+    case ($urandom_range(0, 6))
       0: pending.push_back(command_word(4'h3));
       1: pending.push_back(command_word(4'h5));
       2: pending.push_back(command_word(4'h6));
-      3: pending.push_back(command_word(4'($urandom_range(7, 15))));
+      3: pending.push_back(command_word(4'h7));
+      4: pending.push_back(command_word(4'($urandom_range(8, 15))));
       default: ;
     endcase
     start = command_word(4'h1);

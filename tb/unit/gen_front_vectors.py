@@ -51,6 +51,10 @@ def camera_clear(camera):
     return command(0x6, camera)
 
 
+def expiry(limit, stray=0):
+    return command(0x7, (stray & ~0x3 & ((1 << 60) - 1)) | limit)
+
+
 class Reference:
     """Models the ingest rules and the candidate order."""
 
@@ -58,6 +62,7 @@ class Reference:
         self.thresholds = [128] * 16
         self.rows = [None] + [135 * k for k in range(1, 8)]
         self.gate = 64
+        self.limit = 3
         self.in_frame = False
         self.rejected = 0
         self.frames = []
@@ -106,6 +111,8 @@ class Reference:
             self.gate = word & 0xFF
         elif opcode == 0x6 and between:
             self.clears.append(word & 7)
+        elif opcode == 0x7 and between:
+            self.limit = word & 3
         else:
             self.reject()
 
@@ -120,6 +127,7 @@ class Reference:
         frame["rejected"] = self.rejected
         frame["thresholds"] = list(self.thresholds)
         frame["gate"] = self.gate
+        frame["limit"] = self.limit
         self.frames.append(frame)
         self.rejected = 0
 
@@ -191,8 +199,9 @@ def build(rng):
     stream.box(random_box(rng, 0, 1000))
     stream.command(frame_end(), 2)
     stream.command(command(0x0, 0x123))
-    stream.command(command(0x7))
+    stream.command(command(0x8))
     stream.command(command(0xF, 0xFFFF), 3)
+    stream.command(expiry(1, 0xABCDEF << 8))
     stream.command(band_row(0, 500))
     stream.command(threshold(3, 77))
     stream.command(threshold(15, 255))
@@ -229,7 +238,7 @@ def build(rng):
     inside = {
         3: [(1, frame_start(1, 99))],
         10: [(1, threshold(2, 5)), (1, band_row(3, 10))],
-        20: [(1, gate(1)), (1, camera_clear(4)), (1, command(0x9))],
+        20: [(1, gate(1)), (1, camera_clear(4)), (1, command(0x9)), (1, expiry(0, 0xFC))],
         40: [(1, band_row(0, 17))],
     }
     boxes = [random_box(rng, 0, 4095, scores=list(range(40, 48))) for _ in range(300)]
@@ -247,13 +256,15 @@ def build(rng):
     # Random frames
     for number in range(7, 15):
         for _ in range(rng.randrange(4)):
-            choice = rng.randrange(4)
+            choice = rng.randrange(5)
             if choice == 0:
                 stream.command(threshold(rng.randrange(16), rng.randrange(256)), rng.randrange(3))
             elif choice == 1:
                 stream.command(band_row(rng.randrange(8), rng.randrange(4096)), rng.randrange(3))
             elif choice == 2:
                 stream.command(gate(rng.randrange(256)), rng.randrange(3))
+            elif choice == 3:
+                stream.command(expiry(rng.randrange(4), rng.getrandbits(60)), rng.randrange(3))
             else:
                 stream.command(camera_clear(rng.randrange(8)), rng.randrange(3))
         count = rng.choice([1, 2, 3, 129, 255, 256, rng.randrange(1, 400)])
@@ -277,7 +288,8 @@ def write(folder, reference, stream):
             thresholds = "".join(f"{value:02x}" for value in reversed(frame["thresholds"]))
             out.write(
                 f"F {frame['camera']} {frame['number']} {frame['dropped']} {frame['rejected']} "
-                f"{checked} {stop_after} {1 if ready == 'random' else 0} {frame['gate']} {thresholds} {counts}\n"
+                f"{checked} {stop_after} {1 if ready == 'random' else 0} {frame['gate']} {frame['limit']} "
+                f"{thresholds} {counts}\n"
             )
             for word, band in candidates[:checked]:
                 out.write(f"C {word:016x} {band}\n")

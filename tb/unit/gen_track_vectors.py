@@ -13,6 +13,7 @@ import sys
 
 TRACKS = 32
 CAMERAS = 8
+DEFAULT_LIMIT = 3
 
 
 # Box words and IoU
@@ -144,7 +145,7 @@ def check_assign_small(trials, rng):
 
 
 # One frame of the track rules
-def run_frame(table, camera, survivors, gate):
+def run_frame(table, camera, survivors, gate, limit):
     tracks = table[camera]
     costs = []
     for word in survivors:
@@ -187,11 +188,11 @@ def run_frame(table, camera, survivors, gate):
                 started.add(t)
                 break
 
-    # Age every other live track
+    # Age every other live track, freed at limit + 1 unmatched frames
     for t, track in enumerate(tracks):
         if track is None or t in matched:
             continue
-        if track.unmatched + 1 >= 4:
+        if track.unmatched + 1 >= limit + 1:
             new_tracks[t] = None
         else:
             new_tracks[t] = Track(track.box, track.confidence, track.cls, track.unmatched + 1)
@@ -255,14 +256,14 @@ class Generator:
         self.writer.put("CLEAR", camera)
         self.table_check(camera)
 
-    def frame(self, camera, survivors, gate=64, stall=0, label=""):
+    def frame(self, camera, survivors, gate=64, stall=0, label="", limit=DEFAULT_LIMIT):
         rng = self.rng
-        costs, assigned, hits, objects, matches, started = run_frame(self.table, camera, survivors, gate)
+        costs, assigned, hits, objects, matches, started = run_frame(self.table, camera, survivors, gate, limit)
         self.frame_number = (self.frame_number + rng.randint(1, 9)) & 0xFFF
         dropped = rng.randint(0, 1023)
         rejected = rng.randint(0, 15)
         count = len(survivors)
-        self.writer.put("FRAME", camera, self.frame_number, gate, count, stall, dropped, rejected)
+        self.writer.put("FRAME", camera, self.frame_number, gate, limit, count, stall, dropped, rejected)
         for word in survivors:
             self.writer.put("SURV", f"{word:016x}")
         for row in costs:
@@ -288,7 +289,7 @@ class Generator:
         self.writer.put("STATUS", f"{status:016x}")
         self.table_check(camera)
         self.summary.append(f"{label or 'frame'}: camera {camera}, {count} survivors, "
-                            f"{matches} matched, {started} new, gate {gate}")
+                            f"{matches} matched, {started} new, gate {gate}, limit {limit}")
         return assigned, hits
 
 
@@ -353,6 +354,32 @@ def build(writer, rng):
                                   255, track.cls))
         gen.frame(2, moved, label=f"saturation and negative moves {repeat}")
 
+    # Free a track after 1 to 4 unmatched frames, one limit at a time, and start it again
+    for limit in range(4):
+        gen.clear(7)
+        scene = [box_word(200 + 400 * k, 600, 320 + 400 * k, 700, 150 - k, 2) for k in range(3)]
+        gen.frame(7, scene, limit=limit, label=f"limit {limit} start")
+        for step in range(limit + 1):
+            t = gen.table[7]
+            gen.frame(7, [jitter(rng, t[1], 3, score=120), jitter(rng, t[2], 3, score=110)], limit=limit,
+                      stall=step % 2, label=f"limit {limit} unmatched {step + 1}")
+        gen.frame(7, scene + [box_word(3000, 3000, 3100, 3100, 90, 2)], limit=limit,
+                  label=f"limit {limit} restart")
+
+    # Lower the limit under stored counts of 3, 2, 1 and 0, then raise it again
+    for lowered in range(3):
+        gen.clear(3)
+        scene = [box_word(100 + 300 * k, 1500, 220 + 300 * k, 1600, 200 - k, 1) for k in range(5)]
+        gen.frame(3, scene, label="lowering start")
+        for first in (1, 2, 3):
+            gen.frame(3, [jitter(rng, track, 2) for _, track in live_tracks(gen.table, 3)[first:]],
+                      label="lowering setup")
+        t = gen.table[3]
+        gen.frame(3, [jitter(rng, t[0], 2), jitter(rng, t[4], 2)], limit=lowered, label=f"lowered to {lowered}")
+        for step in range(4):
+            t = gen.table[3]
+            gen.frame(3, [jitter(rng, t[4], 2)], limit=DEFAULT_LIMIT - step % 2, label="raised")
+
     # Run full frames with many equal costs and the gate at an exact IoU
     for index in range(8):
         camera = rng.choice([2, 5, 6])
@@ -378,7 +405,8 @@ def build(writer, rng):
             exact = iou(box_of(survivors[0]), live[0][1].box)
             if exact > 0:
                 gate = exact
-        gen.frame(camera, survivors, gate=gate, stall=index % 2, label=f"random frame {index}")
+        gen.frame(camera, survivors, gate=gate, stall=index % 2, label=f"random frame {index}",
+                  limit=rng.randint(0, 3))
 
     # Check every camera at the end
     for camera in range(CAMERAS):

@@ -32,6 +32,7 @@ module nms_front_tb;
   logic [3:0]   rejected_count;
   logic [127:0] class_threshold;
   logic [7:0]   assign_gate;
+  logic [1:0]   expiry_limit;
   logic [7:0]   band_we;
   logic [7:0]   band_waddr;
   logic [63:0]  band_wdata;
@@ -68,6 +69,7 @@ module nms_front_tb;
     .rejected_count  (rejected_count),
     .class_threshold (class_threshold),
     .assign_gate     (assign_gate),
+    .expiry_limit    (expiry_limit),
     .band_we         (band_we),
     .band_waddr      (band_waddr),
     .band_wdata      (band_wdata),
@@ -123,6 +125,7 @@ module nms_front_tb;
   int          exp_stop [0:MAX_FRAMES-1];
   int          exp_random [0:MAX_FRAMES-1];
   int          exp_gate [0:MAX_FRAMES-1];
+  int          exp_limit [0:MAX_FRAMES-1];
   logic [127:0] exp_thresholds [0:MAX_FRAMES-1];
   int          exp_counts [0:MAX_FRAMES-1][0:7];
   int          exp_first [0:MAX_FRAMES-1];
@@ -164,10 +167,10 @@ module nms_front_tb;
     candidate_total = 0;
     while ($fscanf(file, "%s", kind) == 1) begin
       if (kind == "F") begin
-        code = $fscanf(file, "%d %d %d %d %d %d %d %d %h", exp_camera[frame_total], exp_number[frame_total],
+        code = $fscanf(file, "%d %d %d %d %d %d %d %d %d %h", exp_camera[frame_total], exp_number[frame_total],
                        exp_dropped[frame_total], exp_rejected[frame_total], exp_checked[frame_total],
                        exp_stop[frame_total], exp_random[frame_total], exp_gate[frame_total],
-                       exp_thresholds[frame_total]);
+                       exp_limit[frame_total], exp_thresholds[frame_total]);
         for (int b = 0; b < 8; b++) begin
           code = $fscanf(file, "%d", exp_counts[frame_total][b]);
         end
@@ -444,14 +447,17 @@ module nms_front_tb;
       fail($sformatf("frame %0d: thresholds %032h gate %0d, expected %032h %0d", frame_index, class_threshold,
                      assign_gate, exp_thresholds[frame_index], exp_gate[frame_index]));
     end
+    if (expiry_limit != 2'(exp_limit[frame_index])) begin
+      fail($sformatf("frame %0d: expiry limit %0d, expected %0d", frame_index, expiry_limit, exp_limit[frame_index]));
+    end
     for (int b = 0; b < 8; b++) begin
       if (band_count[9*b +: 9] != 9'(exp_counts[frame_index][b])) begin
         fail($sformatf("frame %0d band %0d: count %0d, expected %0d", frame_index, b, band_count[9*b +: 9],
                        exp_counts[frame_index][b]));
       end
     end
-    $display("frame %0d: camera %0d number %0d, bands checked, dropped %0d, rejected %0d", frame_index,
-             frame_camera, frame_number, dropped_count, rejected_count);
+    $display("frame %0d: camera %0d number %0d, bands checked, dropped %0d, rejected %0d, expiry limit %0d", frame_index,
+             frame_camera, frame_number, dropped_count, rejected_count, expiry_limit);
   endtask
 
   // Finish when every frame is through

@@ -35,6 +35,7 @@ module nms_track_tb;
 
     logic [159:0] assigned_track = '0;
     logic [31:0]  assigned_hit = '0;
+    logic [1:0]   expiry_limit = 2'd3;
     logic         update_done;
     logic         update_surv_rd_en;
     logic [4:0]   update_surv_rd_index;
@@ -101,6 +102,7 @@ module nms_track_tb;
         .camera         (camera),
         .assigned_track (assigned_track),
         .assigned_hit   (assigned_hit),
+        .expiry_limit   (expiry_limit),
         .done           (update_done),
         .surv_rd_en     (update_surv_rd_en),
         .surv_rd_index  (update_surv_rd_index),
@@ -339,6 +341,7 @@ module nms_track_tb;
         int cam;
         int number;
         int gate;
+        int limit;
         int count;
         int stall;
         int dropped;
@@ -353,6 +356,7 @@ module nms_track_tb;
         cam      = read_int();
         number   = read_int();
         gate     = read_int();
+        limit    = read_int();
         count    = read_int();
         stall    = read_int();
         dropped  = read_int();
@@ -373,6 +377,7 @@ module nms_track_tb;
         camera         = 3'(cam);
         frame_number   = 12'(number);
         assign_gate    = 8'(gate);
+        expiry_limit   = 2'(limit);
         survivor_count = 6'(count);
         dropped_count  = 10'(dropped);
         rejected_count = 4'(rejected);
@@ -457,8 +462,8 @@ module nms_track_tb;
             if (int'(status_word[16:0]) != status_edge - start_edge)
                 fail($sformatf("status cycle field %0d, the bench counted %0d", status_word[16:0], status_edge - start_edge));
         end
-        $display("edge %0d: frame %0d camera %0d: %0d survivors, %0d matched, %0d new, %0d object words, update and output %0d cycles%s",
-                 edge_count, number, cam, count, match_count, new_count, object_count, cycles,
+        $display("edge %0d: frame %0d camera %0d: limit %0d, %0d survivors, %0d matched, %0d new, %0d object words, update and output %0d cycles%s",
+                 edge_count, number, cam, limit, count, match_count, new_count, object_count, cycles,
                  stall != 0 ? " with backpressure" : "");
         frames_run++;
     endtask
