@@ -69,3 +69,13 @@ built = "$build/views/carpinus_nms_func.sdc"
 [[rebuilt]]
 committed = "views/carpinus_nms_shift.sdc"
 built = "$build/views/carpinus_nms_shift.sdc"
+
+# Release 2.0 goals, set before its first layout: the die 10% under the 1.x
+# outline, and no more power on the sustained workload than release 1.1
+[[goal]]
+figure = "die_area_um2"
+max = 45150
+
+[[goal]]
+figure = "power_mw"
+max = 131.4
