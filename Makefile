@@ -119,6 +119,14 @@ picture:
 		$(OPENROAD) -exit -no_init flow/picture.tcl && \
 	python3 flow/placement.py --def $$layout --platform $(PLATFORM_DIR) --out $(PLACEMENT_PICTURE)
 
+# congestion map of global routing, from its route guides and the clock-tree layout
+.PHONY: congestion-map
+
+congestion-map:
+	mkdir -p $(BUILD)
+	python3 flow/congestion_map.py --guide $(RESULTS)/route.guide --def $(CTS_DEF) \
+		--platform $(PLATFORM_DIR) --route-settings flow/route.tcl --out $(BUILD)/congestion.png
+
 # constraints and taps before routing
 early: $(PLACED_DEF)
 	signoff run signoff/carpinus_nms.toml --early $(PLACED_DEF)
