@@ -54,7 +54,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) rtl/files.f tools/synth.tcl constraints/carpinus_
 
 # floorplan: geometry from the netlist, then the flow's floorplan stages
 $(FLOORPLAN_DIR)/geometry.tcl: $(SYNTH_NETLIST) flow/floorplan.py
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --platform $(PLATFORM_DIR) \
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --platform $(PLATFORM_DIR) $(FLOORPLAN_ARGS) \
 		--out $(FLOORPLAN_DIR)
 
 $(FLOORPLAN_DEF): $(FLOORPLAN_DIR)/geometry.tcl $(CONSTRAINTS) flow/config.mk \

@@ -2,20 +2,19 @@
 """Carpinus-NMS floorplan geometry."""
 
 import argparse
-import math
 import re
 import sys
 from pathlib import Path
 
-UTILIZATION = 0.62
 ASPECT = 1.5
-DIE_MARGIN = 2.16
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 
 # Eight rows (2.16 um) are also 45 M4 tracks, so a macro flush with the north edge
 # keeps its pins on track, and 1.5 times that is 60 sites.
 HEIGHT_STEP = 2.16
+HEIGHT_STEPS = 78
+DIE_MARGIN = 2.16
 SORTER_CHANNEL = 12.0
 TRACK_TABLE_GAP = 10.0
 MACRO_HALO = 2.0
@@ -75,6 +74,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--height-steps", type=int, default=HEIGHT_STEPS)
+    parser.add_argument("--die-margin", type=float, default=DIE_MARGIN)
     args = parser.parse_args()
 
     lef_dir = Path(args.platform) / "lef"
@@ -98,17 +99,17 @@ def main():
     print(f"floorplan: standard cells {cell_area:.1f} um2 with scan flops, "
           f"{len(macros)} macros {macro_area:.1f} um2")
 
-    # size the core at the target utilization, 3:2 with the long edges north and south
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_height = round(round(math.sqrt(core_area / ASPECT) / HEIGHT_STEP) * HEIGHT_STEP, 3)
+    # core of whole height steps, 3:2 with the long edges north and south
+    core_height = round(args.height_steps * HEIGHT_STEP, 3)
     core_width = round(core_height * ASPECT, 3)
-    x0 = DIE_MARGIN
-    y0 = DIE_MARGIN
+    x0 = args.die_margin
+    y0 = args.die_margin
     x1 = x0 + core_width
     y1 = y0 + core_height
-    die = (0.0, 0.0, x1 + DIE_MARGIN, y1 + DIE_MARGIN)
+    die = (0.0, 0.0, x1 + args.die_margin, y1 + args.die_margin)
     print(f"floorplan: core {core_width:.3f} x {core_height:.3f} um "
           f"({core_width * core_height:.0f} um2), die {die[2]:.3f} x {die[3]:.3f} um, "
+          f"({die[2] * die[3]:.0f} um2), "
           f"utilization {(cell_area + macro_area) / (core_width * core_height):.3f}")
 
     band_width, band_height = sizes["fakeram_256x64"]

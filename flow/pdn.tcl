@@ -11,10 +11,14 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 
-# Place the M5 pairs every 7.2 um rather than 10.8. A row that ends beside an SRAM halo
-# is fed from one side only, and the heaviest clock buffers and read registers sit at
-# those ends, facing the SRAM pins.
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 7.2 -offset 0.3
+# Place the M5 pairs about every 7.2 um rather than 10.8. A row that ends beside an SRAM
+# halo is fed from one side only, and the heaviest clock buffers and read registers sit
+# at those ends, facing the SRAM pins.
+# Keep each pair inside one 0.57 um global-route gcell: 7.41 um is 13 gcells, and the
+# offset puts the pair 0.13 um into its gcell. A pair across a gcell edge takes M4 and
+# M6 capacity from both gcells, and every overflowing edge of the first trials in this
+# outline lay on such a pair over the register file.
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 7.41 -offset 0.25
 
 # Repeat the M8 pairs every 10.8 um, half the M9 pitch. Every M5 strap then meets a
 # via stack every 10.8 um, and the last pairs lie within 1 um of the north and south

@@ -6,7 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-UTILIZATION = 0.62
+# Release 2.0 starts at 70% in its smaller outline, where 1.x started at 62%.
+UTILIZATION = 0.70
 UTILIZATION_BELOW = 0.03
 UTILIZATION_ABOVE = 0.06
 ASPECT = 1.5
