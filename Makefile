@@ -82,13 +82,35 @@ $(CTS_DEF): $(PLACED_DEF) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.t
 	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_DEF=$@ $(WRITE_DEF) flow/write_def.tcl
 	STAGE_ODB=$(RESULTS)/4_cts.odb STAGE_NETLIST=$(RESULTS)/4_cts.v $(RUN_LAYOUT) flow/write_netlist.tcl
 
-# global and detailed routing
-$(ROUTED_DEF): $(CTS_DEF)
+# Route globally and in detail, and keep the router's database as 5_2_drt.odb.
+# The timing ECO below writes 5_2_route.odb, which every later stage reads.
+ROUTER_ODB = $(RESULTS)/5_2_drt.odb
+ECO_REPORT = $(REPORTS)/5_2_eco.rpt
+
+$(ROUTER_ODB): $(CTS_DEF)
 	$(ORFS) clean_route
 	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-5_1_grt
 	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-5_2_route
-	STAGE_ODB=$(RESULTS)/5_2_route.odb STAGE_DEF=$@ $(WRITE_DEF) flow/write_def.tcl
+	mv $(RESULTS)/5_2_route.odb $@
+
+# timing ECO on the router's database, then its DEF and netlist
+define run_eco
+	rm -f $(RESULTS)/5_2_route.odb $(ROUTED_DEF) $(ROUTED_NETLIST) $(ECO_REPORT) $(REPORTS)/5_2_eco_drc.rpt
+	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+		ECO_START_ODB=$(ROUTER_ODB) ECO_REPORT=$(ECO_REPORT)
+	STAGE_ODB=$(RESULTS)/5_2_route.odb STAGE_DEF=$(ROUTED_DEF) $(WRITE_DEF) flow/write_def.tcl
 	STAGE_ODB=$(RESULTS)/5_2_route.odb STAGE_NETLIST=$(ROUTED_NETLIST) $(RUN_LAYOUT) flow/write_netlist.tcl
+endef
+
+$(ROUTED_DEF): $(ROUTER_ODB) flow/eco.tcl flow/route.tcl constraints/carpinus_nms_func.sdc \
+		constraints/carpinus_nms_shift.sdc
+	$(run_eco)
+
+# Run the ECO again on the router's database, which is remade only if an earlier stage changed.
+.PHONY: eco
+
+eco: $(ROUTER_ODB)
+	$(run_eco)
 
 # filler cells, metal fill, final report and the merged GDS
 $(FINAL_GDS): $(ROUTED_DEF)
