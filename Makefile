@@ -129,7 +129,7 @@ $(FLOW_REPORT): $(ROUTED_DEF) flow/flow_checks.tcl $(CONSTRAINTS)
 
 check-flow: $(FLOW_REPORT)
 	python3 scripts/check_flow.py --report $(FLOW_REPORT) --logs $(LOGS)/flow_checks_func.log $(LOGS)/flow_checks_shift.log \
-		--drc $(REPORTS)/5_route_drc.rpt --route-log $(LOGS)/5_2_route.log \
+		--drc $(REPORTS)/5_2_eco_drc.rpt --route-log $(LOGS)/5_2_eco.log \
 		--global-route $(LOGS)/5_1_grt.log --pending signoff/pending
 
 ci-flow: check-flow
