@@ -26,6 +26,12 @@ CTS_MAX_SKEW ?= 30
 CTS_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 FLOW_TOOL_VARS += CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW) -buf_list {$(CTS_BUFFERS)}'
 
+# Keep the timing ECO's repair from moving cells that it does not change, and from
+# placing a crowded die again, which laypnr's repair_timing does unless told not to.
+# Repair hold only at ends under the margin. laypnr also pads ends that meet it
+# (RSZ-9495), which added 1,112 buffers to a clean database where 7 ends missed.
+FLOW_TOOL_VARS += ECO_REPAIR_ARGS='-skip_cell_moves -skip_placing_again' ECO_HOLD_ARGS=-hold_missed_only
+
 # Equivalence of a netlist with the RTL by eqcheck, against a reference that gatesyn
 # writes. Scan shift is held off and the chain outputs are left out of both designs.
 EQUIV_BUDGET ?= 1200
