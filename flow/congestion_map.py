@@ -4,11 +4,10 @@
 # The map estimates from the route guides what global routing counted on its gcell edges.
 # An edge's demand is the number of nets whose guide rectangles on a layer cross that gcell
 # boundary in the layer's preferred direction. An edge's capacity is the layer's tracks
-# across it, less the tracks under macro obstructions, times one less the layer's
-# adjustment. A tile's usage is its demand over its capacity, summed over its edges and over
-# the horizontal or the vertical layers. The supply grid is not taken off the capacity, though
-# the router counts it as blockage, so the map can read lower than the router where supply
-# stripes run. Vias, pin access and wrong-way guides add no demand.
+# across it, less the tracks under macro obstructions and under the supply grid, times one
+# less the layer's adjustment, rounded down as the router does. A tile's usage is its demand
+# over its capacity, summed over its edges and over the horizontal or the vertical layers.
+# Vias, pin access and wrong-way guides add no demand.
 
 import argparse
 import os
@@ -46,6 +45,8 @@ parser.add_argument("--title", help="title line (default: names the guide file)"
 parser.add_argument("--worse", action="store_true",
                     help="one panel with the worse of the two directions in each tile")
 parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+parser.add_argument("--no-supply", action="store_true",
+                    help="leave the supply grid out of the capacity, for a DEF without SPECIALNETS")
 args = parser.parse_args()
 start = time.time()
 
@@ -77,14 +78,33 @@ def read_lef(path):
 # Read the technology LEF
 layers = {}
 order = []
-name = None
+lef_vias = {}
+rule_vias = set()
+name = via = None
 for number, words in enumerate(read_lef(technology_lef), 1):
     if not words:
+        continue
+    if via is not None:
+        try:
+            if words[0] == "END":
+                via = None
+            elif words[0] == "LAYER":
+                via_layer = words[1]
+            elif words[0] == "RECT":
+                values = [float(word) for word in words[1:] if word != ";"][-4:]
+                lef_vias[via].append((via_layer, *values))
+            elif words[0] == "VIARULE":
+                rule_vias.add(via)
+        except (IndexError, ValueError):
+            fail(f"{technology_lef}:{number}: can't read '{' '.join(words)}'")
         continue
     if name is None:
         if words[0] == "LAYER" and len(words) == 2:
             name = words[1]
             layers[name] = {}
+        elif words[0] == "VIA" and len(words) >= 2 and ";" not in words:
+            via = words[1]
+            lef_vias[via] = []
         continue
     if words[0] == "END" and words[1:2] == [name]:
         if layers[name].get("type") == "ROUTING":
@@ -99,6 +119,10 @@ for number, words in enumerate(read_lef(technology_lef), 1):
         elif words[0] in ("PITCH", "OFFSET"):
             values = [float(word) for word in words[1:] if word != ";"]
             layers[name][words[0].lower()] = values
+        elif words[0] in ("WIDTH", "SPACING") and len(words) == 3 and words[2] == ";":
+            value = float(words[1])
+            key = words[0].lower()
+            layers[name][key] = min(value, layers[name].get(key, value))
     except (IndexError, ValueError):
         fail(f"{technology_lef}:{number}: can't read '{' '.join(words)}'")
 if not order:
@@ -172,7 +196,130 @@ if not match:
     fail(f"no COMPONENTS section in {args.def_file}")
 placed = re.findall(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s*(?:PLACED|FIXED|COVER)\s*"
                     r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", match.group(1))
+
+
+def via_values(text, key, count, default=None):
+    found = re.search(r"\+\s*" + key + r"((?:\s+-?\d+){%d})" % count, text)
+    if found is None and default is None:
+        raise ValueError(key)
+    return [int(value) for value in found.group(1).split()] if found else default
+
+
+# Read vias
+# Keep each via's metal rectangles about its origin, in database units. A DEF via replaces a
+# LEF via of the same name.
+vias = {}
+for name, shapes in lef_vias.items():
+    vias[name] = [(layer, *(round(value * units) for value in box)) for layer, *box in shapes]
+match = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS", content, re.M | re.S)
+for entry in (match.group(1).split(";") if match else []):
+    words = entry.split()
+    if len(words) < 2:
+        continue
+    name, text = words[1], " ".join(words[2:])
+    shapes = []
+    try:
+        if re.search(r"\+\s*VIARULE\b", text):
+            cut_x, cut_y = via_values(text, "CUTSIZE", 2)
+            space_x, space_y = via_values(text, "CUTSPACING", 2)
+            bottom_x, bottom_y, top_x, top_y = via_values(text, "ENCLOSURE", 4)
+            cut_rows, cut_columns = via_values(text, "ROWCOL", 2, [1, 1])
+            origin_x, origin_y = via_values(text, "ORIGIN", 2, [0, 0])
+            shift = via_values(text, "OFFSET", 4, [0, 0, 0, 0])
+            bottom, _, top = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", text).groups()
+            half_x = (cut_columns * cut_x + (cut_columns - 1) * space_x) / 2
+            half_y = (cut_rows * cut_y + (cut_rows - 1) * space_y) / 2
+            for layer, (enclosure_x, enclosure_y), (dx, dy) in (
+                    (bottom, (bottom_x, bottom_y), shift[:2]), (top, (top_x, top_y), shift[2:])):
+                x, y = origin_x + dx, origin_y + dy
+                shapes.append((layer, x - half_x - enclosure_x, y - half_y - enclosure_y,
+                               x + half_x + enclosure_x, y + half_y + enclosure_y))
+        else:
+            for layer, *corners in re.findall(r"\+\s*RECT\s+(\S+)(?:\s+\+\s*MASK\s+\d+)?\s*"
+                                              r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*"
+                                              r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
+                x0, y0, x1, y1 = map(int, corners)
+                shapes.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    except (AttributeError, ValueError):
+        fail(f"{args.def_file}: can't read via {name}")
+    vias[name] = shapes
+    rule_vias.discard(name)
+
+# Read the supply grid
+# Special wires end flush with their end points, unless a point gives an extension.
+STATEMENT = re.compile(
+    r"(?:\+\s*(?:ROUTED|FIXED|COVER)|\+\s*SHIELD\s+\S+|\bNEW)\s+(\S+)\s+(\d+)"
+    r"(?:\s*\+\s*(?:SHAPE|STYLE|MASK)\s+\S+)*"
+    r"((?:\s*(?:\([^()]*\)|MASK\s+\d+|DO\s+\d+\s+BY\s+\d+\s+STEP\s+-?\d+\s+-?\d+|"
+    r"(?!NEW\b)[^\s()+;]+))+)")
+PATH = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(-?\d+))?\s*\)|MASK\s+\d+|"
+                  r"DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(-?\d+)\s+(-?\d+)|(\S+)")
+wires = []
+placements = {}
+statements = 0
+match = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", content, re.M | re.S)
+if args.no_supply:
+    match = None
+elif match is None:
+    fail(f"no SPECIALNETS in {args.def_file}, so the supply grid can't be taken off the "
+         f"capacity: give a DEF with the supply grid, or --no-supply")
+for statement in (STATEMENT.finditer(match.group(1)) if match else []):
+    statements += 1
+    layer, width, path = statement.group(1), int(statement.group(2)), statement.group(3)
+    point = extension = via_name = None
+    for x, y, point_extension, count_x, count_y, step_x, step_y, via in PATH.findall(path):
+        if via:
+            if point is None:
+                fail(f"{args.def_file}: via {via} before a point in SPECIALNETS")
+            via_name = via
+            placements.setdefault(via, []).append(point)
+        elif count_x and via_name:
+            # Place the rest of a via array, whose first via is placed already.
+            placements[via_name].extend(
+                (point[0] + column * int(step_x), point[1] + row * int(step_y))
+                for column in range(int(count_x)) for row in range(int(count_y)) if column or row)
+        elif x:
+            try:
+                x = point[0] if x == "*" else int(x)
+                y = point[1] if y == "*" else int(y)
+            except (TypeError, ValueError):
+                fail(f"{args.def_file}: can't read point ({x} {y}) in SPECIALNETS")
+            end_extension = int(point_extension) if point_extension else 0
+            if point is not None and width > 0:
+                half = width / 2
+                (x0, x1), (y0, y1) = sorted((point[0], x)), sorted((point[1], y))
+                low, high = (extension, end_extension) if (x, y) >= point else \
+                    (end_extension, extension)
+                if y0 == y1:
+                    wires.append((layer, x0 - low, y0 - half, x1 + high, y1 + half))
+                else:
+                    wires.append((layer, x0 - half, y0 - low, x1 + half, y1 + high))
+            point, extension = (x, y), end_extension
 del content
+
+# Place supply shapes
+supply = {}
+if wires:
+    wire_layers = np.array([wire[0] for wire in wires])
+    wire_boxes = np.array([wire[1:] for wire in wires], dtype=float)
+    for layer in np.unique(wire_layers):
+        supply[str(layer)] = [wire_boxes[wire_layers == layer]]
+for via, points in placements.items():
+    if via not in vias or via in rule_vias:
+        fail(f"{args.def_file}: no shapes for via {via}, neither in its VIAS nor in "
+             f"{technology_lef}")
+    points = np.array(points, dtype=float)
+    for layer, *box in vias[via]:
+        supply.setdefault(layer, []).append(np.tile(points, 2) + box)
+supply = {layer: np.concatenate(boxes) for layer, boxes in supply.items()}
+if match and not supply:
+    fail(f"no supply wires or vias in the SPECIALNETS of {args.def_file}; "
+         f"give a DEF with the supply grid, or --no-supply")
+if supply:
+    print(f"congestion: supply grid of {statements} SPECIALNETS statements, {len(wires)} wires, "
+          f"{sum(map(len, placements.values()))} vias, shapes per layer " +
+          " ".join(f"{layer} {len(supply[layer])}" for layer in order if layer in supply) +
+          f", read in {elapsed()}")
 
 # Read macro obstructions
 # A cell is taken as a macro where the platform has a LEF file named after it.
@@ -312,6 +459,28 @@ keys = np.unique(nets[item] * edges + (layer[item] * rows + row) * columns + col
 demand = np.bincount(keys % edges, minlength=edges).reshape(len(routing_layers), rows, columns)
 print(f"congestion: {len(keys)} gcell edge crossings, counted in {elapsed()}")
 
+
+def add_boxes(coverage, first_track, last_track, first_edge, last_edge):
+    # Count boxes on a difference array, whose cumulative sums over both axes give the number
+    # of boxes over each track crossing, so that boxes that overlap take a track once.
+    keep = (last_track > first_track) & (last_edge > first_edge)
+    for track, edge, sign in ((first_track, first_edge, 1), (first_track, last_edge, -1),
+                              (last_track, first_edge, -1), (last_track, last_edge, 1)):
+        np.add.at(coverage, (track[keep], edge[keep]), sign)
+
+
+def blocked_per_gcell(coverage, starts, ends):
+    covered = coverage.cumsum(axis=0).cumsum(axis=1)[:-1, :-1] > 0
+    running = np.vstack([np.zeros((1, covered.shape[1]), dtype=np.int64), covered.cumsum(axis=0)])
+    return running[ends] - running[starts]
+
+
+# Check supply rules
+if supply:
+    for name in routing_layers:
+        if "width" not in layers[name] or "spacing" not in layers[name]:
+            fail(f"{technology_lef}: no WIDTH or SPACING for {name}")
+
 # Compute edge capacity
 capacity = np.zeros(demand.shape)
 die_span = {True: (die.left, die.right, die.bottom, die.top),
@@ -335,26 +504,52 @@ for index, name in enumerate(routing_layers):
         source = f"{len(positions)} tracks at the LEF pitch"
     bounds = np.append(across_low + gcell * np.arange(across_count), across_high + 1)
     per_gcell = np.histogram(positions, bounds)[0].astype(float)
-    layer_capacity = np.repeat(per_gcell[:, None], along_count, axis=1)
-    # Drop the last edge, which lies on the die edge.
-    layer_capacity[:, -1] = 0
+    starts = np.searchsorted(positions, bounds[:-1])
+    ends = np.searchsorted(positions, bounds[1:])
     boundaries = along_low + gcell * np.arange(1, along_count + 1)
-    blocked = 0
-    for box in blockages.get(name, []):
-        if horizontal[index]:
-            box_across, box_along = (box.bottom, box.top), (box.left, box.right)
-        else:
-            box_across, box_along = (box.left, box.right), (box.bottom, box.top)
-        under = positions[(positions >= box_across[0]) & (positions <= box_across[1])]
-        crossed = (boundaries >= box_along[0]) & (boundaries <= box_along[1])
-        tracks_under = np.histogram(under, bounds)[0]
-        layer_capacity -= np.outer(tracks_under, crossed)
-        blocked += tracks_under.sum() * crossed.sum()
+    coverage = np.zeros((len(positions) + 1, along_count + 1), dtype=np.int32)
+
+    # Block tracks under macros
+    # An obstruction takes its tracks from the gcell edges that it spans.
+    boxes = np.array([[box.left, box.bottom, box.right, box.top]
+                      for box in blockages.get(name, [])], dtype=float).reshape(-1, 4)
+    across, along = (boxes[:, 1::2], boxes[:, 0::2]) if horizontal[index] else \
+        (boxes[:, 0::2], boxes[:, 1::2])
+    add_boxes(coverage, np.searchsorted(positions, across[:, 0], "left"),
+              np.searchsorted(positions, across[:, 1], "right"),
+              np.searchsorted(boundaries, along[:, 0], "left"),
+              np.searchsorted(boundaries, along[:, 1], "right"))
+    under_macros = blocked_per_gcell(coverage, starts, ends)
+
+    # Block tracks near supply shapes
+    # A supply shape takes its tracks from every gcell that it touches, on the gcell's edge to
+    # the right or above, where the router keeps a gcell's capacity. Widen each shape by the
+    # layer's spacing and a whole wire width, which gives the router's capacities: with half
+    # a width, M2 keeps a third more.
+    boxes = supply.get(name, np.zeros((0, 4)))
+    across, along = (boxes[:, 1::2], boxes[:, 0::2]) if horizontal[index] else \
+        (boxes[:, 0::2], boxes[:, 1::2])
+    widening = round((layers[name].get("spacing", 0) + layers[name].get("width", 0)) * units)
+    first_gcell = np.clip((along[:, 0] - widening - along_low) // gcell, 0, along_count - 1)
+    last_gcell = np.clip((along[:, 1] + widening - along_low) // gcell, 0, along_count - 1)
+    add_boxes(coverage, np.searchsorted(positions, across[:, 0] - widening, "left"),
+              np.searchsorted(positions, across[:, 1] + widening, "right"),
+              first_gcell.astype(np.int64), last_gcell.astype(np.int64) + 1)
+    blocked = blocked_per_gcell(coverage, starts, ends)
+
+    # Drop the last edge, which lies on the die edge.
+    layer_capacity = per_gcell[:, None] - blocked
+    layer_capacity[:, -1] = 0
+    # Round down each edge's capacity, as the router does: without it M6 and M7 keep a
+    # tenth more.
     adjustment = adjustments.get(name, 0.0)
-    layer_capacity = np.clip(layer_capacity, 0, None) * (1 - adjustment)
+    layer_capacity = np.floor(np.clip(layer_capacity, 0, None) * (1 - adjustment) + 1e-6)
     capacity[index] = layer_capacity if horizontal[index] else layer_capacity.T
     print(f"congestion: {name} {layers[name]['direction'].lower()}, LEF pitch {lef_pitch:.3f} um, "
-          f"{source}, adjustment {adjustment:.2f}, {blocked} track crossings under macros")
+          f"{source}, adjustment {adjustment:.2f}, track crossings blocked: "
+          f"{under_macros[:, :-1].sum()} under macros, "
+          f"{(blocked - under_macros)[:, :-1].sum()} more by the supply grid; "
+          f"capacity {layer_capacity.sum():.0f}")
 
 
 def tile_sum(array):
@@ -396,7 +591,8 @@ print(f"congestion: {tile_columns} x {tile_rows} tiles of {args.tile_gcells} x {
       f"gcells ({tile_size / units:.2f} um), in {elapsed()}")
 
 # Print shares of tiles
-print("congestion: supply grid not taken off the capacity")
+print("congestion: supply grid taken off the capacity" if supply else
+      "congestion: supply grid not taken off the capacity (--no-supply)")
 for direction, values in list(usage.items()) + [("worse of the two", worse)]:
     counted = values[~np.isnan(values)]
     print(f"congestion: {direction:16s} tiles above 90%: {np.mean(counted > 0.9):6.2%}, "
@@ -519,8 +715,9 @@ legend_right = max(legend_right, x + 80 * micron)
 # Write method notes
 notes = [f"Tiles of {args.tile_gcells} x {args.tile_gcells} gcells ({tile_size / units:.2f} um); "
          "usage is crossings of gcell edges over tracks, summed over the tile and the layers.",
-         "Capacity: tracks less macro obstructions, times one less the layer's adjustment; "
-         "the supply grid is not taken off."]
+         "Capacity: tracks less macro obstructions" +
+         (" and the supply grid" if supply else ", with the supply grid not taken off") +
+         ", times one less the layer's adjustment, rounded down per edge."]
 y -= 4 * micron
 for note in notes:
     y -= 8 * micron
