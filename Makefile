@@ -195,9 +195,10 @@ gated-share: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	python3 scripts/gated_share.py $(SYNTH_NETLIST)
 	python3 scripts/gated_share.py $(PLACED_NETLIST)
 
-slvt-share: $(SYNTH_NETLIST) $(PLACED_NETLIST)
+# The limit holds on the final netlist, which has the tree, every repair and the ECO.
+slvt-share: $(SYNTH_NETLIST) $(FINAL_GDS)
 	python3 scripts/slvt_share.py $(SYNTH_NETLIST)
-	python3 scripts/slvt_share.py $(PLACED_NETLIST)
+	python3 scripts/slvt_share.py $(RESULTS)/6_final.v
 
 # reference model, its width proofs, and the committed cases against their generator
 .PHONY: model bench ci
