@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_ODB)
 set_thread_count $::env(NUM_CORES)
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 puts "eco: [llength [$block getInsts]] cells read from [file tail $::env(ECO_START_ODB)]"
 

@@ -18,7 +18,10 @@ add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 # offset puts the pair 0.13 um into its gcell. A pair across a gcell edge takes M4 and
 # M6 capacity from both gcells, and every overflowing edge of the first trials in this
 # outline lay on such a pair over the register file.
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 7.41 -offset 0.25
+# Of the offsets that keep that, 1.96 um puts two pairs clear of the halos in every gap
+# of the north macro row. With one pair in the gap between bands 1 and 2, where both bus
+# stages sit, the static drop reached 3.5%.
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 7.41 -offset 1.96
 
 # Repeat the M8 pairs every 10.8 um, half the M9 pitch. Every M5 strap then meets a
 # via stack every 10.8 um, and the last pairs lie within 1 um of the north and south
