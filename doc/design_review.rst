@@ -183,3 +183,64 @@ the design as it stood, and the design was changed where the test failed.
      - ``tracks``: all 32 tracks of a camera live while track 7 expires
        with one survivor unmatched (not tracked, no new track), then track 7
        started in the camera's next frame at floor(201/2) = 100.
+
+Release 2.0
+-----------
+
+The plan of release 2.0, the same function in a die 10% smaller, was
+reviewed in one round by one reviewer who read the requirements, the
+plan's section on release 2.0 and the records of 1.x, and recomputed its
+budgets. The runs named below are in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR12
+     - The folded netlist's cells with scan flops (16,351 um2) and the SRAMs
+       (13,494 um2) fill 68.9% of the 43,290 um2 core first planned, and
+       the floorplan check accepted 59% to 68%, so the first 2.0 layout
+       would fail it. At 62% the same netlist needs the 1.x outline.
+     - serious
+     - The specification states that the requirements' 62% set the 1.x
+       outline, and that 2.0, an area recovery from that layout, starts at
+       70%. The floorplan check holds 67% to 76%. No unit or lane is cut.
+     - The floorplan check passes the 2.0 layout (run T6 and every later
+       run) and fails the folded layout in the 1.x outline (run N0, 62.9%).
+   * - DR13
+     - A 260.2 x 173.5 um die gives a 255.9 x 169.2 um core, 1.512:1 and
+       78.33 steps of the 2.16 um step that keeps the north-row SRAM pins
+       on M4 tracks. The next whole step gives a 45,539 um2 die, over the
+       goal.
+     - serious
+     - The core is 78 steps of 2.16 um high and 1.5 times that wide,
+       252.72 x 168.48 um in a 257.04 x 172.80 um die (44,417 um2), with
+       the 1.x margin of 2.16 um.
+     - The sign-off's die area against the goal of 45,150 um2, and the
+       floorplan check's aspect ratio (1.500).
+   * - DR14
+     - Net of the SRAM halos, 1.1's placed cells fill 67.5% to 69% of the
+       rows against 56.8% in 1.x, and its synthesized cells 63% to 64%,
+       above the global placement density of 0.60, so global placement
+       cannot start.
+     - serious
+     - The specification gives the density over the rows left beside the
+       halos, and the placement density is set from it at 0.70.
+     - Trial T1, the first 2.0 placement, with its density figures in
+       ``runs/outline_2.0.rst``.
+   * - DR15
+     - 1.x's tightest global-route cells, over the register file, were at
+       105% to 109% of capacity with the per-layer reserve. The same wire
+       in 10% less area scales them to about 115% to 130%, and the plan
+       fixed the outline before any route.
+     - serious
+     - The folded netlist was placed and globally routed in the candidate
+       outline before it was fixed, and the outline was fixed only with
+       zero overflow and no hot spot worse than 1.x's.
+     - Trials T1 to T6, with their congestion reports and maps, in
+       ``runs/outline_2.0.rst``.

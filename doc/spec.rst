@@ -521,8 +521,12 @@ Floorplan
 ---------
 
 Utilization is (standard-cell area + macro area) / core area, and the core is
-a 3:2 rectangle with its long edges north and south, sized at 62%. The macro
-area is:
+a 3:2 rectangle with its long edges north and south. The requirements start
+the outline at 62%, which set the outline of releases 1.0 and 1.1 (see RTL
+freeze and outline below). Release 2.0 is an area recovery from that
+signed-off layout: the same netlist in a die of at most 45,150 um2, 10% less
+than 1.x. It starts at 70%, because the outline is now set by the die goal
+and no longer by a starting utilization. The macro area is:
 
 =================  =====  ===============  =============
 Macro              Count  Size (um)        Area (um2)
@@ -532,82 +536,169 @@ fakeram7_64x256    1      33.25 x 46.8     1,556
 total                                      13,494
 =================  =====  ===============  =============
 
-With about 9,400 um2 of cells (planned, to be replaced by the first
-synthesized netlist with scan flops), the core area is (9,400 + 13,494) / 0.62
-= 36,926 um2. A 3:2 rectangle of that area is 235.3 x 156.9 um, so the core
-is 235 x 157 um, at 62.1%.
-
 The macros sit in two rows, with a centre band between them:
 
 * Band units 0 to 3 stand along the north edge and 4 to 7 along the south
   edge, flush with the core edge. Each unit is the set-A bank (mirrored, pins
-  east), a sorter channel of about 12 um, and the set-B bank (pins west),
-  16.72 + 12 + 16.72 = 45.4 um wide and 42 um high. Four units take 182 um
-  of each long edge.
-* The track table stands at the east end of the south row, which then spans
-  198 um.
-* The centre band is 157 - 2 x 42 = 73 um high and runs west to east with the
-  data: ingest and configuration at the west edge, then the merge and the
-  candidate loop, then the register file with the lanes on both sides of it,
-  then cost build and assignment, then the cost matrix (pins facing west,
-  46.8 um high) with track update and egress at the east edge.
-* The feature bus pins sit in one window of about 110 um in the middle of the
-  north edge, with the south window exactly below it, which gives about
-  0.2 um a pin for 544 pins. The macros block M1 to M4 only, so the bus can
-  cross the macro rows above them. Where its two stages sit is given under
-  Feature bus stages below.
+  east), a sorter channel of 12 um, and the set-B bank (pins west),
+  16.72 + 12 + 16.72 = 45.44 um wide and 42 um high.
+* The track table stands at the east end of the south row.
+* The centre band runs west to east with the data: ingest and configuration
+  at the west edge, then the merge and the candidate loop, then the register
+  file with the lanes on both sides of it, then cost build and assignment,
+  then the cost matrix (pins facing west, 46.8 um high) with track update and
+  egress at the east edge.
+* The feature bus pins sit in one window in the middle of the north edge,
+  with the south window exactly below it. The macros block M1 to M4 only, so
+  the bus can cross the macro rows above them. Where its two stages sit is
+  given under Feature bus stages below.
 
-Signal routing uses M2 to M7. The power grid has followpin rails on M1 and M2,
-a sparse strap layer that reaches them and the macros' M4 supply pins, and a
-mesh on M8 (horizontal) and M9 (vertical). The M9 straps are the block's
-supply pins. Static IR drop is held to 3% on each rail, with the SRAMs at
-2.0 mW (256x64) and 3.0 mW (64x256).
+The power grid has followpin rails on M1 and M2, pairs of M5 straps that
+reach them and the macros' M4 supply pins, and a mesh on M8 (horizontal) and
+M9 (vertical). The M9 straps are the block's supply pins. Signal routing
+uses M2 to M7, within the specification's limit of M1 to M7, and M8 and M9
+carry only supply. Static IR drop is held to 3% on each rail, with the SRAMs
+at 2.0 mW (256x64) and 3.0 mW (64x256).
+
+Release 2.0 outline
+~~~~~~~~~~~~~~~~~~~
+
+The 2.0 floorplan keeps the macro rows, the data flow and the pin sides of
+1.x, and was sized again from three records of the 1.1 layout: its
+congestion (run G1 in ``runs/route_overflow.rst``, tightest global-route
+cells of 105% to 109% over the register file, where its read fan-out runs
+east to west across the M5 supply columns), its placement picture
+(``runs/placement_eco1.png``, register file in a 98 x 61 um box with most of
+the lanes' cells west of it) and its worst paths (``runs/triage_eco1.rst``, the
+lanes and dividers at +13.3 ps and the register file's read at +67.0 ps of
+setup slack). The trials that fixed the outline are recorded in
+``runs/outline_2.0.rst``.
+
+The core must stay exactly 3:2 and a whole number of 2.16 um steps high,
+since eight rows are also 45 M4 tracks and a macro flush with the north edge
+then keeps its pins on M4 tracks. With the 1.x die margin of 2.16 um, the
+largest such core under the goal is 78 steps high:
+
+=========  =====================  ============  =====================  ============
+Outline    2.0 (um)               Area (um2)    1.x (um)               Area (um2)
+=========  =====================  ============  =====================  ============
+Core       252.72 x 168.48        42,578        268.92 x 179.28        48,212
+Die        257.04 x 172.80        44,417        273.24 x 183.60        50,167
+=========  =====================  ============  =====================  ============
+
+The folded netlist of 2.0 has 16,368 um2 of standard cells with scan flops,
+so the utilization at the start is (16,368 + 13,494) / 42,578 = 70.1%,
+against 61.9% in 1.x. The floorplan check holds the placed layout to 67% to
+76%. A 79-step core (255.96 x 170.64 um) fits the goal only with a 1.62 um
+margin (45,070 um2), which puts the north-row pins 0.036 um off the M4
+tracks. Its trial (T3) routed globally with room to spare, but the 78-step
+core met the same conditions once the grid and placement below were set.
+
+Density. The SRAMs and their 2 um halos take 17,201 um2 of the core, which
+leaves 25,377 um2 of rows. The synthesized cells fill 64.5% of them and the
+placed cells, after repair, about 66% (69.8% once routed), against 57% in
+1.x. Global placement therefore aims at a density of 0.70 (0.60 in 1.x), and
+swells cells wherever global routing asks for more than 90% of a gcell's
+capacity (``-routability_target_rc_metric 0.9``). That limit is local: it
+spreads the register file's read wiring, the hot spot of 1.x, and leaves the
+rest of the band at the target.
+
+Macro rows and channels. The edges keep room for the 16 banks and the track
+table (150.5 um of macro width in the south row), so the sorter channels keep
+their 12 um (8 um of rows between the halos). The units are centred on
+eighths of their row:
+
+=====================================  ============  ============
+Gap                                    2.0 (um)      1.x (um)
+=====================================  ============  ============
+north row, between units               17.74         21.78
+north row, at the west and east ends   8.87          10.89
+south row, between units               11.06         15.11
+south row, at the west end             5.53          7.56
+south row, band 7 to the track table   15.53         17.56
+centre band, between the macro rows    84.48         95.28
+centre band, between the halos         80.48         91.28
+=====================================  ============  ============
+
+The centre band loses 10.8 um of height. The cost matrix stays flush with the
+east edge, centred on the band (63.0 to 109.8 um), and the pocket between it
+and band 3's B bank stays closed to cells.
+
+Register file. It stays where the lanes converge, in the middle of the band,
+and the placer gives it its box. In the first 2.0 layout (T6) its 4,207
+cells lie within 82.9 x 62.1 um, against 91.8 x 61.6 um in the folded 1.x
+layout (N0), and its worst read has +54.2 ps of setup slack at SS. The
+figures of the signed-off layout are in ``runs/release_2.0.rst``.
+
+Bus window. The 544 bus pins are on every third M7 track (0.192 um), a
+window of 104.4 um from x = 76.30 um, in the middle of the north edge, and
+the south window lies exactly below it. The bus crosses the centre band,
+now 80 um between the halos, on M5 to M7.
+
+Pins. The west edge carries 86 pins and the east edge 83, on M4 at a pitch of
+0.576 um (every twelfth track), in windows of 49.0 and 47.2 um centred on
+the core's middle row. The north and south edges carry the bus alone.
+
+Power grid and IR drop. The grid keeps the 1.x layers and straps, with one
+change: the core's M5 pairs stand every 7.41 um (13 global-route gcells of
+0.57 um) in place of 7.2 um, with an offset that puts each pair 0.13 um
+into its gcell. A pair across a gcell edge takes M4 and M6 capacity from
+both gcells, and every overflowing edge of the first 2.0 trials lay on such
+a pair over the register file. Of the offsets that keep the pairs inside
+their gcells, 1.96 um leaves two pairs clear of the halos in every gap of
+the north macro row. The gap between bands 1 and 2 lies under the bus window
+and holds both bus stages, their port buffers and their hold buffers, about
+1.9 mW in 20 x 40 um. With one pair there (offset 0.25 um, run W5) the
+static drop reached 3.52% on VDD and 3.65% on VSS, and with two (trial T8)
+1.98% and 2.10%. The same power (131.4 mW at TT in 1.1) in a core 13%
+smaller, and M5 pairs 3% further apart, raise the estimate of 1.1's drop
+(1.75% on VDD, 1.79% on VSS) to about 2.1%, within the 3% limit.
+
+Routing reserve. Global routing keeps the per-layer reserve of 1.x, taken
+from the capacity on top of the supply grid's own blockages:
+
+=========  ========  =====================================================
+Layers     Reserve   Reason
+=========  ========  =====================================================
+M2, M3     25%       cell pin access and the M2 supply rails
+M4, M5     20%       the stacked vias of the M5 pairs take part of M4
+M6, M7     15%       no pins; detailed routing had room at 1.x's hot spot
+=========  ========  =====================================================
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 030c5c3, the last change to ``rtl/``. From then
-on a change to the RTL needs a reason from a report, a review case or a
-failing test. Release 1.1 keeps ``rtl/`` as frozen. Its change, the expiry
-limit in ``nms_ingest`` and ``nms_track_update``, is a patch that the build
-applies to a copy, and it is placed and routed as an ECO on the 1.0 layout,
-so the outline and pins below stay as they are.
+The RTL was frozen at commit 030c5c3, the last change to ``rtl/`` before
+release 1.0. From then on a change to the RTL needs a reason from a report,
+a review case or a failing test. Release 1.1 added the expiry limit in
+``nms_ingest`` and ``nms_track_update`` as a patch placed and routed as an
+ECO on the 1.0 layout. Release 2.0 folds that patch into ``rtl/``, so the
+sources are those of 1.1, and builds a new layout from them.
 
-The frozen netlist (90,757 cells, 22,903 registers, six lanes) has
-16,351 um2 of standard cells with scan flops and 13,494 um2 of macros, so a
-core of 62% utilization is (16,351 + 13,494) / 0.62 = 48,137 um2.
-Rounded out to the row and track grid, the outline is fixed at these
-figures:
-
-=========  =====================  ============
-Outline    Width x height (um)    Area (um2)
-=========  =====================  ============
-Core       268.92 x 179.28        48,212
-Die        273.24 x 183.60        50,167
-=========  =====================  ============
-
-The core ratio is 1.500, its utilization at the start 61.9%, and the core
-lies 2.16 um inside the die on every side. The estimate above was smaller,
-because the plan's 9,400 um2 of cells came out at 16,351 um2.
+The 1.x outline was set from the frozen netlist (90,757 cells, 22,903
+registers, six lanes), which had 16,351 um2 of standard cells with scan flops
+and 13,494 um2 of macros, so a core of 62% utilization was
+(16,351 + 13,494) / 0.62 = 48,137 um2, rounded out to the row and track grid
+as 268.92 x 179.28 um (61.9%) in a 273.24 x 183.60 um die.
 
 Feature bus stages
 ~~~~~~~~~~~~~~~~~~
 
 The two stages of the feature bus are left to the placer, which puts them
 where their wires are shortest, near the north pins and across the bus
-window. In the signed-off layout (run W2) the first stage lies
-between y = 118 and 181 um and the second between y = 106 and 169 um. The
-nets from the second stage to the south pins then run down across the
-register file, and of the bus's 106 mm of wire 55% is on M7, 30% on M5 and
-11% on M3. The plan placed the first stage just inside the north macro row
-and the second just inside the south row, with the bus straight down on M7.
-Fencing each stage into a strip of 15 rows along its macro row, with the
-bus held to M6 and M7, put 99% of the bus on those layers and removed a
-fifth to a third of its hold buffers. In each of three placements, though,
-it lengthened the total wire by 0.5 to 2.8% and cut the register file's
-worst read slack by 3 to 15 ps. The two strips take 8 um of the centre
-band's height across the register file's columns. The stages are therefore
-not fenced, and run L1 of the runs table gives the figures.
+window. In the 1.0 layout (run W2) the first stage lay between y = 118 and
+181 um and the second between y = 106 and 169 um. The nets from the second
+stage to the south pins then run down across the register file, and of the
+bus's 106 mm of wire 55% is on M7, 30% on M5 and 11% on M3. The plan placed
+the first stage just inside the north macro row and the second just inside
+the south row, with the bus straight down on M7. Fencing each stage into a
+strip of 15 rows along its macro row, with the bus held to M6 and M7, put 99%
+of the bus on those layers and removed a fifth to a third of its hold
+buffers. In each of three placements, though, it lengthened the total wire
+by 0.5 to 2.8% and cut the register file's worst read slack by 3 to 15 ps.
+The two strips would take 8 um of a centre band that 2.0 makes 10.8 um
+shorter. The stages are therefore not fenced, and run L1 of the runs table
+gives the figures.
 
 Vt plan
 -------
