@@ -625,10 +625,10 @@ east edge, centred on the band (63.0 to 109.8 um), and the pocket between it
 and band 3's B bank stays closed to cells.
 
 Register file. It stays where the lanes converge, in the middle of the band,
-and the placer gives it its box. In the first 2.0 layout (T6) its 4,207
-cells lie within 82.9 x 62.1 um, against 91.8 x 61.6 um in the folded 1.x
-layout (N0), and its worst read has +54.2 ps of setup slack at SS. The
-figures of the signed-off layout are in ``runs/release_2.0.rst``.
+and the placer gives it its box. In the 2.0 layout (run N2) its 4,203 cells
+lie within 83.1 x 62.1 um, against 91.8 x 61.6 um in the folded 1.x layout
+(run N0), and its worst read has +39.3 ps of setup slack at SS with OCV, on
+the flow's own report (``make rf-report``).
 
 Bus window. The 544 bus pins are on every third M7 track (0.192 um), a
 window of 104.4 um from x = 76.30 um, in the middle of the north edge, and

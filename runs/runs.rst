@@ -70,3 +70,43 @@ V3    5f49150 (v1.1),          6       final      +18.7     0          +19.7 / +
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
 W4, E3, V2 and V3 are timed by the sign-off, E1 and E2 by the flow's final report. The V2 row gives its sign-off of the 1.0 layout, the V3 row its sign-off of the ECO layout (its 1.0 layout gave W3's figures).
+
+Runs of release 2.0:
+
+====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
+Run   RTL and flow             Lanes   Stage      WNS       TNS        Hold SS / FF     Overflow  DRC  Area (util)     Record
+====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
+N0    051e3eb, folded, in      6       final      +18.1     0          +28.4 / +9.6     0         0    31,226 (64.8%)  layout_2.0.rst
+      the 1.x outline
+T1    2.0 outline, density     6       global     +8.2      0          +10.0 / n/a      3         n/a  not recorded    outline_2.0.rst
+      0.70                             route
+T2    T1, M4-M5 reserve 0.15   6       global     +11.8     0          +10.0 / n/a      1         n/a  not recorded    outline_2.0.rst
+                                       route
+T3    255.96 x 170.64 core,    6       global     +12.4     0          +10.0 / n/a      0         n/a  not recorded    outline_2.0.rst
+      1.62 um margin                   route
+T4    T1, M5 pairs 7.41 um     6       global     +13.6     0          +10.0 / n/a      0         n/a  not recorded    outline_2.0.rst
+                                       route
+T5    T1, cells swell above    6       global     +3.2      0          +10.0 / n/a      0         n/a  not recorded    outline_2.0.rst
+      90%                              route
+T6    894ebe0 (T4 and T5)      6       final      +23.2     0          +10.9 / +9.9     0         0    not recorded    outline_2.0.rst
+N1    a4d107c, with the        6       final      +23.2     0          +10.9 / +10.1    0         0    31,218 (73.3%)  layout_2.0.rst
+      timing ECO
+W5    a4d107c, make signoff,   6       final      +28.2     0          +15.1 / +9.6     0         0    31,218 (73.3%)  layout_2.0.rst
+      failed IR and power
+T7    W5, clock slew 55 ps     6       final      +12.8     0          +26.7 / +10.1    0         0    not recorded    layout_2.0.rst
+T8    W5, M5 offset 1.96 um    6       final      +12.7     0          +30.2 / +10.2    0         0    not recorded    layout_2.0.rst
+T9    T8, delay cells freed    6       final      +26.7     0          +28.1 / +10.5    0         0    not recorded    layout_2.0.rst
+T10   T8, stock power          6       global     n/a       n/a        n/a              0         n/a  not recorded    layout_2.0.rst
+      recovery, stopped                route
+T11   T8, power recovery,      6       final      +12.6     0          n/a / +10.2      0         0    not recorded    layout_2.0.rst
+      15 ps margin
+N2    42a4314                  6       final      +12.7     0          +30.2 / +10.2    0         0    31,093 (73.0%)  layout_2.0.rst
+W6    42a4314, make signoff    6       final      +23.1     0          +26.3 / +7.9     0         0    31,093 (73.0%)  layout_2.0.rst
+R3    6412493 (1.0),           6       final      n/a       n/a        n/a              0         n/a  not recorded    layout_2.0.rst
+      rebuilt for its SLVT
+C10   a4d107c, clean clone     6       route      +23.2     0          +10.9 / +10.1    0         0    not recorded    layout_2.0.rst
+====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
+
+N0, W5 and W6 are timed by the sign-off. T1 to T5 give the flow's slack
+after the clock tree on placement parasitics, with a hold margin of 10 ps,
+and T6 to T11, N1 and N2 the flow's checks on the routed layout.
