@@ -5,21 +5,22 @@ Carpinus-NMS is delivered as one flat ASAP7 hard macro, ``carpinus_nms``, that
 runs on ``core_clk`` at 727 ps. It takes boxes from the decode heads on its
 west edge, returns tracked objects to the fabric port on its east edge, and
 carries the vision fabric's feature bus from its north edge to its south edge
-through two register stages. It holds 91,097 synthesized cells (W5), six
+through two register stages. It holds 91,097 synthesized cells (W6), six
 IoU lanes and 18 SRAMs. The port functions are defined in *Carpinus-NMS
 interface*, and the design in *Carpinus-NMS specification*. These notes give
 what you need to place, route, time, power and test the macro.
 
-These notes describe release 2.0, which is not signed off. Run N1 built its
-layout from the RTL through the flow, which ends in a timing ECO, and wrote
-the views committed at commit a4d107c. Run W5, one ``make signoff`` in the
-checkout at that commit, judged the build of N1 without rebuilding it
-(*Runs*). It gave ``SIGNOFF FAIL`` with 27 checks passed and two failed. The
-static IR drop is above its limit of 3% on both rails, and the power on the
-sustained workload is above the release's goal of 131.4 mW (see Power).
-Timing, DRC, LVS, equivalence, the testbench and the rebuilt views passed,
-and so did every own check on the same build. If the layout changes to meet
-the two limits, its views change with it. Every figure below names the run
+These notes describe release 2.0, which is signed off by run W6. Run N2
+built its layout from the RTL through the flow, which ends in a timing ECO,
+with the core's M5 supply pairs at an offset of 1.96 um, and wrote the views
+committed at commit 42a4314. Run W6, one ``make signoff`` on the build of N2,
+judged it without rebuilding it (*Runs*). It gave ``SIGNOFF PASS`` with 29
+checks passed, and every own check passed on the same build. The first
+sign-off of 2.0, run W5 on the first build N1, failed the static IR drop at
+3.52% on VDD and 3.65% on VSS and the power goal at 132.2 mW, and the grid
+fix of N2 cured both (``runs/layout_2.0.rst``). The release run on a fresh
+clone follows, and its record will be ``runs/release_2.0.rst``. Every figure
+below names the run
 that made it, in a Run column or in parentheses. A figure without a run is a
 budget or a setting.
 
@@ -56,15 +57,14 @@ scan chains                         16, on the same ports, with a new order and
 The sign-off figures of the two layouts:
 
 ==========================================  ==================  ==============================
-Figure                                      Release 1.1 (E3)    Release 2.0 (W5)
+Figure                                      Release 1.1 (E3)    Release 2.0 (W6)
 ==========================================  ==================  ==============================
-Whole sign-off                              ``SIGNOFF PASS``    ``SIGNOFF FAIL``, IR drop and
-                                                                power goal
-Sign-off setup at SS, ``func``              +18.7 ps            +28.2 ps
-Sign-off setup at FF, ``func``              +226.8 ps           +210.9 ps
-Sign-off hold at SS / FF, both modes        +19.7 / +5.5 ps     +15.1 / +9.6 ps
-Cells in the layout                         104,288             104,409
-Wire length                                 921,959 um          871,417 um
+Whole sign-off                              ``SIGNOFF PASS``    ``SIGNOFF PASS``
+Sign-off setup at SS, ``func``              +18.7 ps            +23.1 ps
+Sign-off setup at FF, ``func``              +226.8 ps           +216.5 ps
+Sign-off hold at SS / FF, both modes        +19.7 / +5.5 ps     +26.3 / +7.9 ps
+Cells in the layout                         104,288             103,847
+Wire length                                 921,959 um          853,028 um
 ==========================================  ==================  ==============================
 
 Release 1.1 was a functional ECO on the release 1.0 layout that added the
@@ -83,8 +83,8 @@ goal of 45,150 um2 (*Carpinus-NMS specification*, section Floorplan).
 =========  =====================  ============  =====================  ============  =====
 Outline    2.0 (um)               Area (um2)    1.1 (um)               Area (um2)    Run
 =========  =====================  ============  =====================  ============  =====
-Core       252.72 x 168.48        42,578        268.92 x 179.28        48,212        N1
-Die        257.04 x 172.80        44,417        273.24 x 183.60        50,167        N1
+Core       252.72 x 168.48        42,578        268.92 x 179.28        48,212        N2
+Die        257.04 x 172.80        44,417        273.24 x 183.60        50,167        N2
 =========  =====================  ============  =====================  ============  =====
 
 The abstract's origin is the lower left corner of the die. Place the macro
@@ -104,10 +104,10 @@ the die's south edge (west and east) or west edge (north and south).
 =====  ======  =====  ========  ===============  ======================  ======================  =====
 Edge   Pins    Layer  Pitch     Shape            Window, 2.0 (um)        Window, 1.1 (um)        Run
 =====  ======  =====  ========  ===============  ======================  ======================  =====
-west   86      M4     0.576 um  0.084 x 0.024    110.892 down to 61.932  116.268 down to 67.308  N1
-east   83      M4     0.576 um  0.084 x 0.024    110.028 down to 62.796  115.404 down to 68.172  N1
-north  544     M7     0.192 um  0.032 x 0.070    76.304 to 180.560       84.368 to 188.624       N1
-south  544     M7     0.192 um  0.032 x 0.070    76.304 to 180.560       84.368 to 188.624       N1
+west   86      M4     0.576 um  0.084 x 0.024    110.892 down to 61.932  116.268 down to 67.308  N2
+east   83      M4     0.576 um  0.084 x 0.024    110.028 down to 62.796  115.404 down to 68.172  N2
+north  544     M7     0.192 um  0.032 x 0.070    76.304 to 180.560       84.368 to 188.624       N2
+south  544     M7     0.192 um  0.032 x 0.070    76.304 to 180.560       84.368 to 188.624       N2
 =====  ======  =====  ========  ===============  ======================  ======================  =====
 
 The shapes are given as width x height. The side windows are centred on
@@ -120,23 +120,23 @@ bit, so the fabric's bus can run straight through the macro's column.
 =====  ==============================================  ===============  =====
 Edge   Ports, in pin order                             First pin (um)   Run
 =====  ==============================================  ===============  =====
-west   ``core_clk``                                    110.892          N1
-west   ``core_rst_n``                                  110.316          N1
-west   ``box_in_cmd``                                  109.740          N1
-west   ``box_in_data[0]`` to ``box_in_data[63]``       109.164          N1
-west   ``box_in_ready``                                72.300           N1
-west   ``box_in_valid``                                71.724           N1
-west   ``scan_en``                                     71.148           N1
-west   ``scan_in[0]`` to ``scan_in[15]``               70.572           N1
-east   ``obj_out_data[0]`` to ``obj_out_data[63]``     110.028          N1
-east   ``obj_out_ready``                               73.164           N1
-east   ``obj_out_status``                              72.588           N1
-east   ``obj_out_valid``                               72.012           N1
-east   ``scan_out[0]`` to ``scan_out[15]``             71.436           N1
-north  ``fbus_in_data[0]`` to ``fbus_in_data[511]``    76.304           N1
-north  ``fbus_in_side[0]`` to ``fbus_in_side[31]``     174.608          N1
-south  ``fbus_out_data[0]`` to ``fbus_out_data[511]``  76.304           N1
-south  ``fbus_out_side[0]`` to ``fbus_out_side[31]``   174.608          N1
+west   ``core_clk``                                    110.892          N2
+west   ``core_rst_n``                                  110.316          N2
+west   ``box_in_cmd``                                  109.740          N2
+west   ``box_in_data[0]`` to ``box_in_data[63]``       109.164          N2
+west   ``box_in_ready``                                72.300           N2
+west   ``box_in_valid``                                71.724           N2
+west   ``scan_en``                                     71.148           N2
+west   ``scan_in[0]`` to ``scan_in[15]``               70.572           N2
+east   ``obj_out_data[0]`` to ``obj_out_data[63]``     110.028          N2
+east   ``obj_out_ready``                               73.164           N2
+east   ``obj_out_status``                              72.588           N2
+east   ``obj_out_valid``                               72.012           N2
+east   ``scan_out[0]`` to ``scan_out[15]``             71.436           N2
+north  ``fbus_in_data[0]`` to ``fbus_in_data[511]``    76.304           N2
+north  ``fbus_in_side[0]`` to ``fbus_in_side[31]``     174.608          N2
+south  ``fbus_out_data[0]`` to ``fbus_out_data[511]``  76.304           N2
+south  ``fbus_out_side[0]`` to ``fbus_out_side[31]``   174.608          N2
 =====  ==============================================  ===============  =====
 
 Blockages and routing over the macro
@@ -193,26 +193,26 @@ for 2.0, so take the figures below and not those of 1.1.
 ======================  =====================  =====================  ======
 Inputs (ps)             Setup / hold, SS       Setup / hold, FF       Run
 ======================  =====================  =====================  ======
-``box_in_*``            -2.5 / 206.8           -21.2 / 141.9          N1
-``obj_out_ready``       -128.7 / 234.3         -89.5 / 149.6          N1
-``fbus_in_*``           -39.8 / 230.8          -63.6 / 154.7          N1
-``scan_in``             1.6 / 240.3            -20.1 / 141.6          N1
-``scan_en``             1,328.2 / 162.9        631.8 / 108.8          N1
-``core_rst_n``          -218.6 / none          -144.4 / none          N1
+``box_in_*``            39.2 / 216.5           4.0 / 134.6            N2
+``obj_out_ready``       -102.9 / 206.1         -70.3 / 128.5          N2
+``fbus_in_*``           -35.5 / 228.9          -55.1 / 140.1          N2
+``scan_in``             -13.8 / 192.2          -26.3 / 120.7          N2
+``scan_en``             1,158.5 / 126.4        532.2 / 90.6           N2
+``core_rst_n``          -178.7 / none          -117.8 / none          N2
 ======================  =====================  =====================  ======
 
 ======================  =====================  =====================  ======
 Outputs (ps)            Clock to output, SS    Clock to output, FF    Run
 ======================  =====================  =====================  ======
-``box_in_ready``        501.2 to 554.7         291.2 to 327.6         N1
-``obj_out_*``           408.5 to 504.1         243.1 to 301.4         N1
-``fbus_out_*``          404.7 to 531.3         239.1 to 297.4         N1
-``scan_out``            389.5 to 528.3         230.4 to 322.4         N1
+``box_in_ready``        459.9 to 502.3         270.1 to 290.5         N2
+``obj_out_*``           384.6 to 487.8         225.1 to 276.7         N2
+``fbus_out_*``          378.9 to 492.8         223.8 to 275.0         N2
+``scan_out``            361.4 to 510.4         214.7 to 295.4         N2
 ======================  =====================  =====================  ======
 
 Each input figure is the worst over the group's pins, and each output range
 runs from the earliest pin to the latest. The clock-to-output times include
-the clock's insertion delay, which is longer in 2.0 (see Clock).
+the clock's insertion delay, which is shorter in 2.0 (see Clock).
 
 Clock
 -----
@@ -225,18 +225,18 @@ SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C).
 ====================================================  ==========================  =====  ==========================  =====
 Figure                                                2.0                         Run    1.1                         Run
 ====================================================  ==========================  =====  ==========================  =====
-Mean clock arrival at the registers, SS / TT / FF     302.4 / 228.1 / 186.3 ps    W5     280.1 / 210.2 / 171.2 ps    W3
-Port-register skew, ``func``, SS / TT / FF            11.7 / 7.0 / 5.1 ps         W5     14.2 ps at SS               E3
-Port-register skew, ``shift``, SS / TT / FF           12.0 / 9.5 / 9.4 ps         W5     19.0 ps at SS               E3
-Clock skew                                            24.0 ps                     W5     33.6 ps                     W3
-Worst clock-pin slew at TT, limit 60 ps               26.9 ps                     W5     25.8 ps                     W3
-Mean insertion delay, SS / FF                         298.4 / 182.7 ps            N1     277.6 / 169.0 ps            E3
-Earliest and latest register, SS                      285.8 and 313.0 ps          N1     260.9 and 298.1 ps          W3
-Earliest and latest register, FF                      173.7 and 190.0 ps          N1     158.3 and 183.3 ps          W3
-Skew over all registers, SS / FF                      27.3 / 16.3 ps              N1     37.2 / 24.9 ps              E3
-Port-register skew, ``func``, SS / FF                 11.8 / 4.4 ps               N1     13.3 / 10.6 ps              E3
-SRAM clock pins, SS                                   256.2 to 279.6 ps           N1     238.0 to 260.8 ps           W3
-SRAM clock pins, FF                                   154.3 to 168.6 ps           N1     143.7 to 158.1 ps           W3
+Mean clock arrival at the registers, SS / TT / FF     270.7 / 202.8 / 164.9 ps    W6     280.1 / 210.2 / 171.2 ps    W3
+Port-register skew, ``func``, SS / TT / FF            12.0 / 8.7 / 8.1 ps         W6     14.2 ps at SS               E3
+Port-register skew, ``shift``, SS / TT / FF           20.4 / 14.4 / 11.6 ps       W6     19.0 ps at SS               E3
+Clock skew                                            35.3 ps                     W6     33.6 ps                     W3
+Worst clock-pin slew at TT, limit 60 ps               25.6 ps                     W6     25.8 ps                     W3
+Mean insertion delay, SS / FF                         267.7 / 162.4 ps            N2     277.6 / 169.0 ps            E3
+Earliest and latest register, SS                      251.3 and 288.5 ps          N2     260.9 and 298.1 ps          W3
+Earliest and latest register, FF                      150.2 and 170.2 ps          N2     158.3 and 183.3 ps          W3
+Skew over all registers, SS / FF                      37.1 / 20.0 ps              N2     37.2 / 24.9 ps              E3
+Port-register skew, ``func``, SS / FF                 16.1 / 7.8 ps               N2     13.3 / 10.6 ps              E3
+SRAM clock pins, SS                                   239.1 to 250.3 ps           N2     238.0 to 260.8 ps           W3
+SRAM clock pins, FF                                   142.8 to 151.3 ps           N2     143.7 to 158.1 ps           W3
 ====================================================  ==========================  =====  ==========================  =====
 
 The first five rows are the sign-off's. The rows from the mean insertion
@@ -258,16 +258,16 @@ count, and the latest register of the tree sets the figure. The limit is
 36.35 ps in ``func`` and 250 ps in ``shift``, 5% of the period.
 
 Balance the clock pins of your registers that talk to the macro to its mean
-arrival, 302.4 ps at SS and 186.3 ps at FF after the edge at ``core_clk``
-(W5), 22.3 and 15.1 ps later than in 1.1. The port budgets count from that
-arrival. Every register on a functional port lies within 11.7 ps of it at
+arrival, 270.7 ps at SS and 164.9 ps at FF after the edge at ``core_clk``
+(W6), 9.4 and 6.3 ps earlier than in 1.1. The port budgets count from that
+arrival. Every register on a functional port lies within 12.0 ps of it at
 SS, and every register that ``scan_en`` reaches in scan shift within
-12.0 ps (W5). The sign-off timed each port path with its own register's
+20.4 ps (W6). The sign-off timed each port path with its own register's
 arrival, so this skew is already inside the macro's share of each budget.
 Do not balance to the longest clock tree path of the models, which is
-3.2 ps later at SS and would take that time from the hold margin of the
+13.6 ps later at SS (N2) and would take that time from the hold margin of the
 macro's outputs and from the setup margin of its inputs. The SRAM clock
-pins hang on the same tree, 19 to 42 ps before the mean at SS (N1), and
+pins hang on the same tree, 18 to 29 ps before the mean at SS (N2), and
 are not port registers.
 
 Reset
@@ -321,13 +321,12 @@ the complement at ``scan_out``.
 =================================  ============  ===================  =====
 Chains                             Flops each    At ``scan_out``      Run
 =================================  ============  ===================  =====
-0, 2, 3, 6, 9, 11, 15              1,432         the bit shifted in   N1
-1, 4, 5, 7, 8, 10, 12, 13, 14      1,431         its complement       N1
+1, 5, 7, 11, 12, 14, 15            1,432         the bit shifted in   N2
+0, 2, 3, 4, 6, 8, 9, 10, 13        1,431         its complement       N2
 =================================  ============  ===================  =====
 
 The chains hold 22,903 flops, with lengths within 0.04% of their mean, and
-the shift simulation passed every bit of all 16 chains (N1, and again in
-W5). The layout is
+the shift simulation passed every bit of all 16 chains (N1). The layout is
 new, so the order of the flops and the chains of odd length differ from 1.1,
 and test patterns must be generated again from the 2.0 netlist. The order of
 the flops in each chain, with the inversion at each link, is written to
@@ -335,14 +334,14 @@ the flops in each chain, with the inversion at each link, is written to
 
 Shift runs at up to 200 MHz (5 ns). Set ``scan_en`` to 1 to shift. It selects
 the scan input of every flop and enables every clock gate (2,958 of them in
-N1) through its test input, so every gated register shifts. Switch
+N2) through its test input, so every gated register shifts. Switch
 ``scan_en`` only while the clock runs at the shift period. In ``shift`` it is
 timed like every other port, with a budget of 1 ns from the mean arrival,
 through its own buffer tree, and the capture cycle is timed at 5 ns as well.
-The sign-off gave setup +311.9 ps at SS and hold +15.1 ps at SS and
-+9.6 ps at FF in ``shift`` (W5). In functional mode hold ``scan_en`` at 0,
+The sign-off gave setup +312.9 ps at SS and hold +26.3 ps at SS and
++7.9 ps at FF in ``shift`` (W6). In functional mode hold ``scan_en`` at 0,
 because the functional timing takes it as constant. The models give
-``scan_en`` setup and hold arcs, whose setup (1,328.2 ps at SS) spans its
+``scan_en`` setup and hold arcs, whose setup (1,158.5 ps at SS, N2) spans its
 buffer tree and is met only at the shift period.
 
 The two synchronizer flops (``u_reset_sync.u_first`` and
@@ -369,12 +368,14 @@ land your M8 straps on the M8 pins.
 =====  ==========================  ============  =====
 Net    First strap, x (um)         Pitch (um)    Run
 =====  ==========================  ============  =====
-VSS    5.36 to 6.96                21.6          N1
-VDD    8.56 to 10.16               21.6          N1
+VSS    5.36 to 6.96                21.6          N2
+VDD    8.56 to 10.16               21.6          N2
 =====  ==========================  ============  =====
 
 Below the straps the grid has M8 pairs 1.6 um wide every 10.8 um, M5 pairs
-0.12 um wide every 7.41 um over the logic (7.2 um in 1.1) and every 2.16 um
+0.12 um wide every 7.41 um over the logic (7.2 um in 1.1), at an offset of
+1.96 um that leaves two pairs in every gap of the north macro row, and every
+2.16 um
 over each SRAM, joined to its M4 supply pins, and followpin rails on M1 and
 M2.
 
@@ -387,19 +388,18 @@ for each of the 17 256x64 macros and 3.0 mW for the 64x256 cost matrix,
 ======================================  ====================  =====  ====================  =====
 Figure                                  2.0                   Run    1.1                   Run
 ======================================  ====================  =====  ====================  =====
-Power at TT, sustained workload         132.2 mW              W5     131.4 mW              E3
-of which the SRAMs                      105.9 mW              W5     106.0 mW              W3
-of which the clock                      13.9 mW               W5     13.3 mW               W3
-leakage                                 2.5 mW                W5     2.5 mW                W3
-Static IR drop, VDD (limit 3%)          3.52% (24.7 mV)       W5     1.75% (12.3 mV)       E3
-Static IR drop, VSS (limit 3%)          3.65% (25.5 mV)       W5     1.79% (12.6 mV)       E3
+Power at TT, sustained workload         131.3 mW              W6     131.4 mW              E3
+of which the SRAMs                      105.9 mW              W6     106.0 mW              W3
+of which the clock                      13.5 mW               W6     13.3 mW               W3
+leakage                                 2.5 mW                W6     2.5 mW                W3
+Static IR drop, VDD (limit 3%)          1.98% (13.8 mV)       W6     1.75% (12.3 mV)       E3
+Static IR drop, VSS (limit 3%)          2.10% (14.7 mV)       W6     1.79% (12.6 mV)       E3
 ======================================  ====================  =====  ====================  =====
 
-Both drops exceed the limit, and the power exceeds the goal of 2.0, which is
-1.1's figure of 131.4 mW. These are the two failures of W5. The worst point
-of VSS lies on a cell of the second bus stage at x = 121.9, y = 138.2 um,
-and that of VDD 4.6 um south of it, in the middle of the core's width and in
-its north half. The drop of 1.1 was measured with 13 straps of each net, M5
+Both drops are within the limit, and the power of 131.29 mW (W6) is within
+the goal of 2.0, which is 1.1's figure of 131.4 mW. The worst point of VSS
+lies at x = 134.9, y = 139.3 um and that of VDD 0.3 um from it, in the
+middle of the core's width and in its north half (W6). The drop of 1.1 was measured with 13 straps of each net, M5
 pairs every 7.2 um and 13% more core area for about the same power. The 1.1
 rows from W3 are from the 1.0 layout, whose total power E3 repeated.
 
@@ -440,13 +440,11 @@ Stage    Instance          Flops placed                                      Run
 
 Most flops of both stages lie in the north half (their median heights are
 122 and 116 um), so the nets from stage 2 to the south pins run across the
-centre band. The budgets are met as placed (W5).
+centre band. The budgets are met as placed (W6).
 
 Known weaknesses and what was not run
 -------------------------------------
 
-* The 2.0 layout fails the static IR drop limit and the power goal (see
-  Power), so release 2.0 is not signed off.
 * The kit's SRAM timing views are typical only (0.7 V, 25 C). Every timing
   figure of a path through an SRAM, and the minimum period of the models,
   rests on them with a derate of 10% each way, and is an estimate. No port
@@ -456,17 +454,17 @@ Known weaknesses and what was not run
   without cell delays, so glitch power is left out. Dynamic drop and current
   density were not checked.
 * The timing models were written with every input undriven. In the session
-  that writes them (N1) the worst hold is +12.7 ps at SS and +1.0 ps at FF,
-  while the sign-off with the specified BUFx2_ASAP7_75t_L drivers gives
-  +9.6 ps at FF (W5). The hold arcs were not checked with a faster driver.
+  that writes them (N2) the worst hold is -6.1 ps at SS and at FF, while the
+  sign-off with the specified BUFx2_ASAP7_75t_L drivers gives +7.9 ps at FF
+  (W6). The hold arcs were not checked with a faster driver.
   Your drivers must not be faster than that buffer, or you must check the
   models' hold arcs at your level.
 * The models are written from the ``func`` constraints with ``scan_en`` left
   switching, so that ``scan_en`` has setup and hold arcs. Its setup arc spans
   its buffer tree to every scan flop and is meant for the 5 ns of shift. No
   separate model of ``shift`` is written.
-* DRC ran on 94 of the die's 468 windows, as the sign-off draws them (W5).
-  The 43,679 markers found there lie in 13 rules that stock blocks break
+* DRC ran on 94 of the die's 468 windows, as the sign-off draws them (W6).
+  The 42,553 markers found there lie in 12 rules that stock blocks break
   too. The kit has no antenna rules, so antennas were not checked.
 * The kit's SRAMs have no layout. The GDS holds their cells empty, and DRC and
   LVS took them as black boxes. LVS traced the metal and vias to the cells'
@@ -480,9 +478,9 @@ Known weaknesses and what was not run
 * Shift power, at-speed capture and the SRAM arrays are not covered by any
   run or test.
 * One mutant survives (``nms_assign.sv:684``), as in 1.x. The sign-off's
-  check of the synthesized netlist against the RTL left 52 of its 70,586
+  check of the synthesized netlist against the RTL left 52 of its 70,628
   compare points unproved, and 64 random runs of 20,000 cycles found no
-  difference there (W5).
+  difference there (W6).
 
 Views
 -----
