@@ -102,6 +102,8 @@ T11   T8, power recovery,      6       final      +12.6     0          n/a / +10
       15 ps margin
 N2    42a4314                  6       final      +12.7     0          +30.2 / +10.2    0         0    31,093 (73.0%)  layout_2.0.rst
 W6    42a4314, make signoff    6       final      +23.1     0          +26.3 / +7.9     0         0    31,093 (73.0%)  layout_2.0.rst
+V4    3ff4c9e (v2.0),          6       final      +23.1     0          +26.3 / +7.9     0         0    31,093 (73.0%)  release_2.0.rst
+      release run
 R3    6412493 (1.0),           6       final      n/a       n/a        n/a              0         n/a  not recorded    layout_2.0.rst
       rebuilt for its SLVT
 C10   a4d107c, clean clone     6       route      +23.2     0          +10.9 / +10.1    0         0    not recorded    layout_2.0.rst
