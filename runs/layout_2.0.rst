@@ -211,6 +211,30 @@ four-state reset. The wrapper that was to log its exit code was stopped by
 hand, so the exit code itself was not recorded; CI on the release commit
 gives it.
 
+CI run C11
+----------
+
+``.ci/run`` ran on a clean clone of commit e633c50, which adds only the
+release record to the release commit 3ff4c9e, with ``CI=true``, an empty
+home and 8 threads, from 14:24:20 to 14:43:06 UTC (18 min 46 s), and
+exited 0. The flow rebuilt N2's layout: the timing ECO read the same slack
+before and after (setup +12.7 ps at SS, hold +30.2 / +10.2 ps at SS / FF
+after 5 cells on 10 nets), and the router left no violation. The other
+steps gave::
+
+    PASS  mutants      2 of 2 items passed, 447 s
+    figures: bench_frame_cycles=23354
+    ok    utilization 0.712 (cells 16824 um2, macros 13494 um2) within 0.67 to 0.76
+    equiv: PASS .../5_2_route.v equals the RTL
+    scan flush: PASS, 16 chains of 1431 to 1432 flops
+    gated share 95.08% (20742 of 21815 flops), limit at least 90%
+    SLVT share 4.62% (4794 of 103847 standard cells), limit at most 25%
+    XCHECK PASS
+
+Mutants were 96.7% of all and 100% of the control draw (29 of 30 and 20 of
+20), coverage 99.84% of lines and 99.49% of branches, and the early
+sign-off on the placed DEF passed its five checks.
+
 Not checked
 -----------
 

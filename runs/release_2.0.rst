@@ -46,8 +46,10 @@ committed views equal to the ones the run built, so the layout is the same.
 Not run
 -------
 
-CI was not run on the release commit before this record; its last local run
-(C10, commit a4d107c) is in ``layout_2.0.rst``. DRC ran on the windows that
+CI had not run on the release commit when this record was written; its last
+local run then was C10, on commit a4d107c. Afterwards, run C11 of ``.ci/run``
+on a clean clone of e633c50, the release commit with this record added,
+exited 0 in 18 min 46 s (``layout_2.0.rst``). DRC ran on the windows that
 the sign-off draws, not on the whole die. Power, IR drop and every path
 through an SRAM rest on the kit's typical-only SRAM views and are
 estimates.

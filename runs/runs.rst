@@ -107,6 +107,7 @@ V4    3ff4c9e (v2.0),          6       final      +23.1     0          +26.3 / +
 R3    6412493 (1.0),           6       final      n/a       n/a        n/a              0         n/a  not recorded    layout_2.0.rst
       rebuilt for its SLVT
 C10   a4d107c, clean clone     6       route      +23.2     0          +10.9 / +10.1    0         0    not recorded    layout_2.0.rst
+C11   e633c50, clean clone     6       route      +12.7     0          +30.2 / +10.2    0         0    not recorded    layout_2.0.rst
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
 N0, W5 and W6 are timed by the sign-off. T1 to T5 give the flow's slack
