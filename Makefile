@@ -10,7 +10,15 @@ NUM_THREADS ?= 8
 include tools/tools.mk
 
 RTL_FILES := $(shell cat rtl/files.f)
-CONSTRAINTS := constraints/carpinus_nms_func.sdc constraints/carpinus_nms_shift.sdc flow/carpinus_nms.sdc
+
+# The layout is built and closed with the 1.6 GHz grade's functional constraints, and
+# its reports and views are made for one grade at a time: GRADE=1375 times the same
+# layout with the 1.375 GHz grade's. Scan shift is the same in both grades.
+GRADE ?= 1600
+LAYOUT_SDC := constraints/carpinus_nms_1600_func.sdc
+SHIFT_SDC := constraints/carpinus_nms_shift.sdc
+FUNC_SDC := $(if $(filter 1600,$(GRADE)),$(LAYOUT_SDC),$(if $(filter 1375,$(GRADE)),constraints/carpinus_nms_func.sdc,$(error GRADE is 1600 or 1375)))
+CONSTRAINTS := constraints/carpinus_nms_func.sdc $(LAYOUT_SDC) $(SHIFT_SDC) flow/carpinus_nms.sdc
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/carpinus_nms.v
 FLOORPLAN_DIR = $(BUILD)/floorplan
@@ -33,7 +41,8 @@ PLACEMENT_PICTURE = runs/placement.png
 # the stock flow with this design's settings
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_DIR) NUM_CORES=$(NUM_THREADS) \
-	FLOORPLAN_DIR=$(abspath $(FLOORPLAN_DIR)) SCAN_CHAIN_FILE=$(SCAN_CHAINS) $(FLOW_TOOL_VARS)
+	FLOORPLAN_DIR=$(abspath $(FLOORPLAN_DIR)) SCAN_CHAIN_FILE=$(SCAN_CHAINS) \
+	FUNC_SDC=$(abspath $(LAYOUT_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) $(FLOW_TOOL_VARS)
 FLOW_SKIP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 TIMED = /usr/bin/time -f "%e s, %M kB peak"
 
@@ -47,9 +56,9 @@ route: $(ROUTED_DEF)
 final: $(FINAL_GDS)
 
 # synthesis
-$(SYNTH_NETLIST): $(RTL_FILES) rtl/files.f tools/synth.tcl constraints/carpinus_nms_func.sdc
+$(SYNTH_NETLIST): $(RTL_FILES) rtl/files.f tools/synth.tcl $(LAYOUT_SDC)
 	mkdir -p $(SYNTH_DIR)
-	$(TIMED) $(SYNTHESIZE) rtl/files.f constraints/carpinus_nms_func.sdc $(SYNTH_DIR) $(LANES) \
+	$(TIMED) $(SYNTHESIZE) rtl/files.f $(LAYOUT_SDC) $(SYNTH_DIR) $(LANES) \
 		$(PLATFORM_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # floorplan: geometry from the netlist, then the flow's floorplan stages
@@ -102,8 +111,7 @@ define run_eco
 	STAGE_ODB=$(RESULTS)/5_2_route.odb STAGE_NETLIST=$(ROUTED_NETLIST) $(RUN_LAYOUT) flow/write_netlist.tcl
 endef
 
-$(ROUTED_DEF): $(ROUTER_ODB) flow/eco.tcl flow/route.tcl constraints/carpinus_nms_func.sdc \
-		constraints/carpinus_nms_shift.sdc
+$(ROUTED_DEF): $(ROUTER_ODB) flow/eco.tcl flow/route.tcl $(LAYOUT_SDC) $(SHIFT_SDC)
 	$(run_eco)
 
 # Run the ECO again on the router's database, which is remade only if an earlier stage changed.
@@ -272,7 +280,7 @@ unit:
 # Run a script of flow/ in the flow's setting on the final database.
 # Arguments: script, log name, further variables.
 flow_session = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
-	VIEWS_DIR=$(VIEWS_DIR) $(3)
+	VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(abspath $(FUNC_SDC)) $(3)
 
 # Load one corner's Liberty alone, SS or FF.
 corner_vars = CORNERS=$(if $(filter FF,$(1)),fast,slow) VIEW_CORNER=$(1)
@@ -324,22 +332,27 @@ rf-report: $(VIEWS_DIR)/carpinus_nms_SS.spef flow/rf_report.tcl
 	$(call flow_session,rf_report,rf_report_SS,$(call corner_vars,SS))
 
 # Report every endpoint's worst path, one session a mode and corner, and group
-# them into the triage table by unit and path class.
-TRIAGE_DIR = $(abspath $(BUILD))/triage
+# them into the triage table by unit and path class. TRIAGE_STAGE=3_place or 4_cts
+# triages an earlier stage of the layout, with wires estimated from its placement.
+TRIAGE_STAGE ?= 6_final
+TRIAGE_OUTPUT ?= runs/triage.rst
+TRIAGE_DIR = $(abspath $(BUILD))/triage/$(TRIAGE_STAGE)
+TRIAGE_LAYOUT = $(if $(filter 6_final,$(TRIAGE_STAGE)),$(VIEWS_DIR)/carpinus_nms_SS.spef \
+	$(VIEWS_DIR)/carpinus_nms_FF.spef,$(if $(filter 4_cts,$(TRIAGE_STAGE)),$(CTS_DEF),$(PLACED_DEF)))
 triage_session = $(call flow_session,triage_paths,triage_$(1)_$(2),$(call corner_vars,$(2)) \
-	FLOW_MODE=$(1) TRIAGE_REPORT=$(TRIAGE_DIR)/paths_$(1)_$(2).rpt)
+	FLOW_MODE=$(1) TRIAGE_STAGE=$(TRIAGE_STAGE) TRIAGE_REPORT=$(TRIAGE_DIR)/paths_$(1)_$(2).rpt)
 
 .PHONY: triage
 
-triage: $(VIEWS_DIR)/carpinus_nms_SS.spef $(VIEWS_DIR)/carpinus_nms_FF.spef flow/triage_paths.tcl \
-		scripts/timing_triage.py constraints/carpinus_nms_func.sdc constraints/carpinus_nms_shift.sdc
+triage: $(TRIAGE_LAYOUT) flow/triage_paths.tcl scripts/timing_triage.py $(CONSTRAINTS)
 	rm -rf $(TRIAGE_DIR)
 	mkdir -p $(TRIAGE_DIR)
 	$(call triage_session,func,SS)
 	$(call triage_session,func,FF)
 	$(call triage_session,shift,SS)
 	$(call triage_session,shift,FF)
-	python3 scripts/timing_triage.py --reports $(TRIAGE_DIR) --build $(BUILD) --output runs/triage.rst
+	python3 scripts/timing_triage.py --reports $(TRIAGE_DIR) --build $(BUILD) --stage $(TRIAGE_STAGE) \
+		--output $(TRIAGE_OUTPUT)
 
 # Rebuild to GDS and build the views, which the sign-off compares with the committed
 # ones, then run the whole sign-off and the project's own checks. Every step runs,

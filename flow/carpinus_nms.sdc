@@ -2,7 +2,7 @@
 
 # Leave scan_en switching, so that placement and repair see shift paths as well.
 set carpinus_scan_free 1
-source $::env(PROJECT_ROOT)/constraints/carpinus_nms_func.sdc
+source $::env(FUNC_SDC)
 
 # Scan shift runs at 5 ns, so scan_en paths get six functional periods for setup
 # and keep their hold check at the launching edge.

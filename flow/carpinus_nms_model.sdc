@@ -7,4 +7,4 @@ set carpinus_inputs_undriven 1
 # Leave scan_en switching, so that the model carries its setup and hold arcs too.
 # The arcs are the same in either mode; only the period differs.
 set carpinus_scan_free 1
-source $::env(PROJECT_ROOT)/constraints/carpinus_nms_func.sdc
+source $::env(FUNC_SDC)

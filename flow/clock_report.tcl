@@ -8,7 +8,7 @@ set clock_name core_clk
 
 # Time the built tree with the functional constraints and the corner's extracted wires.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/carpinus_nms_func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_DIR)/carpinus_nms_$corner.spef
 set clock [get_clocks $clock_name]

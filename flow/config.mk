@@ -8,6 +8,11 @@ export PLATFORM = asap7
 # design
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell cat $(PROJECT_ROOT)/rtl/files.f))
 export SDC_FILE = $(PROJECT_ROOT)/flow/carpinus_nms.sdc
+
+# Build and close the layout with the 1.6 GHz grade's functional constraints. The
+# 1.375 GHz grade's differ only in the period, so the same layout meets them.
+export FUNC_SDC ?= $(PROJECT_ROOT)/constraints/carpinus_nms_1600_func.sdc
+export SHIFT_SDC ?= $(PROJECT_ROOT)/constraints/carpinus_nms_shift.sdc
 export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS = $(MACRO_LEFS)

@@ -12,12 +12,12 @@ puts "eco: [llength [$block getInsts]] cells read from [file tail $::env(ECO_STA
 # the flow become the functional scenes, and shift gets a scene a corner.
 set ::clock_tree_built 1
 set_mode func
-read_sdc $::env(PROJECT_ROOT)/constraints/carpinus_nms_func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-read_sdc $::env(PROJECT_ROOT)/constraints/carpinus_nms_shift.sdc
+read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set scenes {slow func SS fast func FF shift_slow shift SS shift_fast shift FF}
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -80,7 +80,7 @@ item unrouted_nets $unrouted
 # matches nothing is a warning in the log between the two markers.
 set ::clock_tree_built 1
 puts "flow checks: begin constraints $mode"
-read_sdc $::env(PROJECT_ROOT)/constraints/carpinus_nms_$mode.sdc
+read_sdc $::env([string toupper $mode]_SDC)
 puts "flow checks: end constraints $mode"
 set_propagated_clock [all_clocks]
 

@@ -9,7 +9,7 @@ set mode $::env(FLOW_MODE)
 # reference pin from the built tree, and write them out resolved. The written file
 # needs no helper script from the sign-off.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/carpinus_nms_$mode.sdc
+read_sdc $::env([string toupper $mode]_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_DIR)/carpinus_nms_$::env(VIEW_CORNER).spef
 set sdc $::env(VIEWS_DIR)/carpinus_nms_$mode.sdc

@@ -7,7 +7,7 @@ set corner $::env(VIEW_CORNER)
 
 # Time the built tree with the functional constraints and the corner's extracted wires.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/carpinus_nms_func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_DIR)/carpinus_nms_$corner.spef
 

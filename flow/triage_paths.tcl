@@ -2,24 +2,43 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set odb $::env(RESULTS_DIR)/6_final.odb
+set stage $::env(TRIAGE_STAGE)
+set odb $::env(RESULTS_DIR)/$stage.odb
 read_db $odb
 set mode $::env(FLOW_MODE)
 set corner $::env(VIEW_CORNER)
 
-# Time the built tree with the mode's constraints and this corner's extracted wires.
-# Only this corner's Liberty is loaded, because with both the latencies mix.
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/carpinus_nms_$mode.sdc
-set_propagated_clock [all_clocks]
-set spef $::env(VIEWS_DIR)/carpinus_nms_$corner.spef
-read_spef $spef
+# Time the layout with the mode's constraints and this corner's Liberty alone,
+# because with both loaded the latencies mix. The final layout has its built tree
+# and extracted wires. Before routing, the wires are estimated from the placement,
+# and before the tree the clock is ideal.
+if {$stage ne "3_place"} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env([string toupper $mode]_SDC)
+if {$stage eq "6_final"} {
+    set_propagated_clock [all_clocks]
+    set spef $::env(VIEWS_DIR)/carpinus_nms_$corner.spef
+    read_spef $spef
+} else {
+    if {$stage ne "3_place"} {
+        set_propagated_clock [all_clocks]
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {$stage ne "3_place"} {
+        # clock wires on M5, as the clock tree stage estimates them
+        set_wire_rc -clock -layer M5
+    }
+    estimate_parasitics -placement
+    set spef "estimated from the placement"
+}
 set period [get_property [get_clocks core_clk] period]
 
 set report [open $::env(TRIAGE_REPORT) w]
 puts $report "triage paths: mode $mode corner $corner period [format %.2f $period]"
 puts $report "layout: $odb"
 puts $report "parasitics: $spef"
+puts $report "constraints: $::env([string toupper $mode]_SDC)"
 puts "triage paths: $mode $corner, period [format %.2f $period] ps"
 
 # clock pin of each register and SRAM, by instance
@@ -61,7 +80,12 @@ proc write_endpoints {report check delay} {
                     puts "triage paths: FAIL, $check path from $start starts on no register"
                     exit 1
                 }
-                set launch [get_property [dict get $clock_pins $instance] $clock_arrival]
+                # An ideal clock reaches every register at the edge itself.
+                if {$::stage eq "3_place"} {
+                    set launch 0.0
+                } else {
+                    set launch [get_property [dict get $clock_pins $instance] $clock_arrival]
+                }
                 set cell [expr {$arrival - $launch}]
             } elseif {!$first} {
                 set step [expr {$arrival - $previous_arrival}]
