@@ -1,15 +1,11 @@
-include = "signoff/carpinus_nms.limits.toml"
+include = ["signoff/carpinus_nms.limits.toml", "signoff/carpinus_nms_layout.toml"]
 design = "design.json"
 patience = 3
 
 [vars]
 build = "build"
 
-[files]
-synth = "$build/synth/carpinus_nms.v"
-def = "$build/flow/results/asap7/carpinus_nms/base/6_final.def"
-gds = "$build/flow/results/asap7/carpinus_nms/base/6_final.gds"
-
+# modes at 1.375 GHz
 [[mode]]
 name = "func"
 sdc = ["constraints/carpinus_nms_func.sdc"]
@@ -17,37 +13,6 @@ sdc = ["constraints/carpinus_nms_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/carpinus_nms_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.sv"]
-
-# scan chains
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
-
-# reset synchronizer
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "core_rst_n is asynchronous at the port and reaches only the D pin of the first flop of the two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "the synchronizer flops stay off the chains, so shift has no reset bypass"
-
-# power from the sustained workload
-[power]
-workload = "case=workload"
 
 # views, committed as make views builds them
 [[rebuilt]]
