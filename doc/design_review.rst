@@ -244,3 +244,82 @@ budgets. The runs named below are in ``runs/runs.rst``.
        zero overflow and no hot spot worse than 1.x's.
      - Trials T1 to T6, with their congestion reports and maps, in
        ``runs/outline_2.0.rst``.
+
+Release 3.0
+-----------
+
+The plan of release 3.0, a 1.6 GHz grade of 2.0 signed off at 625 ps and at
+727 ps on one layout, was reviewed in one round by one reviewer who read the
+requirements, the whole plan with its section on release 3.0, the locked
+limits and constraints, and the 2.0 records, and looked for faults against
+the budgets and at mode changes. The specification's section 1.6 GHz grade
+holds the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR16
+     - The plan weighed added cycles against the testbench's 23,354. The
+       worst case is 29,820 at six lanes and 30,844 at five, and each cycle
+       between issue and keep costs 1,024 a frame. A radix-2 divider (+4), a
+       split overlap stage (+1) and a split ranking (+1) give 35,964 at six
+       lanes, and exceed 36,000 at five.
+     - serious
+     - The budget is the specification's worst case. The grade adds no
+       cycle at all, because the status word's cycle field is part of the
+       function and the testbench's cases hold the model's count of every
+       frame. Paths close inside their stages.
+     - The locked testbench's 12 runs, which compare every status word with
+       its cycle field, and ``workload``'s frame bound.
+   * - DR17
+     - With the port budgets kept in ps, the status register to
+       ``obj_out_status`` (+63 ps at 727 ps) becomes -39 ps, and
+       ``box_in_valid`` to the ingest ready register (+80 ps) becomes
+       -22 ps. Neither path can be pipelined.
+     - serious
+     - Every output is a register at its pin (``box_in_ready`` and
+       ``obj_out_valid`` take the reset one edge early from the
+       synchronizer), every input meets a gate or two before its first
+       register, and the port registers' clock is held within the
+       port-register skew limit. A skid buffer is not used, because it
+       would take a word where the interface holds ready low.
+     - Sign-off timing of the port groups at 625 ps in ``func``, the
+       port-register skew report (``make clock-report``), and the
+       testbench's reset runs for the port behaviour.
+   * - DR18
+     - The plan moved the bus stages into strips inside the macro rows, as
+       run L1 tried, which cost the register file's read 3 to 15 ps, while
+       the bus outputs lose only about 3 ps at 625 ps.
+     - minor
+     - The stages stay where the placer puts them, the outputs close with
+       buffering, and the first stage's clock is planned early against the
+       bus-input hold buffers.
+     - The bus output rows of the 625 ps triage, and the hold-buffer count
+       on the bus inputs (``scripts/bus_hold_buffers.py``) before and after.
+   * - DR19
+     - The select is already one-hot in 2.0, so the plan's first remedy for
+       the register file gains nothing. The next-cycle visibility path
+       (``entry_band`` to ``byte_total``, 13 deep, +24 ps at 727 ps) becomes
+       about -78 ps, worse than the read (-63 ps), and the plan did not size
+       it.
+     - serious
+     - The specification sizes both paths of requirement 6 and closes them
+       by placement, sizing and Vt, with no split of the ranking.
+     - The register file's read report (``make rf-report``) and the placed
+       triage's register-file classes at 625 ps, with the testbench runs at
+       the frame bound.
+   * - DR20
+     - 2.0's worst paths carry 630 to 662 ps of cell, wire and slack at
+       727 ps, so at 625 ps they have 528 to 560 ps, not the 565 ps that
+       the plan gave. A unit re-timed to 565 ps misses by up to 37 ps.
+     - serious
+     - The specification sets 550 ps for a unit's own paths and 530 ps for
+       paths between units, from the 2.0 triage less 102 ps.
+     - The placed 625 ps triage of run H0 (``runs/triage_3.0_place.rst``)
+       against those figures, and the placed triage of each re-timed unit.

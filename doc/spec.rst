@@ -3,8 +3,8 @@ Carpinus-NMS specification
 
 Carpinus-NMS is the object non-maximum-suppression and track-merge engine of
 an eight-camera ADAS vision SoC. It is one flat ASAP7 macro, ``carpinus_nms``,
-clocked by ``core_clk`` at 1.375 GHz (727 ps), with about 85,000 standard
-cells and 18 SRAMs. It takes scored boxes from the detector's decode heads on
+clocked by ``core_clk`` at 1.375 GHz (727 ps) or, in its 1.6 GHz grade, at
+625 ps, with about 85,000 standard cells and 18 SRAMs. It takes scored boxes from the detector's decode heads on
 the west edge, suppresses overlapping boxes of the same class, matches the
 survivors to the camera's tracks, and sends the updated tracks and a status
 word out on the east edge. The vision fabric's 544-bit feature bus passes
@@ -472,7 +472,8 @@ Clocking and reset
 
 ``core_clk`` is the only clock. Setup is timed at SS (0.63 V, 100 C) and hold
 at SS and FF, with 5% OCV and an uncertainty of 25 ps for setup and 8 ps for
-hold, in both modes, ``func`` (727 ps) and ``shift`` (scan shift, 5 ns). The
+hold, in both modes, ``func`` (727 ps, or 625 ps in the 1.6 GHz grade) and
+``shift`` (scan shift, 5 ns). The
 constraints are in ps and fF. The port budgets are given in *Carpinus-NMS
 integration notes*, section Port budgets.
 
@@ -699,6 +700,140 @@ by 0.5 to 2.8% and cut the register file's worst read slack by 3 to 15 ps.
 The two strips would take 8 um of a centre band that 2.0 makes 10.8 um
 shorter. The stages are therefore not fenced, and run L1 of the runs table
 gives the figures.
+
+1.6 GHz grade
+-------------
+
+Release 3.0 adds a grade for SoCs whose vision fabric runs at 6,400 MT/s,
+with ``core_clk`` at 1.6 GHz (625 ps), a quarter of that rate. The same
+macro must still serve SoCs that keep the 5,500 MT/s fabric, so one layout
+is signed off twice, at 625 ps (sign-off level ``carpinus_nms_1600``) and at
+727 ps (``carpinus_nms``). The layout is built and closed with the 625 ps
+constraints. The ports, the function, the modes, the uncertainty, the OCV,
+the scan chains, the layers, the IR-drop limit and the frame bound are those
+of 1.375 GHz. The port budgets stay in ps (box input 290, object output 365,
+bus 330 each way), because they are the neighbours' circuits and wires,
+which do not speed up with the clock.
+
+Timing budget
+~~~~~~~~~~~~~
+
+In the 2.0 layout at 727 ps (run N2, ``runs/triage.rst``) the worst path of
+each unit carries 630 to 673 ps of cell delay, wire and slack, the rest of
+the period going to the uncertainty, the endpoint's setup time and the
+clock. At 625 ps the same overhead leaves 102 ps less:
+
+=================================  =============  ===============================
+Paths                              Target (ps)    2.0 at 727 ps (cell, wire, slack)
+=================================  =============  ===============================
+within a unit                      550            630 to 661 (sorter, ingest,
+                                                  control, lanes, assignment)
+between units                      530            651 to 673 (register file to
+                                                  cost build and track update)
+=================================  =============  ===============================
+
+A path between units carries 25 to 55 ps of wire where a unit's own paths
+carry under 10, hence the lower target. The targets hold at placement, with
+an ideal clock and wires estimated from the placement, where the tree's
+skew and its derate are still missing. The RTL is changed where a placed
+625 ps report shows a path more than 5% of the period (31 ps) past them.
+
+Frame cycles
+~~~~~~~~~~~~
+
+The grade adds no cycle. The status word's cycle field is part of the
+function (*Carpinus-NMS interface*, section Object output), and the
+testbench's cases hold the model's count of every frame, so a cycle added
+anywhere between the frame start and the status word would change the
+function that release 2.0 delivers. Every re-timed path is therefore closed
+inside its stage, by faster logic, by moving logic between the stages of one
+unit where the cycle counts stay as they are, or by placement and sizing.
+The worst case of section Frame budget stands: 29,820 cycles at six lanes
+and 30,844 at five, against 36,000. Each cycle between a candidate's issue
+and its keep would cost 1,024 cycles a frame, and the margin would allow at
+most five of them at five lanes and six at six.
+
+At 625 ps the worst case of 29,820 cycles takes 18.6 us and the bound of
+36,000 cycles 22.5 us, against 21.7 us and 26.2 us at 727 ps, within the
+75 us of the perception budget in either grade.
+
+Register file
+~~~~~~~~~~~~~
+
+Both paths of requirement 6 stay one cycle long at 625 ps. The read runs
+from the registered one-hot select of a read port (``lane_select_q``)
+through the 32-to-1 AND-OR selection into the lane's operand register, and
+the next-cycle visibility from an entry written at one edge (its band and
+class) through the next candidate's match vector into the ranking register
+(``byte_total_q`` of ``nms_control``). The select is already decoded, so
+neither has logic to remove. Both close by placement, sizing and Vt: the
+placer keeps the file's cells where the lanes converge, the match-vector
+logic lands beside the entries, and repair takes SLVT cells on these paths
+within the 25% limit. Moving the operand registers to the file's edge would
+move the wire into the lanes' second stage, and splitting the ranking would
+cost 1,024 cycles a frame, so neither is done.
+
+Ports
+~~~~~
+
+Every output is driven by a register, with no gate between the register
+and the pin, and every input meets at most a gate or two before its first
+register. ``box_in_ready`` and ``obj_out_valid``, which the internal reset
+forced low through a gate in 2.0, are registers of their own that take the
+reset one edge early from the synchronizer's first stage, so the pins show
+the same values in every cycle. ``box_in_valid`` reaches the ready register
+and the word registers through one level of logic, the rest of the ready
+condition being registered beforehand. A skid buffer, with ready taken from
+its occupancy, is not used: it would take a word in the cycle after a frame
+end, where the interface holds ``box_in_ready`` low, and the frame's cycles
+counted at the port would change. The port registers' clock pins are held
+within the port-register skew limit, 5% of the period (31.25 ps at 625 ps).
+
+Feature bus stages
+~~~~~~~~~~~~~~~~~~
+
+The stages stay where the placer puts them, as in 2.0 (section Feature bus
+stages above), and the bus outputs close with buffering. The first stage's
+clock is planned. Its flops sample inputs whose budget counts from the mean
+clock arrival, with a minimum input delay of 0, so a first stage clocked
+later than the mean needs hold buffers on every bus input (1,193 of them in
+the 2.0 layout, besides the 544 port buffers, by ``scripts/bus_hold_buffers.py``
+on run N2). Clocking the first stage early by the input's hold need, from a
+branch of the tree nearer the root, removes them. The bus inputs' setup
+slack (+93 ps at placement in run H0) pays for it.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of 2.0 has an insertion delay of 281 to 306 ps at SS in run H0, and
+its skew is bounded at 30 ps. The 5% derate acts on the part of the tree
+that launch and capture do not share, so a shorter tree gives back a few ps
+on every path. The tree keeps its root at the clock pin on the west edge,
+LVT buffers of x4 to x16, and one gate level (the ICGs of the register file,
+the units and the SRAM read registers).
+
+Power
+~~~~~
+
+The power goals are 152.9 mW at 1.6 GHz and 131.4 mW at 1.375 GHz, both on
+the sustained workload at TT: 2.0's bound and the same energy a cycle. Of
+2.0's 131.3 mW, 106 mW were the SRAMs, because the kit's SRAM models charge
+their clock pin's energy (1.345 pJ at each edge of the 256 x 64 macro)
+whether or not the macro is enabled. Each macro's clock is therefore gated
+by its own ICG in the cycles in which it is not accessed. The saving rests
+on that behaviour of the models, and a real macro's idle clock costs less
+than the model says, so on silicon the saving is smaller. Every figure of
+power is an estimate on typical-only SRAM views.
+
+Outline
+~~~~~~~
+
+The grade keeps the 2.0 outline and pins (257.04 x 172.80 um die, 252.72 x
+168.48 um core), so both grades share one footprint. The 625 ps netlist is
+larger than 2.0's, and the placed layout is trial-routed before the outline
+is kept: global routing must end with no overflow and no area tighter than
+105%. If the outline cannot hold the netlist, the next core on the 2.16 um
+step is tried, within 45,150 um2 of die.
 
 Vt plan
 -------

@@ -113,3 +113,17 @@ C11   e633c50, clean clone     6       route      +12.7     0          +30.2 / +
 N0, W5 and W6 are timed by the sign-off. T1 to T5 give the flow's slack
 after the clock tree on placement parasitics, with a hold margin of 10 ps,
 and T6 to T11, N1 and N2 the flow's checks on the routed layout.
+
+Runs of release 3.0, timed at 625 ps:
+
+====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
+Run   RTL and flow             Lanes   Stage      WNS       TNS        Hold SS / FF     Overflow  DRC  Area (util)     Record
+====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
+H0    bde7a43, the 2.0 RTL     6       place      -67.4     -1,879.7   +7.4 / -11.2     n/a       n/a  30,720 (72.1%)  grade_1600.rst
+H0    same, after the tree     6       cts        +6.9      0          +25.0 / +8.6     n/a       n/a  not recorded    grade_1600.rst
+H0    same, routed             6       final      +10.7     0          +29.4 / +10.3    2         0    31,699 (74.4%)  grade_1600.rst
+====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
+
+H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
+``triage_3.0_cts.rst``), with placement parasitics, and its routed row the
+timing ECO's report on the extracted layout.

@@ -1,0 +1,78 @@
+The 1.6 GHz grade
+=================
+
+Release 3.0 closes the 2.0 engine at 625 ps on one layout that is signed off
+at 625 ps and at 727 ps. This record keeps the runs that decided it. The
+runs table (``runs.rst``) lists them with the others.
+
+H0: release 2.0 at 625 ps, the "before"
+---------------------------------------
+
+H0 is the RTL of release 2.0, unchanged, synthesized at 625 ps and built in
+the 2.0 floorplan with the 625 ps constraints through routing, the timing
+ECO and the GDS (``make final`` at 8 threads, from the working tree that
+was committed as bde7a43, which the triage files name as 2639f9f-dirty). Synthesis gave
+92,720 cells against 91,097 at 727 ps, with 11.1% SLVT.
+
+Placement. At placement, with an ideal clock and wires estimated from the
+placement (``triage_3.0_place.rst``), setup at SS fails by 67.4 ps on 102
+endpoints. The assignment holds 71 of them and the whole worst path::
+
+    u_assign   71 failing   TNS -1664.1   worst -67.4
+    u_assign.slack_delta[3] -> u_assign.minv[18][13]   depth 15   616.1 / 28.0 ps (cell / wire)
+
+The other units stay within 5% of the period (31 ps): the dividers of lanes
+2 and 3 (-15.3 ps, 26 endpoints), two sorters (-17.3 and -8.5 ps), the merge
+(-14.7 ps) and one lane datapath endpoint (-3.1 ps). Every other unit
+passes, the two paths of requirement 6 included:
+
+=============================  ==============  ==============================================
+Path                           Placed slack    Worst path
+=============================  ==============  ==============================================
+register-file read             +14.8 ps        ``surv_select_q`` to cost build's operand
+register-file write-to-read    +42.3 ps        ``entry_word`` to lane 2's operand register
+candidate loop control         +4.8 ps         ``cand_word`` to ``byte_total_q``
+box input                      +43.5 ps        ``box_in_valid`` to ``u_ingest.ready_q``
+object output                  +32.4 ps        ``u_reset_sync.u_second`` to ``obj_out_valid``
+bus input / output             +93.0 / +46.4   pin to stage 1 / stage 2 to pin
+=============================  ==============  ==============================================
+
+The assignment is the one unit that the RTL must change at this stage.
+
+Clock tree. The tree reached the registers in 280.9 to 305.7 ps at SS, with
+24.7 ps of skew (the tree builder's figures). Before repair,
+setup at SS failed by 142.9 ps on 1,971 endpoints, because the tree's skew
+and derate act on top of the placed figures. The repair after the tree
+resized 51,824 cells (42,746 of them to another Vt), added 2,253 buffers,
+removed 1,676 and met setup at +10.1 ps with 2,161 hold buffers
+(``triage_3.0_cts.rst``: worst +6.9 ps in lane 1, 1,659 endpoints within
+31 ps).
+
+Routing and ECO. Global routing ended with 2 overflowing gcell edges on M6,
+its tightest area at 103% of capacity. Detailed routing left no violation,
+and the timing ECO added 4 cells::
+
+    eco: after, func SS setup 10.7 ps (tns 0.0), hold 29.4 ps (tns 0.0)
+    eco: after, func FF setup 108.4 ps (tns 0.0), hold 10.3 ps (tns 0.0)
+
+Power and IR drop. The sign-off's power and drop checks at 625 ps (``signoff
+run signoff/carpinus_nms_1600.toml --only power,ir``) gave 148.93 mW at TT
+on the sustained workload, against the goal of 152.9 mW, and a static drop
+of 2.765% (19.4 mV) against 3%. The SRAMs take 116.8 mW of it: 79.8 mW from
+their Liberty clock-pin energy, charged at every edge whether a macro is
+enabled or not, and 37 mW from the specification's estimates of 2.0 and
+3.0 mW a macro. The clock tree takes 18.1 mW.
+
+Other figures. The final netlist has 107,867 standard cells, 15.25% of them
+SLVT, and 95.08% of its flops are gated. The routed wire is 872,021 um. The
+bus inputs carry 1,216 buffers besides their 488 port buffers
+(``scripts/bus_hold_buffers.py`` on the routed netlist), against 1,193
+besides 542 in 2.0's run N2.
+
+What H0 shows. The 2.0 RTL already routes at 625 ps with positive setup and
+hold, but only because repair resizes most of the design after the tree and
+adds 1.7 times 2.0's SLVT share. The assignment misses its placed target by
+67 ps, global routing overflows, and the power goal at 1.6 GHz and the drop
+limit leave 4 mW and 0.24 points. The RTL changes of 3.0 are therefore the
+assignment's re-timing, the port registers and the SRAM clock gates, and
+the layout's are the overflow and the first bus stage's clock.
