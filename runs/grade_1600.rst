@@ -61,7 +61,26 @@ on the sustained workload, against the goal of 152.9 mW, and a static drop
 of 2.765% (19.4 mV) against 3%. The SRAMs take 116.8 mW of it: 79.8 mW from
 their Liberty clock-pin energy, charged at every edge whether a macro is
 enabled or not, and 37 mW from the specification's estimates of 2.0 and
-3.0 mW a macro. The clock tree takes 18.1 mW.
+3.0 mW a macro. The clock tree takes 18.1 mW. The same layout at
+727 ps (``signoff run signoff/carpinus_nms.toml --only power``) draws
+133.59 mW, over the 1.375 GHz goal of 131.4 mW that 2.0 met with 131.29 mW.
+
+Clock and register file on the routed layout (``make clock-report
+rf-report``, at 625 ps with the extracted wires):
+
+=================================  ===================  ===================
+Figure                             SS                   FF
+=================================  ===================  ===================
+insertion delay, mean              269.8 ps             165.4 ps
+insertion delay, least to most     257.8 to 288.4 ps    154.4 to 174.7 ps
+skew over all registers            30.6 ps              20.3 ps
+SRAM clock pins from the mean      -26.8 to -16.5 ps    -20.8 to -11.5 ps
+port-register skew (limit 31.2)    12.5 ps              5.6 ps
+=================================  ===================  ===================
+
+The register file's 4,174 cells lie in a box of 78.08 x 66.96 um, and its
+worst read, select register to operand register, has +47.7 ps at SS (lane
+1), and from an entry register +51.4 ps.
 
 Other figures. The final netlist has 107,867 standard cells, 15.25% of them
 SLVT, and 95.08% of its flops are gated. The routed wire is 872,021 um. The
@@ -72,7 +91,8 @@ besides 542 in 2.0's run N2.
 What H0 shows. The 2.0 RTL already routes at 625 ps with positive setup and
 hold, but only because repair resizes most of the design after the tree and
 adds 1.7 times 2.0's SLVT share. The assignment misses its placed target by
-67 ps, global routing overflows, and the power goal at 1.6 GHz and the drop
-limit leave 4 mW and 0.24 points. The RTL changes of 3.0 are therefore the
+67 ps, global routing overflows, the layout misses the 1.375 GHz power
+goal by 2.2 mW, and the 1.6 GHz goal and the drop limit leave only 4 mW and
+0.24 points. The RTL changes of 3.0 are therefore the
 assignment's re-timing, the port registers and the SRAM clock gates, and
 the layout's are the overflow and the first bus stage's clock.
