@@ -80,7 +80,10 @@ port-register skew (limit 31.2)    12.5 ps              5.6 ps
 
 The register file's 4,174 cells lie in a box of 78.08 x 66.96 um, and its
 worst read, select register to operand register, has +47.7 ps at SS (lane
-1), and from an entry register +51.4 ps.
+1), and from an entry register +51.4 ps. The next-cycle visibility path,
+from an entry's valid bit through the match vector to the ranking register
+(``u_kept_rf.entry_valid[2]`` to ``u_control.byte_total_q[0][1]``), has
++22.5 ps at SS (``make triage`` on the final layout, not committed).
 
 Other figures. The final netlist has 107,867 standard cells, 15.25% of them
 SLVT, and 95.08% of its flops are gated. The routed wire is 872,021 um. The
