@@ -283,15 +283,19 @@ holds the result.
        ``box_in_valid`` to the ingest ready register (+80 ps) becomes
        -22 ps. Neither path can be pipelined.
      - serious
-     - Every output is a register at its pin (``box_in_ready`` and
-       ``obj_out_valid`` take the reset one edge early from the
-       synchronizer), every input meets a gate or two before its first
+     - Every output is a register, except ``box_in_ready`` and
+       ``obj_out_valid``, which keep the one gate by which the reset closes
+       them: a register of their own would need the synchronizer's first
+       stage, which must feed the second stage alone (run H1 failed the
+       crossing check). Inputs meet little logic before their first
        register, and the port registers' clock is held within the
        port-register skew limit. A skid buffer is not used, because it
-       would take a word where the interface holds ready low.
+       would take a word where the interface holds ready low. Both paths
+       close by placement and sizing.
      - Sign-off timing of the port groups at 625 ps in ``func``, the
-       port-register skew report (``make clock-report``), and the
-       testbench's reset runs for the port behaviour.
+       port-register skew report (``make clock-report``), the sign-off's
+       crossing check, and the testbench's reset runs for the port
+       behaviour.
    * - DR18
      - The plan moved the bus stages into strips inside the macro rows, as
        run L1 tried, which cost the register file's read 3 to 15 ps, while

@@ -776,18 +776,28 @@ cost 1,024 cycles a frame, so neither is done.
 Ports
 ~~~~~
 
-Every output is driven by a register, with no gate between the register
-and the pin, and every input meets at most a gate or two before its first
-register. ``box_in_ready`` and ``obj_out_valid``, which the internal reset
-forced low through a gate in 2.0, are registers of their own that take the
-reset one edge early from the synchronizer's first stage, so the pins show
-the same values in every cycle. ``box_in_valid`` reaches the ready register
-and the word registers through one level of logic, the rest of the ready
-condition being registered beforehand. A skid buffer, with ready taken from
-its occupancy, is not used: it would take a word in the cycle after a frame
-end, where the interface holds ``box_in_ready`` low, and the frame's cycles
-counted at the port would change. The port registers' clock pins are held
-within the port-register skew limit, 5% of the period (31.25 ps at 625 ps).
+Every output is driven by a register with no gate before the pin, except
+the two handshake outputs that the reset closes. ``box_in_ready`` is
+``ready_q & ~reset`` and ``obj_out_valid`` is ``word_valid & ~reset``, one
+gate after two registers, as in 2.0. A register of their own would have to
+take the reset one edge early, from the synchronizer's first stage, and
+that stage must feed the second stage alone: a second flop sampling it can
+resolve a change of ``core_rst_n`` in its setup window differently from the
+second stage, and leave a port open for an edge after the engine has
+entered reset (run H1 in ``runs/grade_1600.rst``, where the sign-off's
+crossing check failed it). A third synchronizer stage would close the ports
+one edge late, against the interface's reset rule. The gate costs these two
+paths their slack at 625 ps in run H0 (+22.8 ps for ``obj_out_valid``), and
+they close with placement and sizing.
+
+Inputs meet little logic before their first register: the data bits go
+straight to the word registers, and ``box_in_valid`` reaches the ready
+register and the word-valid register through the few gates of the
+handshake. A skid buffer, with ready taken from its occupancy, is not used:
+it would take a word in the cycle after a frame end, where the interface
+holds ``box_in_ready`` low, and the frame's cycles counted at the port
+would change. The port registers' clock pins are held within the
+port-register skew limit, 5% of the period (31.25 ps at 625 ps).
 
 Feature bus stages
 ~~~~~~~~~~~~~~~~~~

@@ -99,3 +99,47 @@ goal by 2.2 mW, and the 1.6 GHz goal and the drop limit leave only 4 mW and
 0.24 points. The RTL changes of 3.0 are therefore the
 assignment's re-timing, the port registers and the SRAM clock gates, and
 the layout's are the overflow and the first bus stage's clock.
+
+H1: registers at the two reset-gated ports
+------------------------------------------
+
+H1 gave ``box_in_ready`` and ``obj_out_valid`` registers of their own at the
+top level (``box_in_ready_q``, ``obj_out_valid_q``), each loaded with the
+next cycle's value and the reset of the next edge taken from the
+synchronizer's first stage, so that the pins showed the same values as
+before in every cycle. The unit testbenches, the locked testbench (12 of
+12, 23,354 frame cycles), the four-state reset test, the mutants (29 of 30
+and 20 of 20) and coverage (99.85% of lines, 99.50% of branches) passed. A
+version that closed the registers on the current reset instead failed 4 of
+the 12 runs, so the testbench sees the ports' reset timing.
+
+The port classes moved as follows (setup at SS, 625 ps):
+
+===========================  ==============  ==============
+Class                        Placed          After the tree
+===========================  ==============  ==============
+``box_in_`` ports, H0 / H1   +43.5 / +132.2  +29.4 / +68.0
+``obj_out_`` ports, H0 / H1  +32.4 / +19.8   +9.4 / +18.5
+===========================  ==============  ==============
+
+Three placements of equivalent RTL spread the box input from +60.9 to
++132.2 ps and the object output from +11.3 to +19.8 ps, so part of the gain
+is placement noise. The sign-off's crossing check failed the change in both
+modes::
+
+    stage 1 of 2 (u_reset_sync.u_first) must feed one flip-flop of its own
+    clock and nothing else, and feeds box_in_ready_q, obj_out_valid_q,
+    u_reset_sync.u_second
+
+The check is right. A change of ``core_rst_n`` in the first stage's setup
+window can resolve one way in a port register and the other way in the
+second stage, and leave ``box_in_ready`` high for an edge after the engine
+has entered reset. A copy of the second stage breaks the same rule, and a
+third stage closes the ports an edge late, which the testbench fails. The
+change was therefore dropped, and the two ports keep their gate.
+
+Placement of the port registers. In H0 and H1 the flow puts ingest and
+egress well inside the die: the object output's registers lie 91 to 124 um
+from their pins on the east edge, with their output buffers beside them,
+and the box input's word registers a median of 105 um from the west pins.
+The wire from pin to register costs every port path about 35 to 45 ps.

@@ -122,6 +122,9 @@ Run   RTL and flow             Lanes   Stage      WNS       TNS        Hold SS /
 H0    bde7a43, the 2.0 RTL     6       place      -67.4     -1,879.7   +7.4 / -11.2     n/a       n/a  30,720 (72.1%)  grade_1600.rst
 H0    same, after the tree     6       cts        +6.9      0          +25.0 / +8.6     n/a       n/a  not recorded    grade_1600.rst
 H0    same, routed             6       final      +10.7     0          +29.4 / +10.3    2         0    31,699 (74.4%)  grade_1600.rst
+H1    H0 with port registers   6       cts        +7.7      0          not recorded     n/a       n/a  not recorded    grade_1600.rst
+      at the reset-gated
+      ports, dropped
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
 H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
