@@ -23,6 +23,8 @@ module nms_assign (
   localparam int POTENTIAL_BITS = 13;
   localparam int SLACK_BITS = 14;
   localparam logic [SLACK_BITS-1:0] INFINITE = '1;
+  localparam int DELTA_COPIES = 4;
+  localparam int COPY_SPAN = TRACKS / DELTA_COPIES;
 
   typedef logic [POTENTIAL_BITS-1:0] potential_t;
   typedef logic [SLACK_BITS-1:0] slack_t;
@@ -125,9 +127,9 @@ module nms_assign (
   logic [4:0]   next_column;
   logic [4:0]   next_row;
   logic         path_end;
-  potential_t   row_delta;
-  potential_t   column_delta;
-  potential_t   slack_delta;
+  potential_t   row_delta [DELTA_COPIES];
+  potential_t   column_delta [DELTA_COPIES];
+  potential_t   slack_delta [DELTA_COPIES];
   logic [4:0]   augment_column;
 
   // Slack pipeline
@@ -317,7 +319,7 @@ module nms_assign (
       .WIDTH(POTENTIAL_BITS)
     ) u_row_raise (
       .a         (u[j]),
-      .b         (row_delta),
+      .b         (row_delta[j / COPY_SPAN]),
       .carry_in  (1'b0),
       .sum       (raised_u[j]),
       .carry_out ()
@@ -327,7 +329,7 @@ module nms_assign (
       .WIDTH(POTENTIAL_BITS)
     ) u_column_raise (
       .a         (nv[j]),
-      .b         (column_delta),
+      .b         (column_delta[j / COPY_SPAN]),
       .carry_in  (1'b0),
       .sum       (raised_nv[j]),
       .carry_out ()
@@ -337,7 +339,7 @@ module nms_assign (
       .WIDTH(SLACK_BITS)
     ) u_slack_lower (
       .a         (minv[j]),
-      .b         (~slack_t'(slack_delta)),
+      .b         (~slack_t'(slack_delta[j / COPY_SPAN])),
       .carry_in  (1'b1),
       .sum       (lowered_minv[j]),
       .carry_out ()
@@ -461,14 +463,16 @@ module nms_assign (
 
   assign tree_last = tree_second[0].slack <= tree_second[1].slack ? tree_second[0] : tree_second[1];
 
-  // Hold the delta three times, one copy for each of u, nv and minv, to
-  // split the fanout of 96 adders. The least slack never exceeds the least
-  // total, so it fits a potential.
+  // Hold the delta in twelve copies, one for each of u, nv and minv in every
+  // group of eight rows or columns, to split the fanout of 96 adders. The
+  // least slack never exceeds the least total, so it fits a potential.
   always_ff @(posedge clk)
     if (state == STEP && phase == 3'd5) begin
-      row_delta <= potential_t'(tree_last.slack);
-      column_delta <= potential_t'(tree_last.slack);
-      slack_delta <= potential_t'(tree_last.slack);
+      for (int g = 0; g < DELTA_COPIES; g++) begin
+        row_delta[g] <= potential_t'(tree_last.slack);
+        column_delta[g] <= potential_t'(tree_last.slack);
+        slack_delta[g] <= potential_t'(tree_last.slack);
+      end
       next_column <= tree_last.column;
       next_row <= tree_last.owner;
       path_end <= ~tree_last.owned;
