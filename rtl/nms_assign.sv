@@ -61,6 +61,49 @@ module nms_assign (
     return need == give;
   endfunction
 
+  // Find the carry out of a + b in a tree of spans. Synthesis builds a
+  // magnitude compare as a ripple chain, so the compares below are written
+  // as this carry instead.
+  function automatic logic carry_out(slack_t a, slack_t b);
+    slack_t carry;
+    slack_t pass;
+    carry = a & b;
+    pass = a | b;
+    for (int span = 1; span < SLACK_BITS; span = 2 * span)
+      for (int k = 0; k + span < SLACK_BITS; k = k + 2 * span) begin
+        carry[k] = carry[k+span] | (pass[k+span] & carry[k]);
+        pass[k] = pass[k+span] & pass[k];
+      end
+    return carry[0];
+  endfunction
+
+  // Test a <= b
+  function automatic logic no_greater(slack_t a, slack_t b);
+    return ~carry_out(a, ~b);
+  endfunction
+
+  // Test c + d < m for a cost c, a difference d = nv - u and a slack m
+  // without waiting on the sum. The test holds exactly when m + ~c + ~d + 1
+  // = m - (c + d) - 1 is not negative in 15 bits, which hold it because
+  // c + d lies in 0 to 8415, and that sign takes one carry-save row and one
+  // carry.
+  function automatic logic below(logic [7:0] cost, slack_t difference, slack_t slack);
+    logic [SLACK_BITS:0] first;
+    logic [SLACK_BITS:0] second;
+    logic [SLACK_BITS:0] third;
+    logic [SLACK_BITS:0] half_sum;
+    logic [SLACK_BITS:0] carry_row;
+    first = {1'b0, slack};
+    second = ~(SLACK_BITS+1)'(cost);
+    third = ~{difference[SLACK_BITS-1], difference};
+    half_sum = first ^ second ^ third;
+    carry_row = {(first[SLACK_BITS-1:0] & second[SLACK_BITS-1:0])
+               | (first[SLACK_BITS-1:0] & third[SLACK_BITS-1:0])
+               | (second[SLACK_BITS-1:0] & third[SLACK_BITS-1:0]), 1'b1};
+    return ~(half_sum[SLACK_BITS] ^ carry_row[SLACK_BITS]
+             ^ carry_out(half_sum[SLACK_BITS-1:0], carry_row[SLACK_BITS-1:0]));
+  endfunction
+
   // Keep the lowest set bit
   function automatic logic [TRACKS-1:0] lowest_one(logic [TRACKS-1:0] bits);
     return bits & (~bits + 1'b1);
@@ -78,12 +121,12 @@ module nms_assign (
     logic win1;
     logic win2;
     logic win3;
-    le01 = a0.slack <= a1.slack;
-    le02 = a0.slack <= a2.slack;
-    le03 = a0.slack <= a3.slack;
-    le12 = a1.slack <= a2.slack;
-    le13 = a1.slack <= a3.slack;
-    le23 = a2.slack <= a3.slack;
+    le01 = no_greater(a0.slack, a1.slack);
+    le02 = no_greater(a0.slack, a2.slack);
+    le03 = no_greater(a0.slack, a3.slack);
+    le12 = no_greater(a1.slack, a2.slack);
+    le13 = no_greater(a1.slack, a3.slack);
+    le23 = no_greater(a2.slack, a3.slack);
     win0 = le01 & le02 & le03;
     win1 = ~le01 & le12 & le13;
     win2 = ~le02 & ~le12 & le23;
@@ -421,7 +464,7 @@ module nms_assign (
 
   always_comb
     for (int j = 0; j < TRACKS; j++)
-      lower[j] = !used[j] && reduced[j] < minv[j];
+      lower[j] = !used[j] && below(cost_row[8*j +: 8], difference[j], minv[j]);
 
   // Update the least slack of every free column
   always_ff @(posedge clk)
@@ -461,7 +504,7 @@ module nms_assign (
       for (int g = 0; g < 2; g++)
         tree_second[g] <= least_of_four(tree_first[4*g], tree_first[4*g+1], tree_first[4*g+2], tree_first[4*g+3]);
 
-  assign tree_last = tree_second[0].slack <= tree_second[1].slack ? tree_second[0] : tree_second[1];
+  assign tree_last = no_greater(tree_second[0].slack, tree_second[1].slack) ? tree_second[0] : tree_second[1];
 
   // Hold the delta in twelve copies, one for each of u, nv and minv in every
   // group of eight rows or columns, to split the fanout of 96 adders. The
