@@ -192,7 +192,9 @@ module nms_assign (
   // Tie pass state
   logic [TRACKS-1:0] tight [TRACKS];
   logic [TRACKS-1:0] build_select;
+  logic [TRACKS-1:0] build_hold;
   logic [TRACKS-1:0] build_write;
+  logic [TRACKS-1:0] zero_columns;
   logic [TRACKS-1:0] fixed;
   logic [TRACKS-1:0] good;
   logic [TRACKS-1:0] root;
@@ -561,10 +563,12 @@ module nms_assign (
   always_ff @(posedge clk)
     if (reset) begin
       build_select <= '0;
+      build_hold <= '0;
       build_write <= '0;
     end else begin
       build_select <= building ? row_columns : '0;
-      build_write <= build_select;
+      build_hold <= build_select;
+      build_write <= build_hold;
     end
 
   // Find the column of the survivor being fixed and its tight row
@@ -712,12 +716,18 @@ module nms_assign (
         owner[j] <= owner_data;
 
   // Write the tight rows. A build row is written only in the build, after
-  // its first cycle, so its select needs no state decode.
+  // its first cycle, so its select needs no state decode. Its zero test is
+  // registered before it fans out to the 32 columns, so the last row is
+  // written in the build's final cycle, which was idle.
   always_comb
     for (int k = 0; k < TRACKS; k++) begin
       zero_row[k] = sums_to_zero(slack_t'(cost_row[8*k +: 8]), difference[k]);
       tight_data[k] = nv[k] == '0;
     end
+
+  always_ff @(posedge clk)
+    if (state == BUILD)
+      zero_columns <= zero_row;
 
   assign tight_load = state == TIE_MOVE ? target_onehot : walk_onehot & {TRACKS{state == TIE_WALK}};
 
@@ -726,7 +736,7 @@ module nms_assign (
       if (build_first)
         tight[j] <= tight_data;
       else if (build_write[j])
-        tight[j] <= zero_row;
+        tight[j] <= zero_columns;
       else if (tight_load[j])
         tight[j] <= state == TIE_MOVE ? tight_own : carry_tight;
 
