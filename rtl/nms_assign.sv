@@ -400,15 +400,23 @@ module nms_assign (
       .carry_out ()
     );
 
+    // Add the cost to the low byte alone, and let its carry select the
+    // high bits of the difference or their increment, which is ready early.
+    logic       low_carry;
+    logic [7:0] low_sum;
+
     nms_prefix_adder #(
-      .WIDTH(SLACK_BITS)
+      .WIDTH(8)
     ) u_reduced (
-      .a         (slack_t'(cost_row[8*j +: 8])),
-      .b         (difference[j]),
+      .a         (cost_row[8*j +: 8]),
+      .b         (difference[j][7:0]),
       .carry_in  (1'b0),
-      .sum       (reduced[j]),
-      .carry_out ()
+      .sum       (low_sum),
+      .carry_out (low_carry)
     );
+
+    assign reduced[j][7:0] = low_sum;
+    assign reduced[j][SLACK_BITS-1:8] = low_carry ? difference[j][SLACK_BITS-1:8] + 1'b1 : difference[j][SLACK_BITS-1:8];
   end
 
   // Apply the step's delta to the potentials
