@@ -225,7 +225,7 @@ module nms_assign (
   logic [TRACKS-1:0] row_columns;
   logic [TRACKS-1:0] lowest_tight;
   logic [TRACKS-1:0] reach_good;
-  logic [TRACKS-1:0] tie_columns;
+  logic [TRACKS-1:0] held_columns;
   logic [TRACKS-1:0] own_tight;
   logic [TRACKS-1:0] zero_row;
   logic         build_first;
@@ -560,8 +560,15 @@ module nms_assign (
   // carrying its tight row. Growth stops early once the lowest tight
   // column of s is good.
 
-  // Find the columns held by a row
-  assign match_row = building ? build_row[4:0] : row[4:0];
+  // Find the columns held by a row: the row being read in the build, else
+  // the survivor that the tie pass takes next
+  always_comb
+    if (building)
+      match_row = build_row[4:0];
+    else if (state == BUILD)
+      match_row = '0;
+    else
+      match_row = row[4:0] + 5'd1;
 
   always_comb
     for (int j = 0; j < TRACKS; j++)
@@ -579,15 +586,18 @@ module nms_assign (
       build_write <= build_hold;
     end
 
-  // Find the column of the survivor being fixed and its tight row
-  always_comb
-    for (int j = 0; j < TRACKS; j++)
-      tie_columns[j] = owned[j] && owner[j] == row[4:0];
+  // Find the column of the survivor being fixed and its tight row. The
+  // column is found in the cycle before the survivor's start, the build's
+  // last or the previous survivor's result, when no owner changes, because
+  // its select fans out to the 32 x 32 tight bits of the start.
+  always_ff @(posedge clk)
+    if (state == BUILD || state == TIE_HIT)
+      held_columns <= row_columns;
 
   always_comb begin
     own_tight = '0;
     for (int j = 0; j < TRACKS; j++)
-      own_tight = own_tight | ({TRACKS{tie_columns[j]}} & tight[j]);
+      own_tight = own_tight | ({TRACKS{held_columns[j]}} & tight[j]);
   end
 
   // Grow the good set
@@ -599,7 +609,7 @@ module nms_assign (
 
   always_ff @(posedge clk)
     if (state == TIE_START)
-      good <= tie_columns;
+      good <= held_columns;
     else if (state == TIE_GROW)
       good <= good | grow;
 
@@ -608,7 +618,7 @@ module nms_assign (
   always_ff @(posedge clk)
     for (int j = 0; j < TRACKS; j++)
       if (state == TIE_START)
-        reach_good[j] <= (tight[j] & tie_columns) != '0;
+        reach_good[j] <= (tight[j] & held_columns) != '0;
       else if (state == TIE_GROW)
         reach_good[j] <= reach_good[j] || (tight[j] & grow) != '0;
 
@@ -627,7 +637,7 @@ module nms_assign (
 
   always_ff @(posedge clk)
     if (state == TIE_START) begin
-      root <= tie_columns;
+      root <= held_columns;
       tight_own <= own_tight;
       own_potential <= u[row[4:0]];
     end
