@@ -174,6 +174,7 @@ module nms_assign (
   potential_t   column_delta [DELTA_COPIES];
   potential_t   slack_delta [DELTA_COPIES];
   logic [4:0]   augment_column;
+  logic [4:0]   augment_source;
 
   // Slack pipeline
   potential_t   row_potential;
@@ -533,12 +534,17 @@ module nms_assign (
       next_row <= row[4:0];
     end
 
-  // Shift the matches back along the path
+  // Shift the matches back along the path. The column that each owner comes
+  // from is read one cycle ahead, so that the owner write reads only one
+  // column by a register.
   always_ff @(posedge clk)
-    if (apply_delta && path_end)
+    if (apply_delta && path_end) begin
       augment_column <= next_column;
-    else if (state == AUGMENT)
-      augment_column <= way_column[augment_column];
+      augment_source <= way_column[next_column];
+    end else if (state == AUGMENT) begin
+      augment_column <= augment_source;
+      augment_source <= way_column[augment_source];
+    end
 
   // Tie pass
   //
@@ -711,7 +717,7 @@ module nms_assign (
     if (state == AUGMENT) begin
       owner_load = augment_onehot;
       if (!way_start[augment_column])
-        owner_data = owner[way_column[augment_column]];
+        owner_data = owner[augment_source];
     end else if (state == TIE_MOVE) begin
       owner_load = target_onehot;
     end else if (state == TIE_WALK) begin
