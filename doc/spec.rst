@@ -295,7 +295,8 @@ its tree. Each step works as follows.
    step.
 
 At the path end the owners move back along the remembered columns, one
-column a cycle, so that row i holds the first column of the path. With k_i
+column a cycle, so that row i holds the first column of the path. The column
+that each owner comes from is read one cycle ahead. With k_i
 steps and p_i columns on the path (the free column back to the one reached
 from row i), row i takes 2 + 6 k_i + p_i cycles: the row start, six cycles a
 step, the path end and one cycle a column of the path. The row in position i
@@ -304,7 +305,10 @@ so it takes at most 2 + 7 k_i cycles. Thirty-two survivors need at most 528
 steps and therefore take at most 64 + 7 x 528 = 3,760 cycles.
 
 The tie pass first reads every cost row again to mark the tight edges
-(reduced cost 0), in survivor count + 3 cycles. With fewer than 32 survivors
+(reduced cost 0), in survivor count + 3 cycles. Each row's zero test is
+registered in the cycle after its read data arrives and written into the
+tight row of the column that its survivor holds in the next cycle, so the
+last row is written in the build's final cycle. With fewer than 32 survivors
 the tight edges alone do not keep the total least, because a track whose
 column potential is below 0 must stay matched to a survivor. The pass
 therefore works on a complete 32 by 32 problem: each column that no survivor
@@ -319,7 +323,10 @@ most 35 + 1,152 = 1,187 cycles.
 In detail, each column carries a tight row: its owner's tight edges, or for
 a column that no survivor holds, the idle row (the columns with nv = 0).
 Survivor s takes 4 + g_s + m_s cycles: a start, g_s growth rounds, a
-selection, a first move, m_s further moves and the result.
+selection, a first move, m_s further moves and the result. The column that
+s holds is found in the cycle before its start, the build's last cycle for
+survivor 0 and the result cycle of survivor s - 1 otherwise, in both of
+which no owner changes.
 
 * Growth starts from the column that s holds, at level 0. In each round,
   every column that is not fixed, not yet reached and whose tight row has a

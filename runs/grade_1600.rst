@@ -143,3 +143,50 @@ egress well inside the die: the object output's registers lie 91 to 124 um
 from their pins on the east edge, with their output buffers beside them,
 and the box input's word registers a median of 105 um from the west pins.
 The wire from pin to register costs every port path about 35 to 45 ps.
+
+H2 to H7: re-timing the assignment
+----------------------------------
+
+The assignment was re-timed in six steps, each placed and triaged at 625 ps
+(placed worst of ``u_assign`` at SS, failing endpoints, endpoints within
+31 ps). No cycle changed: the unit testbench's cycle counts and the locked
+testbench's 12 runs (23,354 frame cycles) were the same after every step.
+
+====  ===============================================================  =========  =======  ======  =====
+Step  Change (path, before and after)                                  Worst      Failing  Near    Flops
+====  ===============================================================  =========  =======  ======  =====
+H0    2.0 RTL                                                          -67.4      71       389     4,239
+H2    the step's delta held in four copies for u, nv and minv, one     -34.0      28       n/a     +117
+      per eight columns, in place of one register driving 32 adders
+      through a 172 ps buffer tree (``slack_delta`` to ``minv``:
+      -67.4 to +14.1)
+H3    slack compares written as a carry tree in place of the ripple    -22.4      16       n/a     0
+      chains that synthesis built (about 280 ps), and the slack
+      update's test taken as a sign from a carry-save row
+      (``minv`` to ``tree_first``: -34.0 to +10.3)
+H4    each build row's zero test registered before it fans out to      -7.4       1        220     +64
+      the 32 tight rows, and written in the build's last cycle,
+      which wrote nothing (tight rows: -5.2 to over +31)
+H5    the reduced cost as an 8-bit add whose carry selects the         -96.2      42       n/a     0
+      difference's high bits or their increment (cost row to
+      ``minv``: -7.4 to +4.9); an untouched path, ``tight_own``,
+      fell to -96.2 in this placement
+H6    the columns of the tie pass's next survivor found a cycle        +6.6       0        178     +32
+      early, in the build's or the previous result's cycle, and
+      held (``tight_own`` and ``reach_good``: -96.2 and -47.3 to
+      over +31)
+H7    the augmentation reads the source column a cycle ahead           +1.7       0        144     +5
+      (``owner``: +33.5 to +91.0)
+====  ===============================================================  =========  =======  ======  =====
+
+The unit grew by 218 flops (5.1%), 32 clock gates and 873 cells (141 um2).
+Its worst after the clock tree is +5.6 ps with 49 endpoints within 31 ps,
+against +10.1 ps and 579 in H0, so it no longer rests on repair. The whole
+design's placed worst at H7 is -11.1 ps, in another unit. Placements of
+unchanged paths moved by about 15 ps from run to run, so the +1.7 ps is a
+thin margin at placement. Writing the phase-0 adders as plain sums in place
+of the project's prefix adder made them 14 to 19 ps slower and was dropped.
+On the final RTL the mutant check caught 29 of 30 and 20 of 20 (the one
+survivor is the known equivalent mutant of 2.0, recorded in
+``status_cycles.rst``), coverage reached 99.85% of lines and 99.50% of
+branches, and the four-state reset test passed.

@@ -125,6 +125,9 @@ H0    same, routed             6       final      +10.7     0          +29.4 / +
 H1    H0 with port registers   6       cts        +7.7      0          not recorded     n/a       n/a  not recorded    grade_1600.rst
       at the reset-gated
       ports, dropped
+H7    64dc26d, assignment      6       place      -11.1     n/a        not recorded     n/a       n/a  not recorded    grade_1600.rst
+      re-timed (H2 to H6
+      were its steps)
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
 H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
