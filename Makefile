@@ -11,9 +11,11 @@ include tools/tools.mk
 
 RTL_FILES := $(shell cat rtl/files.f)
 
-# The layout is built and closed with the 1.6 GHz grade's functional constraints, and
-# its reports and views are made for one grade at a time: GRADE=1375 times the same
-# layout with the 1.375 GHz grade's. Scan shift is the same in both grades.
+# The layout is built and closed with the 1.6 GHz grade's functional constraints. Its
+# reports are made for one grade at a time, and GRADE=1375 times the same layout with
+# the 1.375 GHz grade's. The views cover both grades. Scan shift is the same in both
+# grades.
+GRADES = 1600 1375
 GRADE ?= 1600
 LAYOUT_SDC := constraints/carpinus_nms_1600_func.sdc
 SHIFT_SDC := constraints/carpinus_nms_shift.sdc
@@ -277,24 +279,37 @@ unit:
 	python3 tb/unit/gen_track_vectors.py --out $(UNIT_DIR)/track
 	$(call run_unit,track,$(UNIT_DIR)/track/track_vectors.txt,$(UNIT_TRACK_FILES),,TRACK PASS)
 
-# Run a script of flow/ in the flow's setting on the final database.
-# Arguments: script, log name, further variables.
+# Run a script of flow/ in the flow's setting on the final database, with the grade's
+# functional constraints. Arguments: script, log name, further variables.
 flow_session = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
-	VIEWS_DIR=$(VIEWS_DIR) FUNC_SDC=$(abspath $(FUNC_SDC)) $(3)
+	VIEWS_DIR=$(VIEWS_DIR) GRADE_VIEWS_DIR=$(GRADE_VIEWS_DIR) GRADE=$(GRADE) FUNC_SDC=$(abspath $(FUNC_SDC)) $(3)
 
 # Load one corner's Liberty alone, SS or FF.
 corner_vars = CORNERS=$(if $(filter FF,$(1)),fast,slow) VIEW_CORNER=$(1)
 
-# hand-off views
+# Hand-off views. The layout's own views are written once. Each grade has its own
+# timing models and mode constraints, those of 1.375 GHz beside the layout's views
+# as in release 2.0, and those of 1.6 GHz in a folder of their own.
 VIEWS_DIR = $(abspath $(BUILD))/views
+VIEWS_1600 = $(VIEWS_DIR)/1600
+VIEWS_1375 = $(VIEWS_DIR)
+GRADE_VIEWS_DIR = $(VIEWS_$(GRADE))
 VIEW_CORNERS = SS FF
-VIEWS = $(addprefix $(VIEWS_DIR)/carpinus_nms,.gds .lef .v _func.sdc _shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
+LAYOUT_VIEWS = $(addprefix $(VIEWS_DIR)/carpinus_nms,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
+GRADE_VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),carpinus_nms_$(corner).lib) carpinus_nms_func.sdc carpinus_nms_shift.sdc
+GRADE_VIEWS = $(addprefix $(GRADE_VIEWS_DIR)/,$(GRADE_VIEW_FILES))
 
-.PHONY: views clock-report rf-report
+.PHONY: views grade-views clock-report rf-report
 
-views: $(VIEWS)
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(RESULTS)/6_final.def
+# Build the grades one after the other, each in a make of its own with its constraints.
+views: $(LAYOUT_VIEWS)
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory grade-views GRADE=$$grade || exit 1; \
+	done
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(RESULTS)/6_final.def \
+		$(foreach grade,$(GRADES),--grade $(grade) $(VIEWS_$(grade)))
+
+grade-views: $(GRADE_VIEWS)
 
 $(VIEWS_DIR)/carpinus_nms.gds: $(FINAL_GDS)
 	mkdir -p $(VIEWS_DIR)
@@ -309,17 +324,24 @@ $(VIEWS_DIR)/carpinus_nms.lef: $(FINAL_GDS) flow/abstract.tcl
 	$(call flow_session,abstract,abstract)
 	$(RESTAMP_VIEW) $@
 
-# wires and timing model of one corner, in a session of its own
-$(VIEWS_DIR)/carpinus_nms_%.spef $(VIEWS_DIR)/carpinus_nms_%.lib: $(FINAL_GDS) flow/views.tcl \
-		flow/carpinus_nms_model.sdc constraints/carpinus_nms_func.sdc
+# wires of one corner, for both grades
+$(VIEWS_DIR)/carpinus_nms_%.spef: $(FINAL_GDS) flow/extract.tcl
 	mkdir -p $(VIEWS_DIR)
-	$(call flow_session,views,views_$*,$(call corner_vars,$*))
-	$(RESTAMP_VIEW) $(VIEWS_DIR)/carpinus_nms_$*.lib
+	$(call flow_session,extract,extract_$*,$(call corner_vars,$*))
 
-# each mode's constraints, resolved against the tree at SS
-$(VIEWS_DIR)/carpinus_nms_%.sdc: constraints/carpinus_nms_%.sdc $(VIEWS_DIR)/carpinus_nms_SS.spef \
-		flow/mode_sdc.tcl
-	$(call flow_session,mode_sdc,mode_sdc_$*,$(call corner_vars,SS) FLOW_MODE=$*)
+# timing model of the grade at one corner, in a session of its own
+$(GRADE_VIEWS_DIR)/carpinus_nms_%.lib: $(VIEWS_DIR)/carpinus_nms_%.spef flow/views.tcl \
+		flow/carpinus_nms_model.sdc $(FUNC_SDC)
+	mkdir -p $(GRADE_VIEWS_DIR)
+	$(call flow_session,views,views_$(GRADE)_$*,$(call corner_vars,$*))
+	$(RESTAMP_VIEW) $@
+
+# each mode's constraints of the grade, resolved against the tree at SS
+$(GRADE_VIEWS_DIR)/carpinus_nms_func.sdc: $(FUNC_SDC)
+$(GRADE_VIEWS_DIR)/carpinus_nms_shift.sdc: $(SHIFT_SDC)
+$(GRADE_VIEWS_DIR)/carpinus_nms_%.sdc: $(VIEWS_DIR)/carpinus_nms_SS.spef flow/mode_sdc.tcl
+	mkdir -p $(GRADE_VIEWS_DIR)
+	$(call flow_session,mode_sdc,mode_sdc_$(GRADE)_$*,$(call corner_vars,SS) FLOW_MODE=$*)
 	$(RESTAMP_VIEW) $@
 
 # clock tree and port-register skew, one session a corner
@@ -385,10 +407,11 @@ signoff: final
 	echo "signoff: PASS, every own check and view passes"; \
 	echo "signoff: $$verdict"
 
-# Copy the small views into views/ after a change that moves them. They are committed as built, so that the sign-off can compare them with the
-# views of the next build.
-COMMITTED_VIEWS = carpinus_nms.lef carpinus_nms_SS.lib carpinus_nms_FF.lib \
-	carpinus_nms_func.sdc carpinus_nms_shift.sdc
-
+# Copy the small views into views/ after a change that moves them, the 1.6 GHz grade's
+# into views/1600. They are committed as built, so that the sign-off can compare them
+# with the views of the next build.
 update-views: views
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	mkdir -p views/1600
+	cp $(VIEWS_DIR)/carpinus_nms.lef views/
+	cp $(addprefix $(VIEWS_1600)/,$(GRADE_VIEW_FILES)) views/1600/
+	cp $(addprefix $(VIEWS_1375)/,$(GRADE_VIEW_FILES)) views/

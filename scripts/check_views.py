@@ -31,7 +31,9 @@ PORTS = [
 
 # corner: nominal voltage (V) and temperature (C) of the kit's standard cells
 CORNERS = {"SS": (0.63, 100.0), "FF": (0.77, 0.0)}
-MODES = {"func": 727.0, "shift": 5000.0}
+# grade: functional period (ps); scan shift is the same in every grade
+GRADES = {"1600": 625.0, "1375": 727.0}
+SHIFT_PERIOD = 5000.0
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 
@@ -245,10 +247,13 @@ def check_liberty(path, bits, corner):
     insertion = first_value(clock, "max_clock_tree_path")
     if insertion is None:
         raise ViewError(f"Liberty {corner} has no clock tree delay")
+    minimum = re.search(r"timing_type : minimum_period;.*?values\(\"([\d.]+)", clock, re.S)
+    if not minimum:
+        raise ViewError(f"Liberty {corner} has no minimum period")
     outputs = [first_value(group, "rising_edge") for name, group in pins.items()
                if bits.get(name, ("",))[0] == "output"]
     outputs = [value for value in outputs if value is not None]
-    return insertion, sum(outputs) / len(outputs), \
+    return insertion, sum(outputs) / len(outputs), float(minimum.group(1)), \
         f"{len(bits)} pins, {arcs['setup_rising']} setup, {arcs['hold_rising']} hold and " \
         f"{arcs['rising_edge']} clock-to-output arcs, clock tree {insertion:.1f} ps"
 
@@ -311,11 +316,11 @@ def check_spef(path, bits):
     return f"{nets} nets, {len(ports)} ports"
 
 
-def check_sdc(path, mode):
+def check_sdc(path, mode, period):
     text = read_text(path)
     clock = re.search(r"create_clock -name core_clk -period ([\d.]+)", text)
-    if not clock or abs(float(clock.group(1)) - MODES[mode]) > 0.001:
-        raise ViewError(f"SDC {mode} has no core_clk at {MODES[mode]:g} ps")
+    if not clock or abs(float(clock.group(1)) - period) > 0.001:
+        raise ViewError(f"SDC {mode} has no core_clk at {period:g} ps")
     if re.search(r"^\s*source\b", text, re.M):
         raise ViewError(f"SDC {mode} sources another file")
     inputs = len(re.findall(r"^set_input_delay", text, re.M))
@@ -327,8 +332,10 @@ def check_sdc(path, mode):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--views", required=True)
+    parser.add_argument("--views", required=True, help="folder of the layout's views")
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF, for the die size")
+    parser.add_argument("--grade", nargs=2, action="append", required=True, metavar=("GRADE", "FOLDER"),
+                        help="a grade and the folder of its models and constraints")
     args = parser.parse_args()
 
     bits = expected_bits()
@@ -356,22 +363,33 @@ def main():
     print(f"check_views: die {size[0]} x {size[1]} um")
     step("GDS", check_gds, f"{views}/{TOP}.gds", size)
     step("LEF", check_lef, f"{views}/{TOP}.lef", bits, size)
-    models = {}
     for corner in CORNERS:
-        models[corner] = step(f"Liberty {corner}", check_liberty, f"{views}/{TOP}_{corner}.lib", bits, corner)
         step(f"SPEF {corner}", check_spef, f"{views}/{TOP}_{corner}.spef", bits)
     step("netlist", check_netlist, f"{views}/{TOP}.v", bits)
-    for mode in MODES:
-        step(f"SDC {mode}", check_sdc, f"{views}/{TOP}_{mode}.sdc", mode)
 
-    # A fast model with the slow corner's delays hides hold misses at the top.
-    if models["SS"] and models["FF"]:
-        slow, fast = models["SS"], models["FF"]
-        print(f"check_views: clock tree {slow[0]:.1f} ps at SS and {fast[0]:.1f} ps at FF, "
-              f"mean clock-to-output {slow[1]:.1f} and {fast[1]:.1f} ps")
-        if not (fast[0] < slow[0] and fast[1] < slow[1]):
-            print("check_views: FAIL, the FF model is not faster than the SS model")
-            failed += 1
+    # models and constraints of each grade
+    for grade, folder in args.grade:
+        if grade not in GRADES:
+            print(f"check_views: FAIL, no grade {grade}, only {', '.join(GRADES)}")
+            return 1
+        period = GRADES[grade]
+        print(f"check_views: grade {grade}, {folder}, core_clk at {period:g} ps")
+        models = {}
+        for corner in CORNERS:
+            models[corner] = step(f"{grade} Liberty {corner}", check_liberty,
+                                  f"{folder}/{TOP}_{corner}.lib", bits, corner)
+        step(f"{grade} SDC func", check_sdc, f"{folder}/{TOP}_func.sdc", "func", period)
+        step(f"{grade} SDC shift", check_sdc, f"{folder}/{TOP}_shift.sdc", "shift", SHIFT_PERIOD)
+
+        # A fast model with the slow corner's delays hides hold misses at the top.
+        if models["SS"] and models["FF"]:
+            slow, fast = models["SS"], models["FF"]
+            print(f"check_views: {grade} clock tree {slow[0]:.1f} ps at SS and {fast[0]:.1f} ps at FF, "
+                  f"mean clock-to-output {slow[1]:.1f} and {fast[1]:.1f} ps, "
+                  f"minimum period {slow[2]:.1f} ps at SS against {period:g} ps")
+            if not (fast[0] < slow[0] and fast[1] < slow[1]):
+                print(f"check_views: {grade} FAIL, the FF model is not faster than the SS model")
+                failed += 1
 
     if failed:
         print(f"check_views: FAIL, {failed} views")
