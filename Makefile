@@ -36,7 +36,7 @@ ROUTED_DEF = $(RESULTS)/5_2_route.def
 ROUTED_NETLIST = $(RESULTS)/5_2_route.v
 FINAL_GDS = $(RESULTS)/6_final.gds
 SCAN_CHAINS = $(abspath $(BUILD))/scan_chains.tsv
-FLOW_REPORT = $(abspath $(BUILD))/flow_checks.rpt
+FLOW_REPORT = $(abspath $(BUILD))/flow_checks_$(GRADE).rpt
 PICTURE = $(abspath $(BUILD))/layout.png
 PLACEMENT_PICTURE = runs/placement.png
 
@@ -128,17 +128,19 @@ $(FINAL_GDS): $(ROUTED_DEF)
 	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-finish
 	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-gds
 
-# the flow's own checks on the routed design, one session a mode
+# the flow's own checks on the routed design with the grade's constraints, one session a mode
 $(FLOW_REPORT): $(ROUTED_DEF) flow/flow_checks.tcl $(CONSTRAINTS)
 	for mode in func shift; do \
-		$(ORFS) $(FLOW_SKIP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/flow_checks.tcl \
-			RUN_LOG_NAME_STEM=flow_checks_$$mode FLOW_MODE=$$mode FLOW_REPORT=$(basename $@)_$$mode.rpt \
+		$(ORFS) $(FLOW_SKIP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/flow_checks.tcl FUNC_SDC=$(abspath $(FUNC_SDC)) \
+			RUN_LOG_NAME_STEM=flow_checks_$(GRADE)_$$mode FLOW_MODE=$$mode FLOW_REPORT=$(basename $@)_$$mode.rpt \
 			|| exit 1; \
 	done
 	cat $(basename $@)_func.rpt $(basename $@)_shift.rpt > $@
 
 check-flow: $(FLOW_REPORT)
-	python3 scripts/check_flow.py --report $(FLOW_REPORT) --logs $(LOGS)/flow_checks_func.log $(LOGS)/flow_checks_shift.log \
+	@echo "check flow: grade $(GRADE), $(FUNC_SDC)"
+	python3 scripts/check_flow.py --report $(FLOW_REPORT) \
+		--logs $(LOGS)/flow_checks_$(GRADE)_func.log $(LOGS)/flow_checks_$(GRADE)_shift.log \
 		--drc $(REPORTS)/5_2_eco_drc.rpt --route-log $(LOGS)/5_2_eco.log \
 		--global-route $(LOGS)/5_1_grt.log --pending signoff/pending
 
@@ -344,24 +346,24 @@ $(GRADE_VIEWS_DIR)/carpinus_nms_%.sdc: $(VIEWS_DIR)/carpinus_nms_SS.spef flow/mo
 	$(call flow_session,mode_sdc,mode_sdc_$(GRADE)_$*,$(call corner_vars,SS) FLOW_MODE=$*)
 	$(RESTAMP_VIEW) $@
 
-# clock tree and port-register skew, one session a corner
+# clock tree and port-register skew in the grade, one session a corner
 clock-report: $(VIEWS_DIR)/carpinus_nms_SS.spef $(VIEWS_DIR)/carpinus_nms_FF.spef flow/clock_report.tcl
-	$(call flow_session,clock_report,clock_report_SS,$(call corner_vars,SS))
-	$(call flow_session,clock_report,clock_report_FF,$(call corner_vars,FF))
+	$(call flow_session,clock_report,clock_report_$(GRADE)_SS,$(call corner_vars,SS))
+	$(call flow_session,clock_report,clock_report_$(GRADE)_FF,$(call corner_vars,FF))
 
-# register file placement and read paths at SS
+# register file placement and read paths in the grade at SS
 rf-report: $(VIEWS_DIR)/carpinus_nms_SS.spef flow/rf_report.tcl
-	$(call flow_session,rf_report,rf_report_SS,$(call corner_vars,SS))
+	$(call flow_session,rf_report,rf_report_$(GRADE)_SS,$(call corner_vars,SS))
 
 # Report every endpoint's worst path, one session a mode and corner, and group
 # them into the triage table by unit and path class. TRIAGE_STAGE=3_place or 4_cts
 # triages an earlier stage of the layout, with wires estimated from its placement.
 TRIAGE_STAGE ?= 6_final
-TRIAGE_OUTPUT ?= runs/triage.rst
-TRIAGE_DIR = $(abspath $(BUILD))/triage/$(TRIAGE_STAGE)
+TRIAGE_OUTPUT ?= runs/triage$(if $(filter 1375,$(GRADE)),_1375).rst
+TRIAGE_DIR = $(abspath $(BUILD))/triage/$(GRADE)/$(TRIAGE_STAGE)
 TRIAGE_LAYOUT = $(if $(filter 6_final,$(TRIAGE_STAGE)),$(VIEWS_DIR)/carpinus_nms_SS.spef \
 	$(VIEWS_DIR)/carpinus_nms_FF.spef,$(if $(filter 4_cts,$(TRIAGE_STAGE)),$(CTS_DEF),$(PLACED_DEF)))
-triage_session = $(call flow_session,triage_paths,triage_$(1)_$(2),$(call corner_vars,$(2)) \
+triage_session = $(call flow_session,triage_paths,triage_$(GRADE)_$(1)_$(2),$(call corner_vars,$(2)) \
 	FLOW_MODE=$(1) TRIAGE_STAGE=$(TRIAGE_STAGE) TRIAGE_REPORT=$(TRIAGE_DIR)/paths_$(1)_$(2).rpt)
 
 .PHONY: triage

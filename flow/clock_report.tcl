@@ -13,6 +13,16 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_DIR)/carpinus_nms_$corner.spef
 set clock [get_clocks $clock_name]
 set period [get_property $clock period]
+set grade $::env(GRADE)
+puts [format "clock report: grade %s at %s, %s, %s at %.0f ps" $grade $corner \
+    [file tail $::env(FUNC_SDC)] $clock_name $period]
+
+# The grade is named by its frequency in MHz, so its period is 10^6 / grade ps.
+if {abs($period - 1e6 / $grade) > 1.0} {
+    puts [format "clock report %s: FAIL, %s at %.0f ps is not the period of grade %s" \
+        $corner $clock_name $period $grade]
+    exit 1
+}
 
 # Take each register's arrival midway between its early and late arrival, as the
 # port budgets do. SRAM clock pins are kept apart, since the tree taps them early.
@@ -84,7 +94,7 @@ foreach pin $port_pins {
 }
 
 # Hold every port register to the sign-off's bound around the mean: 5% of the
-# period on this kit, or 30 ps where that is larger.
+# grade's period on this kit, or 30 ps where that is larger.
 set limit [expr {max(0.05 * $period, 30.0)}]
 set worst 0.0
 set worst_pin ""
@@ -103,7 +113,7 @@ foreach cell [dict keys $port_registers] {
         set worst_pin $pin
     }
 }
-puts [format "clock report: port-register skew %.1f ps at %s, limit %.1f ps, %d of %d port registers over" \
+puts [format "clock report: port-register skew %.1f ps at %s, limit %.2f ps, %d of %d port registers over" \
     $worst $worst_pin $limit $over [dict size $port_registers]]
 
 # the timer's own skew between registers joined by a path
@@ -111,7 +121,7 @@ report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
 if {[dict size $port_registers] == 0 || [llength $unclocked] || $over} {
-    puts "clock report $corner: FAIL"
+    puts "clock report $corner: FAIL, grade $grade"
     exit 1
 }
-puts "clock report $corner: PASS"
+puts "clock report $corner: PASS, grade $grade"

@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_DIR)/carpinus_nms_$corner.spef
+set grade $::env(GRADE)
+puts [format "rf report: grade %s at %s, %s, core_clk at %.0f ps" $grade $corner \
+    [file tail $::env(FUNC_SDC)] [get_property [get_clocks core_clk] period]]
 
 # bounding box of the cells named u_kept_rf.*
 set block [ord::get_db_block]
@@ -87,7 +90,7 @@ foreach lane [lsort -integer [dict keys $lane_inputs]] {
 }
 
 if {$read_slack < 0 || $entry_slack < 0} {
-    puts "rf report $corner: FAIL, negative slack"
+    puts "rf report $corner: FAIL, negative slack in grade $grade"
     exit 1
 }
-puts "rf report $corner: PASS"
+puts "rf report $corner: PASS, grade $grade"
