@@ -13,14 +13,16 @@ RTL_FILES := $(shell cat rtl/files.f)
 
 # The layout is built and closed with the 1.6 GHz grade's functional constraints. Its
 # reports are made for one grade at a time, and GRADE=1375 times the same layout with
-# the 1.375 GHz grade's. The views cover both grades. Scan shift is the same in both
-# grades.
+# the 1.375 GHz grade's. The views and the sign-off cover both grades. Scan shift is
+# the same in both grades.
 GRADES = 1600 1375
 GRADE ?= 1600
 LAYOUT_SDC := constraints/carpinus_nms_1600_func.sdc
 SHIFT_SDC := constraints/carpinus_nms_shift.sdc
 FUNC_SDC := $(if $(filter 1600,$(GRADE)),$(LAYOUT_SDC),$(if $(filter 1375,$(GRADE)),constraints/carpinus_nms_func.sdc,$(error GRADE is 1600 or 1375)))
 CONSTRAINTS := constraints/carpinus_nms_func.sdc $(LAYOUT_SDC) $(SHIFT_SDC) flow/carpinus_nms.sdc
+SIGNOFF_CONFIG_1600 = signoff/carpinus_nms_1600.toml
+SIGNOFF_CONFIG_1375 = signoff/carpinus_nms.toml
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/carpinus_nms.v
 FLOORPLAN_DIR = $(BUILD)/floorplan
@@ -161,9 +163,10 @@ congestion-map:
 	python3 flow/congestion_map.py --guide $(RESULTS)/route.guide --def $(CTS_DEF) \
 		--platform $(PLATFORM_DIR) --route-settings flow/route.tcl --out $(BUILD)/congestion.png
 
-# constraints and taps before routing
+# constraints and taps before routing, in both grades
 early: $(PLACED_DEF)
-	signoff run signoff/carpinus_nms.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG_1600) --early $(PLACED_DEF) -D build=$(BUILD) --out $(BUILD)/signoff/early_1600
+	signoff run $(SIGNOFF_CONFIG_1375) --early $(PLACED_DEF) -D build=$(BUILD) --out $(BUILD)/signoff/early_1375
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
@@ -222,10 +225,13 @@ model:
 	python3 model/gen_cases.py --output $(BUILD)/cases
 	diff -r -x README.rst tests/cases $(BUILD)/cases
 
-# the testbench on the RTL, with coverage (from RTL freeze) and mutants
+# The testbench on the RTL in both grades, with coverage (from RTL freeze) and mutants
+# in the first. Both run the same RTL, so the second runs the testbench alone.
 bench:
-	signoff run signoff/carpinus_nms.toml --only lock,design,bench,coverage,mutants -j 4 \
-		--out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG_1600) --only lock,design,bench,coverage,mutants -j 4 \
+		--out $(BUILD)/signoff/bench_1600
+	signoff run $(SIGNOFF_CONFIG_1375) --only lock,design,bench -j 4 \
+		--out $(BUILD)/signoff/bench_1375
 
 # what every landing runs
 ci: model unit bench ci-flow early check-floorplan equiv scan-flush gated-share slvt-share xcheck
@@ -379,35 +385,56 @@ triage: $(TRIAGE_LAYOUT) flow/triage_paths.tcl scripts/timing_triage.py $(CONSTR
 		--output $(TRIAGE_OUTPUT)
 
 # Rebuild to GDS and build the views, which the sign-off compares with the committed
-# ones, then run the whole sign-off and the project's own checks. Every step runs,
-# and the target fails if any of them failed. The sign-off passes with SIGNOFF PASS,
-# or with SIGNOFF OPEN where every miss is pending. It records its figures in
-# runs/signoff.csv. RELEASE=1 runs it with the release bars instead, where nothing
+# ones, then run the whole sign-off of each grade and the project's own checks, those
+# that read the functional constraints once for each grade. Every step runs, and the
+# target fails if any of them failed. A sign-off passes with SIGNOFF PASS, or with
+# SIGNOFF OPEN where every miss is pending, and records its figures in
+# runs/signoff.csv. RELEASE=1 runs them with the release bars instead, where nothing
 # may be open, and leaves the record as it is.
 SIGNOFF_OUT = $(abspath $(BUILD))/signoff/whole
-OWN_CHECKS = scan-flush xcheck gated-share slvt-share check-floorplan check-flow clock-report rf-report triage
+SIGNOFF_FAILED = $(SIGNOFF_OUT).failed
+LAYOUT_CHECKS = scan-flush xcheck gated-share slvt-share check-floorplan
+GRADE_CHECKS = check-flow clock-report rf-report triage
 RELEASE ?= 0
 SIGNOFF_MODE = $(if $(filter 1,$(RELEASE)),--release,--record)
+SIGNOFF_VERDICTS = $(if $(filter 1,$(RELEASE)),PASS,PASS|OPEN)
+
+# Run the whole sign-off of one grade into its own folder and log, and note a
+# failed run or verdict. The two sign-offs never run at once, because each needs
+# most of the machine's memory at its peak. Argument: grade.
+define whole_signoff
+@echo "signoff: whole sign-off of $(SIGNOFF_CONFIG_$(1)) ($(SIGNOFF_MODE)) into $(SIGNOFF_OUT)_$(1)"
+$(TIMED) signoff run $(SIGNOFF_CONFIG_$(1)) -j 8 $(SIGNOFF_MODE) --out $(SIGNOFF_OUT)_$(1) \
+	-D build=$(BUILD) 2>&1 | tee $(SIGNOFF_OUT)_$(1).log || echo "sign-off:$(1)" >> $(SIGNOFF_FAILED)
+grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)_$(1).log | tail -1 | grep -Eq '^SIGNOFF ($(SIGNOFF_VERDICTS))' \
+	|| echo "verdict:$(1)" >> $(SIGNOFF_FAILED)
+endef
 
 .PHONY: signoff update-views
 
 signoff: final
-	@failed=""; \
-	echo "signoff: make views"; \
-	$(MAKE) --no-print-directory views || failed=" views"; \
-	mkdir -p $(dir $(SIGNOFF_OUT)); \
-	echo "signoff: whole sign-off ($(SIGNOFF_MODE)) into $(SIGNOFF_OUT)"; \
-	$(TIMED) signoff run signoff/carpinus_nms.toml -j 8 $(SIGNOFF_MODE) --out $(SIGNOFF_OUT) \
-		-D build=$(BUILD) 2>&1 | tee $(SIGNOFF_OUT).log || failed="$$failed sign-off"; \
-	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
-	echo "$$verdict" | grep -Eq '^SIGNOFF (PASS|OPEN)' || failed="$$failed sign-off"; \
-	for check in $(OWN_CHECKS); do \
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@rm -f $(SIGNOFF_FAILED)
+	@echo "signoff: make views"
+	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILED)
+	$(call whole_signoff,1600)
+	$(call whole_signoff,1375)
+	@for check in $(LAYOUT_CHECKS); do \
 		echo "signoff: make $$check"; \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: PASS, every own check and view passes"; \
-	echo "signoff: $$verdict"
+		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
+	done
+	@for grade in $(GRADES); do \
+		for check in $(GRADE_CHECKS); do \
+			echo "signoff: make $$check GRADE=$$grade"; \
+			$(MAKE) --no-print-directory $$check GRADE=$$grade || echo $$check:$$grade >> $(SIGNOFF_FAILED); \
+		done; \
+	done
+	@for grade in $(GRADES); do \
+		verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)_$$grade.log | tail -1); \
+		echo "signoff: grade $$grade, $${verdict:-no verdict}"; \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "signoff: PASS, both sign-offs, every view and every own check"
 
 # Copy the small views into views/ after a change that moves them, the 1.6 GHz grade's
 # into views/1600. They are committed as built, so that the sign-off can compare them
