@@ -163,10 +163,18 @@ congestion-map:
 	python3 flow/congestion_map.py --guide $(RESULTS)/route.guide --def $(CTS_DEF) \
 		--platform $(PLATFORM_DIR) --route-settings flow/route.tcl --out $(BUILD)/congestion.png
 
-# constraints and taps before routing, in both grades
+# Check the constraints and taps before routing, in both grades. The two runs go
+# side by side, because each spends about five minutes in timer sessions of under
+# 2 GB, and one after the other they would add those minutes to CI.
+EARLY_OUT = $(BUILD)/signoff/early
+
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG_1600) --early $(PLACED_DEF) -D build=$(BUILD) --out $(BUILD)/signoff/early_1600
-	signoff run $(SIGNOFF_CONFIG_1375) --early $(PLACED_DEF) -D build=$(BUILD) --out $(BUILD)/signoff/early_1375
+	mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG_1375) --early $(PLACED_DEF) -D build=$(BUILD) --out $(EARLY_OUT)_1375 \
+		> $(EARLY_OUT)_1375.log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG_1600) --early $(PLACED_DEF) -D build=$(BUILD) --out $(EARLY_OUT)_1600; \
+	status=$$?; wait $$! || status=1; \
+	cat $(EARLY_OUT)_1375.log; exit $$status
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
