@@ -260,15 +260,16 @@ scan-flush: $(ROUTED_DEF)
 UNIT_DIR = $(BUILD)/unit
 UNIT_THREADS ?= 4
 
-UNIT_ASSIGN_FILES = rtl/nms_prefix_adder.sv rtl/nms_sram_64x256.sv rtl/nms_assign.sv \
-	sim/fakeram7_64x256.sv
-UNIT_FRONT_FILES = rtl/nms_prefix_adder.sv rtl/nms_sram_256x64.sv rtl/nms_ingest.sv \
-	rtl/nms_band_sort.sv rtl/nms_merge8.sv sim/fakeram_256x64.sv
+UNIT_ASSIGN_FILES = rtl/nms_prefix_adder.sv rtl/nms_clock_gate.sv rtl/nms_sram_64x256.sv \
+	rtl/nms_assign.sv sim/asap7_cells.sv sim/fakeram7_64x256.sv
+UNIT_FRONT_FILES = rtl/nms_prefix_adder.sv rtl/nms_clock_gate.sv rtl/nms_sram_256x64.sv \
+	rtl/nms_ingest.sv rtl/nms_band_sort.sv rtl/nms_merge8.sv sim/asap7_cells.sv sim/fakeram_256x64.sv
 UNIT_LOOP_FILES = rtl/nms_prefix_adder.sv rtl/nms_iou_extent.sv rtl/nms_iou_divider.sv \
 	rtl/nms_iou_lane.sv rtl/nms_clock_gate.sv rtl/nms_kept_rf.sv rtl/nms_control.sv \
 	sim/asap7_cells.sv
-UNIT_TRACK_FILES = rtl/nms_prefix_adder.sv rtl/nms_sram_256x64.sv rtl/nms_cost_build.sv \
-	rtl/nms_track_update.sv rtl/nms_egress.sv sim/fakeram_256x64.sv
+UNIT_TRACK_FILES = rtl/nms_prefix_adder.sv rtl/nms_clock_gate.sv rtl/nms_sram_256x64.sv \
+	rtl/nms_cost_build.sv rtl/nms_track_update.sv rtl/nms_egress.sv sim/asap7_cells.sv \
+	sim/fakeram_256x64.sv
 
 # Simulate one unit testbench on its vectors and require its last PASS or FAIL line
 # to be the pass line. Arguments: name, vectors, design files, options, pass line.

@@ -10,14 +10,24 @@ module nms_sram_256x64 (
 );
 
   logic [63:0] mem_out;
+  logic        mem_clk;
   logic        read_pending;
+
+  // Clock the macro only in the cycles that access it. The test enable is tied
+  // to scan_en when the scan flops go in, as for the gates that synthesis infers.
+  nms_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .gated_clk   (mem_clk)
+  );
 
   fakeram_256x64 u_mem (
     .rd_out  (mem_out),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (mem_clk),
     .ce_in   (ce)
   );
 

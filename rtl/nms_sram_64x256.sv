@@ -10,14 +10,24 @@ module nms_sram_64x256 (
 );
 
   logic [255:0] macro_data;
+  logic         macro_clk;
   logic         read_pending;
+
+  // Clock the macro only in the cycles that access it. The test enable is tied
+  // to scan_en when the scan flops go in, as for the gates that synthesis infers.
+  nms_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
 
   fakeram7_64x256 u_mem (
     .rd_out  (macro_data),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce)
   );
 
