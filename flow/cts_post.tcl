@@ -55,18 +55,25 @@ proc clock_arrival {pin} {
 # early also reads sooner.
 set sram_lead 35.0
 set db [ord::get_db]
-set clock_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
+set gate_master [$db findMaster ICGx6p67DC_ASAP7_75t_L]
 set dbu [$block getDefUnits]
 set macro_cells [dict create]
 foreach cell [get_cells -hierarchical *u_mem] {
     dict set macro_cells [get_full_name $cell] $cell
 }
 set srams {}
-foreach entry $::macro_clock_pins {
-    lassign $entry inst_name net_name
+foreach entry $::sram_gates {
+    lassign $entry inst_name gate_name
     set path [string map {\\ {}} $inst_name]
     set cell [dict get $macro_cells $path]
-    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[string match */clk [get_full_name $pin]]} {
+            set clock_pin $pin
+        } else {
+            lappend inputs $pin
+        }
+    }
     set total 0.0
     set launches 0
     foreach start [get_fanin -to $inputs -startpoints_only -flat] {
@@ -81,38 +88,36 @@ foreach entry $::macro_clock_pins {
     }
     set target [expr {$total / $launches - $sram_lead}]
 
-    # a buffer of its own beside the clock pin
+    # Size the gate for the SRAM's clock pin (25 fF), which the wrapper's ICGx1 would
+    # drive with a slow edge, and stand it beside that pin.
     set macro [$block findInst $inst_name]
+    set gate [$block findInst $gate_name]
+    $gate swapMaster $gate_master
     set iterm [$macro findITerm clk]
+    [$iterm getNet] setSigType CLOCK
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set suffix [regsub -all {[^A-Za-z0-9]+} $path _]
-    set buffer [odb::dbInst_create $block $clock_buffer clkbuf_macro_$suffix]
-    set net [odb::dbNet_create $block clknet_macro_$suffix]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
     set outline [$macro getBBox]
     set gap [expr {3 * $dbu}]
     if {$x - [$outline xMin] < [$outline xMax] - $x} {
-        $buffer setLocation [expr {[$outline xMin] - $gap}] $y
+        $gate setLocation [expr {[$outline xMin] - $gap}] $y
     } else {
-        $buffer setLocation [expr {[$outline xMax] + $gap}] $y
+        $gate setLocation [expr {[$outline xMax] + $gap}] $y
     }
-    $buffer setPlacementStatus PLACED
-    lappend srams [list $inst_name $buffer clkbuf_macro_$suffix/Y $x $y $target]
+    $gate setPlacementStatus PLACED
+    lappend srams [list $inst_name $gate $clock_pin $x $y $target]
 }
 
 # Choose each SRAM's tap by arrival, the nearer of two equal ones first, then time
-# the result and correct the buffer's own delay in a second round.
+# the result and correct the gate's own delay in later rounds.
 set delay [dict create]
 foreach sram $srams {
-    dict set delay [lindex $sram 0] 15.0
+    dict set delay [lindex $sram 0] 50.0
 }
 foreach round {1 2 3} {
     foreach sram $srams {
-        lassign $sram inst_name buffer output x y target
+        lassign $sram inst_name gate output x y target
         set best ""
         set best_cost 0
         foreach tap $taps {
@@ -129,7 +134,7 @@ foreach round {1 2 3} {
         if {$best eq ""} {
             error "clock tree: no tree net near $inst_name"
         }
-        set input [$buffer findITerm A]
+        set input [$gate findITerm CLK]
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
@@ -138,14 +143,14 @@ foreach round {1 2 3} {
     }
     estimate_parasitics -placement
     foreach sram $srams {
-        lassign $sram inst_name buffer output x y target
+        lassign $sram inst_name gate output x y target
         lassign [dict get $chosen $inst_name] net pin tap_x tap_y
-        set arrival [clock_arrival [get_pins $output]]
+        set arrival [clock_arrival $output]
         dict set delay $inst_name [expr {$arrival - [clock_arrival [get_pins $pin]]}]
         if {$round == 3} {
-            puts [format "clock tree: %s clk from %s, %.1f um away, arrives at %.1f ps for a target of %.1f" \
-                $inst_name [$net getName] [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}] \
-                $arrival $target]
+            puts [format "clock tree: %s clk from %s through %s, %.1f um away, arrives at %.1f ps for a target of %.1f" \
+                $inst_name [$net getName] [$gate getName] \
+                [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}] $arrival $target]
         }
     }
 }

@@ -37,8 +37,9 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for scan flops"
 
-# Synthesis ties the test pin of the clock gates that it infers low. Tie it to
-# scan_en, so that every gated register shifts.
+# Synthesis ties the test pin of the clock gates that it infers low, and the SRAM
+# wrappers tie their own gates' low. Tie every one to scan_en, so that every gated
+# register shifts and every SRAM is clocked throughout shift.
 set retied 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
