@@ -154,6 +154,128 @@ foreach round {1 2 3} {
         }
     }
 }
+# Clock the first bus stage a little early. The bus inputs' budget counts from the
+# mean clock arrival with a minimum input delay of 0, so a first stage clocked at or
+# after the mean needs hold buffers on every bus input. Each leaf's group of
+# first-stage flops moves to a buffer of its own on a tree net that arrives bus_lead
+# before the mean. The port-register skew limit, 5% of the period (31.25 ps at
+# 625 ps), bounds the lead.
+set bus_lead 20.0
+set total 0.0
+set count 0
+set register_clock [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![regexp {/CLK$} [get_full_name $pin]]} continue
+    dict set register_clock [get_full_name $pin] $pin
+    set total [expr {$total + [clock_arrival $pin]}]
+    incr count
+}
+set bus_target [expr {$total / $count - $bus_lead}]
+
+set bus_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![string match u_fbus_north.* [string map {\\ {}} [$inst getName]]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    dict lappend bus_groups [[$iterm getNet] getName] $iterm
+}
+set bus_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set leaf_nets [dict keys $bus_groups]
+set buses {}
+set index 0
+dict for {leaf sinks} $bus_groups {
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    set buffer [odb::dbInst_create $block $bus_master clkbuf_bus_$index]
+    set net [odb::dbNet_create $block clknet_bus_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buses [list $buffer $x $y [lindex $sinks 0]]
+    incr index
+}
+
+# Remove the leaf buffers that the move left without a sink, and keep them out of
+# the taps.
+set bus_tap_list [lmap tap $taps {
+    expr {[[lindex $tap 0] getName] in $leaf_nets ? [continue] : $tap}
+}]
+set removed 0
+foreach name $leaf_nets {
+    set net [$block findNet $name]
+    set sinks 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr sinks
+        }
+    }
+    if {$sinks == 0 && $driver ne "NULL"} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+
+# Choose each buffer's tap by arrival as for the SRAMs, then correct its own delay.
+set bus_delay 20.0
+foreach round {1 2} {
+    set delays {}
+    foreach bus $buses {
+        lassign $bus buffer x y sink
+        set best ""
+        set best_cost 0
+        foreach tap $bus_tap_list {
+            lassign $tap net pin tap_x tap_y
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+            if {$distance > 80} continue
+            set error [expr {abs([clock_arrival [get_pins $pin]] + $bus_delay - $bus_target)}]
+            set cost [expr {$error + 0.1 * $distance}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $tap
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            error "clock tree: no tree net near [$buffer getName]"
+        }
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect [lindex $best 0]
+        dict set bus_taps [$buffer getName] [lindex $best 1]
+    }
+    estimate_parasitics -placement
+    set late -1e9
+    set early 1e9
+    set measured 0.0
+    foreach bus $buses {
+        lassign $bus buffer x y sink
+        set arrival [clock_arrival [dict get $register_clock [string map {\\ {}} [[$sink getInst] getName]]/CLK]]
+        set measured [expr {$measured + $arrival - [clock_arrival [get_pins [dict get $bus_taps [$buffer getName]]]]}]
+        set late [expr {max($late, $arrival)}]
+        set early [expr {min($early, $arrival)}]
+    }
+    set bus_delay [expr {$measured / [llength $buses]}]
+}
+puts [format "clock tree: %d first-stage bus groups on buffers of their own, %d leaf buffers removed, arrivals %.1f to %.1f ps for a target of %.1f" \
+    [llength $buses] $removed $early $late $bus_target]
+
 global_connect
 detailed_placement
 
