@@ -408,6 +408,17 @@ kit ships no simulation model of fakeram7_64x256, and the one for
 fakeram_256x64 ORs a write into the old word, so simulation uses models of
 its own for both.
 
+Each wrapper clocks its macro through a clock gate of its own (an ICG behind
+``nms_clock_gate``) that the chip enable opens, so a macro sees a clock edge
+only in the cycles that access it, and its read data holds otherwise. The
+read data is still registered by the wrapper one cycle after the read, as
+before. The kit's SRAM models charge their clock pin's energy at every edge
+whether or not the macro is enabled, and the gate removes that charge in
+the idle cycles (section 1.6 GHz grade). In scan shift the gate's test pin,
+tied to ``scan_en``, keeps every SRAM clocked. The clock tree places each
+gate beside its macro's clock pin and hangs it on the register tree at the
+mean arrival of the registers that feed the macro, less 35 ps.
+
 Frame cycles
 ------------
 
@@ -491,7 +502,8 @@ A register with a reset has reset in its enable, so its gate is open while
 reset is active. Registers that hold only data have no reset and keep their
 own enable. Gating covers the register-file entries, each lane, each sorter,
 the merge, the assignment, cost build, the SRAM read registers (enabled by
-the read one cycle late), the configuration registers and the counters. The
+the read one cycle late), the configuration registers and the counters.
+Each SRAM's clock is gated by its chip enable (section Memories). The
 target is 90% of the flops outside the bus stages, and the estimate is about
 97%.
 
@@ -815,9 +827,14 @@ clock is planned. Its flops sample inputs whose budget counts from the mean
 clock arrival, with a minimum input delay of 0, so a first stage clocked
 later than the mean needs hold buffers on every bus input (1,193 of them in
 the 2.0 layout, besides the 544 port buffers, by ``scripts/bus_hold_buffers.py``
-on run N2). Clocking the first stage early by the input's hold need, from a
-branch of the tree nearer the root, removes them. The bus inputs' setup
-slack (+93 ps at placement in run H0) pays for it.
+on run N2). The first stage is therefore clocked 20 ps before the mean
+register arrival at SS: after the tree is built, each leaf's group of
+first-stage flops moves to a clock buffer of its own, tapped on the tree net
+whose arrival meets that aim. The lead cannot be larger, because the
+first-stage flops are port registers and must stay within the port-register
+skew limit of the mean (31.25 ps at 625 ps), so it removes only part of the
+hold buffers (run H8 in ``runs/grade_1600.rst``). The bus inputs' setup slack
+(+93 ps at placement in run H0) pays for it.
 
 Clock tree
 ~~~~~~~~~~
