@@ -38,10 +38,11 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 # placement, with the scan chains stitched after global placement
 # The rows left beside the SRAM halos are filled to 64% by the synthesized cells and
 # to about 69% once repair has sized them, so the target sits just above that. Cells
-# swell wherever global routing asks for more than 90% of a gcell's capacity, which
-# keeps the register file's read wiring under the limit.
+# swell wherever global routing asks for more than 85% of a gcell's capacity, which
+# keeps the register file's read wiring under the limit. At 90% the 625 ps netlist
+# left a spot of 107% where the bus crosses the register file's west side.
 export PLACE_DENSITY = 0.70
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAIN_FILE ?= $(PROJECT_ROOT)/build/scan_chains.tsv
 
