@@ -503,7 +503,9 @@ reset is active. Registers that hold only data have no reset and keep their
 own enable. Gating covers the register-file entries, each lane, each sorter,
 the merge, the assignment, cost build, the SRAM read registers (enabled by
 the read one cycle late), the configuration registers and the counters.
-Each SRAM's clock is gated by its chip enable (section Memories). The
+Each SRAM's clock is gated by its chip enable (section Memories). These gates
+have no reset term: the macros hold nothing that the reset clears, and the
+track table is cleared after reset by writes, which open its gate. The
 target is 90% of the flops outside the bus stages, and the estimate is about
 97%.
 
