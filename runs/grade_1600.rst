@@ -189,4 +189,83 @@ of the project's prefix adder made them 14 to 19 ps slower and was dropped.
 On the final RTL the mutant check caught 29 of 30 and 20 of 20 (the one
 survivor is the known equivalent mutant of 2.0, recorded in
 ``status_cycles.rst``), coverage reached 99.85% of lines and 99.50% of
+
+X2: SRAM clock gates
+--------------------
+
+The kit's Liberty of both SRAMs charges the clock pin at every transition,
+with no condition on ``ce_in``::
+
+    pin(clk)   {
+        internal_power(){
+            rise_power(fakeram_256x64_energy_template_clkslew) {
+                values ("1.345, 1.345")
+
+That is 1.345 pJ a transition, 4.30 mW a macro at 1.6 GHz and 3.70 mW at
+1.375 GHz, whether or not the macro is accessed. The sign-off takes power
+from a gate-level run with every pin's activity annotated, clock pins
+included (in 2.0's report each macro's internal power equals 1.345 pJ times
+its simulated clock toggle rate), and adds the specification's estimates of
+2.0 and 3.0 mW a macro, 37.0 mW in all, which no gate changes.
+
+X2 gated each macro's clock in its wrapper by its chip enable (commit
+6fae478, with the tree's changes in 273c1ec) and built the 2.0 RTL so at
+625 ps through the GDS. Each bank's clock pin then toggles at about 5.7% of
+the clock rate, and the cost matrix's at 1.8%:
+
+=====================  ==============  ==============  ===============  ===============
+Figure (mW)            H0, 1.6 GHz     X2, 1.6 GHz     H0, 1.375 GHz    X2, 1.375 GHz
+=====================  ==============  ==============  ===============  ===============
+power                  148.93          71.94           133.59           67.40
+SRAMs                  116.82          43.19           105.95           42.64
+clock tree             18.13           15.01           15.59            12.90
+IR drop, VDD / VSS     2.68 / 2.77%    2.36 / 2.22%    not run          not run
+=====================  ==============  ==============  ===============  ===============
+
+A macro without an edge keeps its read data, in the Liberty (``rd_out`` has
+only the rising-edge arc) and in the simulation models, and the read
+register still takes it in the cycle after the read. Each gate is sized to
+ICGx6p67DC and placed beside its macro's clock pin, and hung on the tree
+at the mean arrival of the registers that feed the macro, less 35 ps. 15 of
+the 18 SRAM clocks landed within 10 ps of that aim and the rest from 11.5 ps
+early to 18.7 ps late, with a clock-pin slew of 38 to 40 ps at SS. A buffer
+behind each gate, tried first, left them up to 35 ps off. The unit and
+locked testbenches, the four-state reset test, the equivalence of the
+routed netlist, coverage (99.84%, 99.49%) and the mutants (29 of 30, 20 of
+20) passed. The sign-off's gate-level simulation was started alone on X2
+and stopped unfinished after 34 of its 96 runs, all passing, so it counts
+as not run for X2.
+
+On silicon an idle macro's clock costs less than this model charges, so
+the real saving is smaller than these figures. Every power figure here is
+an estimate on typical-only SRAM views.
+
 branches, and the four-state reset test passed.
+
+H8 and X1: the integrated build and the placement's routability aim
+--------------------------------------------------------------------
+
+H8 is the flow build of the re-timed assignment with the SRAM clock gates and
+the planned first bus stage (commit 02ff045 with the scripts of the two
+grades, ``make final``, 8 threads). Its timing ECO ended at +13.8 ps of setup
+at SS and +4.4 ps of hold at FF, with zero global-route overflow but a
+tightest area of 107%, over the 105% that the floorplan trial allows::
+
+    [INFO GRT-9011] Tightest area (79.8, 84.4) (82.1, 86.6) um: 107% of what detailed routing can fill
+
+The spot lies where the bus window's west edge crosses the register file, the
+hot spot of 1.x and 2.0. The whole sign-off of H8 at 625 ps was started and
+stopped after 19 of its checks had passed, to take the fix below.
+
+Trial X1 placed the same netlist with cells swelling where global routing
+asks for more than 85% of a gcell, in place of 90%. Its tightest area fell to
+104% with no overflow, and the flow's hold at FF rose from +4.4 to +9.4 ps
+(setup +9.5 ps at SS). The flow takes 85% from commit 75ed920 on.
+
+First bus stage. The tree put the 544 first-stage flops on 77 leaves. Each
+leaf's group moved to a buffer of its own, tapped for an arrival 20 ps before
+the mean register arrival at SS, and the flops arrived from 300.3 to
+320.3 ps against the aim of 308.1 ps. The hold buffers on the bus inputs
+after the tree fell from 566 (the same netlist without the move) to 387, and
+in the routed layout H8 carries 716 against H0's 1,216. A larger lead would
+take the flops out of the port-register skew limit.
