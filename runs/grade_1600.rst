@@ -269,3 +269,91 @@ the mean register arrival at SS, and the flops arrived from 300.3 to
 after the tree fell from 566 (the same netlist without the move) to 387, and
 in the routed layout H8 carries 716 against H0's 1,216. A larger lead would
 take the flops out of the port-register skew limit.
+
+H9, W7 and W8: the 3.0 layout and its sign-offs
+-----------------------------------------------
+
+H9 is the flow build of commit 75ed920 (``make final`` at 8 threads, then
+``make update-views``), the layout of release 3.0's candidate. It equals
+trial X1 in every figure that both report. Global routing ended with no
+overflow and a tightest area of 104%, detailed routing with no violation,
+and the timing ECO added 25 cells and resized 10 on 70 rerouted nets::
+
+    eco: after, func SS setup 9.5 ps (tns 0.0), hold 28.5 ps (tns 0.0)
+    eco: after, func FF setup 113.9 ps (tns 0.0), hold 9.4 ps (tns 0.0)
+
+W7 is the whole sign-off of H9 at 625 ps, the first half of ``make signoff``
+on the same build (``--record``)::
+
+    figures: bench_frame_cycles=23354 synth_cells=93625 die_area_um2=44417 ... power_mw=73.296
+             period_ns=0.625 setup_slack_ns=0.011754 hold_slack_ns=0.007476
+    SIGNOFF PASS carpinus_nms_1600: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+W8, the whole sign-off of H9 at 727 ps, had not finished when this record was written.
+
+C12 is ``.ci/run`` on a clean clone of commit b6f24ff (H9's views and
+records), as CI runs it, with an empty home and 8 threads. It exited 0 in
+25 min 3 s while W7 ran beside it. Its flow rebuilt H9's layout, and its
+mutants caught 29 of 30 (96.7%) and 20 of 20, its coverage reached 99.85%
+of lines and 99.50% of branches, the routed netlist proved equal to the
+RTL, and the scan flush passed all 16 chains of 1,445 or 1,446 flops.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+2.0 is run N2 with its sign-off W6 at 727 ps, the "before" is H0 (2.0's RTL
+at 625 ps), and 3.0 is H9 with its sign-offs W7 (625 ps) and W8 (727 ps).
+Flow figures are the flow's own, sign-off figures the sign-off's.
+
+=======================================  =====================  =====================  =====================
+Figure                                   2.0 (N2, W6)           Before (H0)            3.0 (H9, W7, W8)
+=======================================  =====================  =====================  =====================
+period of the layout's constraints       727 ps                 625 ps                 625 ps
+placed worst, u_assign, at 625 ps        n/a                    -67.4 ps               +1.7 ps (H7)
+placed worst, other units, at 625 ps     n/a                    -17.3 ps (sorter 5)    -11.1 ps (H7)
+cycles added, frame cycles               0, 23,354              0, 23,354              0, 23,354
+worst-case frame cycles (six lanes)      29,820                 29,820                 29,820
+cells synthesized / placed               91,097 / 103,847       92,720 / 107,867       93,625 / 106,947
+utilization, routed                      73.0%                  74.4%                  74.0%
+wire                                     853,028 um             872,021 um             873,194 um
+global-route overflow, tightest area     0, 101%                2, 103%                0, 104%
+flow setup at SS, 625 ps                 n/a                    +10.7 ps               +9.5 ps
+flow hold at SS / FF                     +30.2 / +10.2 ps       +29.4 / +10.3 ps       +28.5 / +9.4 ps
+sign-off setup at SS, 625 ps             n/a                    not run                +11.8 ps (W7)
+sign-off setup at SS, 727 ps             +23.1 ps               not run                not yet
+sign-off hold at SS / FF, 625 ps         n/a                    not run                +27.3 / +7.5 ps (W7)
+insertion delay at SS / FF, mean         284 ps (Liberty, SS)   269.8 / 165.4 ps       267.1 / 163.9 ps
+skew over all registers, SS / FF         n/a                    30.6 / 20.3 ps         47.6 / 29.1 ps
+port-register skew, sign-off, 625 ps     n/a                    12.5 ps (own, SS)      27.7 ps (W7)
+hold buffers on the bus inputs           1,193                  1,216                  732
+IR drop, worst rail                      2.10%                  2.77%                  1.96% (W7)
+power at 1.6 GHz                         n/a                    148.93 mW              73.30 mW (W7)
+power at 1.375 GHz                       131.29 mW              133.59 mW              not yet
+SLVT share, final netlist                4.62%                  15.25%                 17.76%
+gated share, final netlist               95.08%                 95.08%                 95.10%
+register-file box                        83.1 x 62.1 um         78.1 x 67.0 um         77.4 x 71.8 um
+register-file read at SS, 625 ps         n/a                    +47.7 ps               +39.9 ps
+next-cycle visibility at SS, 625 ps      n/a                    +22.5 ps               not yet
+scan chains                              16 of 1,431 to 1,432   16 of 1,431 to 1,432   16 of 1,445 to 1,446
+=======================================  =====================  =====================  =====================
+
+The skew over all registers rose from 30.6 to 47.6 ps at SS because the
+first bus stage is clocked early on purpose; the port-register skew of
+27.7 ps is that stage's flops against the mean, within the limit of
+31.25 ps. The register file's read lost 7.8 ps against H0, in a box 4.8 um
+taller.
+
+What is open
+~~~~~~~~~~~~
+
+* The release run on a fresh clone has not been run, so 3.0 has no release
+  commit yet.
+* The placed worst of H7 (-11.1 ps, outside the assignment) and the
+  dividers of the before (-15.3 ps) were left to repair, within 5% of the
+  period, and not re-timed.
+* The two handshake outputs that the reset closes keep their gate (run H1).
+* The sign-off's gate-level simulation ran on H9 within W7 and W8, but not
+  on X2 alone.
+* Power and IR drop are estimates on typical-only SRAM views, and the SRAM
+  clock gates' saving rests on the kit models' charging of every clock edge.
+* DRC ran on the windows that the sign-off samples, not on the whole die.

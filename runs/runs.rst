@@ -128,8 +128,18 @@ H1    H0 with port registers   6       cts        +7.7      0          not recor
 H7    64dc26d, assignment      6       place      -11.1     n/a        not recorded     n/a       n/a  not recorded    grade_1600.rst
       re-timed (H2 to H6
       were its steps)
+X2    2.0 RTL with SRAM        6       final      +12.0     0          +23.4 / +3.6     0         0    not recorded    grade_1600.rst
+      clock gates
+H8    02ff045                  6       final      +13.8     0          +28.1 / +4.4     0         0    not recorded    grade_1600.rst
+X1    H8, swell above 85%      6       final      +9.5      0          +28.5 / +9.4     0         0    not recorded    grade_1600.rst
+H9    75ed920                  6       final      +9.5      0          +28.5 / +9.4     0         0    31,512 (74.0%)  grade_1600.rst
+W7    75ed920, make signoff,   6       final      +11.8     0          +27.3 / +7.5     0         0    31,512 (74.0%)  grade_1600.rst
+      at 625 ps
+W8    75ed920, make signoff,   6       final      not finished when this table was written
+      at 727 ps
+C12   b6f24ff, clean clone     6       route      +9.5      0          +28.5 / +9.4     0         0    not recorded    grade_1600.rst
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
-H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
+W7 and W8 are timed by the sign-off, W8 at 727 ps. H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
 ``triage_3.0_cts.rst``), with placement parasitics, and its routed row the
 timing ECO's report on the extracted layout.
