@@ -19,7 +19,7 @@ both grades. The whole sign-off judged that build twice without rebuilding
 it (*Runs*). Run W7, under the configuration of the 1.6 GHz grade (sign-off
 level ``carpinus_nms_1600``), gave ``SIGNOFF PASS`` with 29 checks passed,
 and run W8, under that of the 1.375 GHz grade (level ``carpinus_nms``), gave
-a verdict that is not yet recorded. Every figure below names the run that made it, in a Run column or
+``SIGNOFF PASS`` with 29 checks passed. Every figure below names the run that made it, in a Run column or
 in parentheses. A figure without a run is a budget or a setting. Figures of
 release 2.0 that are kept for comparison name its runs, N2 for the build and
 W6 for its sign-off.
@@ -92,14 +92,14 @@ The sign-off figures of the two releases:
 ==========================================  ================  ================  ================
 Figure                                      3.0, 625 ps (W7)  3.0, 727 ps (W8)  2.0, 727 ps (W6)
 ==========================================  ================  ================  ================
-Whole sign-off                              ``SIGNOFF PASS``  not yet               ``SIGNOFF PASS``
-Sign-off setup at SS, ``func``              +11.8 ps          not yet            +23.1 ps
-Sign-off setup at FF, ``func``              +125.0 ps         not yet            +216.5 ps
-Sign-off hold at SS / FF, both modes        +27.3 / +7.5 ps   not yet      +26.3 / +7.9 ps
-Power at TT, sustained workload             73.3 mW           not yet            131.3 mW
+Whole sign-off                              ``SIGNOFF PASS``  ``SIGNOFF PASS``  ``SIGNOFF PASS``
+Sign-off setup at SS, ``func``              +11.8 ps          +113.8 ps         +23.1 ps
+Sign-off setup at FF, ``func``              +125.0 ps         +227.0 ps         +216.5 ps
+Sign-off hold at SS / FF, both modes        +27.3 / +7.5 ps   +27.3 / +7.5 ps   +26.3 / +7.9 ps
+Power at TT, sustained workload             73.3 mW           68.6 mW           131.3 mW
 Power goal                                  152.9 mW          131.4 mW          131.4 mW
-Cells in the layout                         106,947           not yet               103,847
-Wire length                                 873,194 um        not yet            853,028 um
+Cells in the layout                         106,947           106,947           103,847
+Wire length                                 873,194 um        873,194 um        853,028 um
 ==========================================  ================  ================  ================
 
 Outline and placement
@@ -265,11 +265,11 @@ SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C).
 ====================================================  ==========================  ==========================  ==========================
 Figure                                                3.0, 625 ps (W7)            3.0, 727 ps (W8)            2.0, 727 ps (W6)
 ====================================================  ==========================  ==========================  ==========================
-Mean clock arrival at the registers, SS / TT / FF     268.6 / 202.7 / 165.6 ps    not yet          270.7 / 202.8 / 164.9 ps
-Port-register skew, ``func``, SS / TT / FF            27.7 / 19.3 / 16.0 ps       not yet          12.0 / 8.7 / 8.1 ps
-Port-register skew, ``shift``, SS / TT / FF           27.7 / 19.3 / 16.0 ps       not yet          20.4 / 14.4 / 11.6 ps
-Clock skew                                            46.8 ps                     not yet                      35.3 ps
-Worst clock-pin slew at TT, limit 60 ps               35.0 ps                     not yet                      25.6 ps
+Mean clock arrival at the registers, SS / TT / FF     268.6 / 202.7 / 165.6 ps    268.6 / 202.7 / 165.6 ps    270.7 / 202.8 / 164.9 ps
+Port-register skew, ``func``, SS / TT / FF            27.7 / 19.3 / 16.0 ps       27.7 / 19.3 / 16.0 ps       12.0 / 8.7 / 8.1 ps
+Port-register skew, ``shift``, SS / TT / FF           27.7 / 19.3 / 16.0 ps       27.7 / 19.3 / 16.0 ps       20.4 / 14.4 / 11.6 ps
+Clock skew                                            46.8 ps                     46.8 ps                     35.3 ps
+Worst clock-pin slew at TT, limit 60 ps               35.0 ps                     35.0 ps                     25.6 ps
 ====================================================  ==========================  ==========================  ==========================
 
 The clock report (``make clock-report``) measures as the sign-off does, with
@@ -451,13 +451,13 @@ for each of the 17 256x64 macros and 3.0 mW for the 64x256 cost matrix,
 ======================================  ================  ================  ================
 Figure                                  3.0, 625 ps (W7)  3.0, 727 ps (W8)  2.0, 727 ps (W6)
 ======================================  ================  ================  ================
-Power at TT, sustained workload         73.3 mW           not yet            131.3 mW
-of which the SRAMs                      43.2 mW           not yet            105.9 mW
-of which the clock                      16.2 mW           not yet            13.5 mW
-leakage                                 2.6 mW            not yet            2.5 mW
+Power at TT, sustained workload         73.3 mW           68.6 mW           131.3 mW
+of which the SRAMs                      43.2 mW           42.6 mW           105.9 mW
+of which the clock                      16.2 mW           13.9 mW           13.5 mW
+leakage                                 2.6 mW            2.6 mW            2.5 mW
 Power goal                              152.9 mW          131.4 mW          131.4 mW
-Static IR drop, VDD (limit 3%)          1.96% (13.7 mV)   not yet              1.98% (13.8 mV)
-Static IR drop, VSS (limit 3%)          1.95% (13.6 mV)   not yet              2.10% (14.7 mV)
+Static IR drop, VDD (limit 3%)          1.96% (13.7 mV)   1.68% (11.8 mV)   1.98% (13.8 mV)
+Static IR drop, VSS (limit 3%)          1.95% (13.6 mV)   1.68% (11.7 mV)   2.10% (14.7 mV)
 ======================================  ================  ================  ================
 
 The goal of each grade is 2.0's bound of 131.4 mW at the same energy a

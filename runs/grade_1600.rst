@@ -289,7 +289,21 @@ on the same build (``--record``)::
              period_ns=0.625 setup_slack_ns=0.011754 hold_slack_ns=0.007476
     SIGNOFF PASS carpinus_nms_1600: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-W8, the whole sign-off of H9 at 727 ps, had not finished when this record was written.
+W8 is the whole sign-off of the same build at 727 ps, the second half of
+``make signoff``, which then ran every own check for both grades::
+
+    figures: ... power_mw=68.575 period_ns=0.727 setup_slack_ns=0.11375 ...
+    SIGNOFF PASS carpinus_nms: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff: PASS, both sign-offs, every view and every own check
+
+W7 took 85 min, 25 of them with CI C12 beside it, and W8 48 min; their
+largest processes peaked at 14.6 and 13.7 GB. At 727 ps the setup slack is
++113.8 ps at SS and +227.0 ps at FF, the hold slack the same as at 625 ps,
+the power 68.58 mW and the drop 1.68%. The port-register skew is 27.7 ps
+at SS in both grades. The register file's read has +39.9 ps at 625 ps and
++141.9 ps at 727 ps, in a box of 77.44 x 71.82 um, and its next-cycle
+visibility path (``entry_word`` to ``byte_total_q``) +15.2 ps at 625 ps
+(``runs/triage.rst``, written by ``make signoff``).
 
 C12 is ``.ci/run`` on a clean clone of commit b6f24ff (H9's views and
 records), as CI runs it, with an empty home and 8 threads. It exited 0 in
@@ -320,7 +334,7 @@ global-route overflow, tightest area     0, 101%                2, 103%         
 flow setup at SS, 625 ps                 n/a                    +10.7 ps               +9.5 ps
 flow hold at SS / FF                     +30.2 / +10.2 ps       +29.4 / +10.3 ps       +28.5 / +9.4 ps
 sign-off setup at SS, 625 ps             n/a                    not run                +11.8 ps (W7)
-sign-off setup at SS, 727 ps             +23.1 ps               not run                not yet
+sign-off setup at SS, 727 ps             +23.1 ps               not run                +113.8 ps (W8)
 sign-off hold at SS / FF, 625 ps         n/a                    not run                +27.3 / +7.5 ps (W7)
 insertion delay at SS / FF, mean         284 ps (Liberty, SS)   269.8 / 165.4 ps       267.1 / 163.9 ps
 skew over all registers, SS / FF         n/a                    30.6 / 20.3 ps         47.6 / 29.1 ps
@@ -328,12 +342,12 @@ port-register skew, sign-off, 625 ps     n/a                    12.5 ps (own, SS
 hold buffers on the bus inputs           1,193                  1,216                  732
 IR drop, worst rail                      2.10%                  2.77%                  1.96% (W7)
 power at 1.6 GHz                         n/a                    148.93 mW              73.30 mW (W7)
-power at 1.375 GHz                       131.29 mW              133.59 mW              not yet
+power at 1.375 GHz                       131.29 mW              133.59 mW              68.58 mW (W8)
 SLVT share, final netlist                4.62%                  15.25%                 17.76%
 gated share, final netlist               95.08%                 95.08%                 95.10%
 register-file box                        83.1 x 62.1 um         78.1 x 67.0 um         77.4 x 71.8 um
 register-file read at SS, 625 ps         n/a                    +47.7 ps               +39.9 ps
-next-cycle visibility at SS, 625 ps      n/a                    +22.5 ps               not yet
+next-cycle visibility at SS, 625 ps      n/a                    +22.5 ps               +15.2 ps
 scan chains                              16 of 1,431 to 1,432   16 of 1,431 to 1,432   16 of 1,445 to 1,446
 =======================================  =====================  =====================  =====================
 

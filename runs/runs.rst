@@ -135,7 +135,7 @@ X1    H8, swell above 85%      6       final      +9.5      0          +28.5 / +
 H9    75ed920                  6       final      +9.5      0          +28.5 / +9.4     0         0    31,512 (74.0%)  grade_1600.rst
 W7    75ed920, make signoff,   6       final      +11.8     0          +27.3 / +7.5     0         0    31,512 (74.0%)  grade_1600.rst
       at 625 ps
-W8    75ed920, make signoff,   6       final      not finished when this table was written
+W8    75ed920, make signoff,   6       final      +113.8    0          +27.3 / +7.5     0         0    31,512 (74.0%)  grade_1600.rst
       at 727 ps
 C12   b6f24ff, clean clone     6       route      +9.5      0          +28.5 / +9.4     0         0    not recorded    grade_1600.rst
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================

@@ -1,18 +1,18 @@
 name,figure,value
 carpinus_nms,bench_frame_cycles,23354
-carpinus_nms,cell_area_um2,17599.2
+carpinus_nms,cell_area_um2,18017.5
 carpinus_nms,core_area_um2,42578.3
 carpinus_nms,die_area_um2,44416.5
 carpinus_nms,excepted_endpoints,4
 carpinus_nms,exceptions,5
-carpinus_nms,hold_slack_ns,0.007884
+carpinus_nms,hold_slack_ns,0.007476
 carpinus_nms,max_delays_ns,0.36
 carpinus_nms,period_ns,0.727
-carpinus_nms,power_mw,131.29
-carpinus_nms,setup_slack_ns,0.02309
-carpinus_nms,synth_cells,91097
-carpinus_nms,timed_endpoints,127343
-carpinus_nms,wire_length_um,853028
+carpinus_nms,power_mw,68.5754
+carpinus_nms,setup_slack_ns,0.113754
+carpinus_nms,synth_cells,93625
+carpinus_nms,timed_endpoints,128580
+carpinus_nms,wire_length_um,873194
 carpinus_nms_1600,bench_frame_cycles,23354
 carpinus_nms_1600,cell_area_um2,18017.5
 carpinus_nms_1600,core_area_um2,42578.3
