@@ -83,7 +83,7 @@ worst read, select register to operand register, has +47.7 ps at SS (lane
 1), and from an entry register +51.4 ps. The next-cycle visibility path,
 from an entry's valid bit through the match vector to the ranking register
 (``u_kept_rf.entry_valid[2]`` to ``u_control.byte_total_q[0][1]``), has
-+22.5 ps at SS (``make triage`` on the final layout, not committed).
++22.5 ps at SS (``make triage`` on the final layout, ``triage_3.0_final.rst``).
 
 Other figures. The final netlist has 107,867 standard cells, 15.25% of them
 SLVT, and 95.08% of its flops are gated. The routed wire is 872,021 um. The
@@ -357,11 +357,12 @@ first bus stage is clocked early on purpose; the port-register skew of
 31.25 ps. The register file's read lost 7.8 ps against H0, in a box 4.8 um
 taller.
 
+Run V5, the release run on a fresh clone of commit d0531c2, rebuilt this
+layout exactly and gave SIGNOFF PASS at both periods (``release_3.0.rst``).
+
 What is open
 ~~~~~~~~~~~~
 
-* The release run on a fresh clone has not been run, so 3.0 has no release
-  commit yet.
 * The placed worst of H7 (-11.1 ps, outside the assignment) and the
   dividers of the before (-15.3 ps) were left to repair, within 5% of the
   period, and not re-timed.
