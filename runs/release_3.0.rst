@@ -23,8 +23,9 @@ exited 0. The sign-off at 625 ps took 81.6 min and the one at 727 ps
     signoff: PASS, both sign-offs, every view and every own check
 
 The pending list is empty. With the release bars the record check ran in
-each sign-off, and 16 of 16 recorded figures lay within 2% of
-``signoff.csv``, against the rows that W7 and W8 wrote. The rebuilt check
+each sign-off and passed its 16 items: each of the 14 figures lay within 2%
+of its row in ``signoff.csv``, as W7 and W8 wrote them, no figure was left
+unrecorded and none was left unmeasured. The rebuilt check
 found the five committed views of each grade equal to the ones the run
 built. The routed and filled database has the same SHA-256 as that of run
 H9 (c7577df22ac06edc...), so V5 rebuilt H9's layout exactly, and every
@@ -178,6 +179,20 @@ These notes of V5's sign-offs say what the checks left out or estimated:
 * The one surviving mutant, ``nms_assign.sv:765``, is argued to be
   equivalent (run B1), not proved.
 
+CI
+--
+
+CI had not run on the release commit itself when V5 started; its last
+local run then was C12, on commit b6f24ff, whose layout files the release
+commit does not change. Afterwards, run C13 of ``.ci/run`` on a clean clone
+of 02f9b33, the release commit with this record added, exited 0 in
+21 min 20 s with an empty home and 8 threads. Its flow rebuilt the layout
+through the timing ECO with no router violation and no overflow, the
+routed netlist proved equal to the RTL, the scan flush passed all 16
+chains, the testbench passed in both configurations, with coverage and
+mutants in the 1.6 GHz one, and the early constraint checks of both
+passed.
+
 What is open
 ------------
 
@@ -190,6 +205,3 @@ What is open
   clock pin at every edge, and is smaller on silicon.
 * The congestion map (``make congestion-map``) reads a few points below the
   router's own figure, and the two bus stages are left to the placer.
-* CI had not run on the release commit itself; its last local run then was
-  C12, on commit b6f24ff, whose layout files the release commit does not
-  change.

@@ -141,6 +141,7 @@ C12   b6f24ff, clean clone     6       route      +9.5      0          +28.5 / +
 V5    d0531c2 (v3.0),          6       final      +11.8     0          +27.3 / +7.5     0         0    31,512 (74.0%)  release_3.0.rst
       release run, 625 ps
 V5    same, at 727 ps          6       final      +113.8    0          +27.3 / +7.5     0         0    31,512 (74.0%)  release_3.0.rst
+C13   02f9b33, clean clone     6       route      +9.5      0          +28.5 / +9.4     0         0    not recorded    release_3.0.rst
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
 W7, W8 and V5 are timed by the sign-off, W8 and V5's second row at 727 ps. H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
