@@ -871,6 +871,322 @@ is kept: global routing must end with no overflow and no area tighter than
 105%. If the outline cannot hold the netlist, the next core on the 2.16 um
 step is tried, within 45,150 um2 of die.
 
+Spare cells and port registers
+------------------------------
+
+Release 3.1 is the engine of release 3.0 laid out again with spare cells,
+so that a change made after the base layers are frozen can go in by the
+metal and via masks alone, and with the registers of the box input and the
+object output placed at their pins. The function, the RTL, the testbench,
+the ports and pins, the outline, both grades and every limit and goal of
+both sign-off levels are those of 3.0.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+The late changes that a block like this one usually needs are small:
+
+* a condition added or inverted in a control unit (ingest, control, merge
+  issue, assignment, track update or egress),
+* a status or configuration bit added or decoded differently,
+* a counter or a compare widened by one bit,
+* a wire that needs a buffer.
+
+You build each of them from the spare gates, a spare flop and the tie
+cells of one cluster, wired in metal and vias. A metal-only change may not
+add, move, resize or remove any cell, fill cells included. The sign-off's
+frozen check with ``base_layers`` in its ``keep`` list is the judge of that,
+because it passes only when the changed layout holds the same cells in the
+same places as its start.
+
+Spare cluster
+~~~~~~~~~~~~~
+
+The spares come in clusters of 15 cells, every one LVT
+(``_ASAP7_75t_L``), the design's main flavour. Widths are from the kit's LEF,
+and every cell is one row (0.27 um) high.
+
+=======  ===========  =====  ==========  ==================================================
+Type     Cell         Count  Width (um)  Use
+=======  ===========  =====  ==========  ==================================================
+inv      INVx1        2      0.162       an added or inverted condition
+nand2    NAND2x1      2      0.324       an added condition, or an inverter
+nor2     NOR2x1       2      0.324       an added condition, or an inverter
+aoi22    AOI22x1      1      0.540       a two-term condition, a 2:1 select
+oai22    OAI22x1      1      0.540       a two-term condition
+xor2     XOR2x1       1      0.648       a compare or a counter bit one wider
+buf      BUFx2        1      0.270       a long wire
+delay    HB1xp67      1      0.216       hold around a spare flop
+flop     SDFHx1       2      1.350       an added status, configuration or counter bit
+tiehi    TIEHIx1      1      0.162       the cluster's high inputs
+tielo    TIELOx1      1      0.162       the cluster's low inputs
+=======  ===========  =====  ==========  ==================================================
+
+The widths add up to 6.858 um, 1.852 um2 a cluster, of which the two flops
+take 0.729 um2. The gates are of drive 1 or more, not the kit's smallest,
+because a spare drives 10 to 20 um of wire back into the path that it
+joins, and a minimum-size NAND would take 49 to 75 ps at SS for that alone.
+The delay cell is there for hold at FF around a spare flop (see Spare
+flops), so that the buffer stays free for a long wire. The flops are the
+chains' own scan flop.
+
+Every spare input is tied. The tie-high drives every input of the NAND2s
+and the AOI22, and the tie-low every input of the inverters, the buffer,
+the delay cell, the NOR2s, the XOR2, the OAI22 and the D pins of both
+flops, so the inputs of the NAND2s, NOR2s, AOI22 and OAI22 sit at the
+level that does not control their first stage. A tie serves only its own
+cluster, so an input that a change frees can be tied again from the
+cluster without a new cell. Every gate output is left open, with no net. The tie nets are ``spare_<cluster>_high`` and
+``spare_<cluster>_low``.
+
+Placement and names
+~~~~~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` creates the clusters right after global placement, so
+that the clock tree and every repair see them, and before the scan chains
+are stitched. Each cluster is two abutting rows of cells, placed legally on
+the site grid with status FIXED. There are about 100 clusters, about 1,500
+cells, on a grid over the standard-cell area:
+
+==============================================================  ============  ==========================
+Registers                                                       Grid (um)     Nearest spare of each type
+==============================================================  ============  ==========================
+``u_ingest``, ``u_control``, ``u_merge``, ``u_assign``,         about 12      within about 10 um
+``u_track_update``, ``u_egress``
+every other unit (sorters, lanes, register file, cost build)    about 30      within about 25 um
+==============================================================  ============  ==========================
+
+On a square grid no point is further from a node than half the diagonal,
+8.5 um at 12 um and 21.2 um at 30 um, which leaves a little for the
+clusters that the macros and blockages push aside. No cluster lies inside
+a macro's halo or a placement blockage. The release record gives the
+distance from each unit's registers to the nearest spare of each type.
+
+Every spare is named ``spare_<cluster>_<type>_<n>``, with the cluster a
+three-digit number from 000, the type as in the table above and n from 0
+(for example ``spare_017_nand2_1`` or ``spare_017_tielo_0``). Scripts, the
+sign-off's except lists and a later change find the spares by that name.
+The gates and ties are dont_touch, so timing repair never uses, resizes or
+removes them.
+
+Spare flops
+~~~~~~~~~~~
+
+Each spare flop takes D from its cluster's tie-low, SE from ``scan_en``
+and CLK from the ungated ``core_clk``, the same net as the ungated
+registers before the tree is built. Its SI and QN are stitched into the
+nearest scan chain like every other flop, so a register that a change adds
+is scanned from the start, and the 16 chains stay within 5% of their mean.
+``build/scan_chains.tsv`` lists the spare flops with the rest, and a hold
+buffer may sit on a chain link. The flops are not dont_touch, because the
+clock tree builder stops at a dont_touch flop.
+
+A spare flop sits on the ungated tree while most registers beside it sit
+behind clock gates, so a change that uses it must hold against the skew
+between the two. Take a flag that a change adds through a spare flop, one
+gate before a gated register. At FF its path has 29 to 37 ps of clock to
+output and about 5 ps of gate, against 8 ps of hold uncertainty, up to 7 ps of hold time and up to 29.1 ps
+of skew (over all registers at FF in 3.0, run V5). That is about -9 ps at
+worst, which the cluster's delay cell covers. The release record gives each
+spare flop's clock arrival at FF against the gated registers within 20 um.
+
+Port registers at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the 3.0 layout the object output's registers lie 91 to 124 um from their
+east pins, and the box input's a median of 105 um from the west pins, so
+every port path carries 35 to 45 ps of wire, and the data part of the
+timing models' port arcs depends on where the placer put ingest and egress.
+In 3.1 every register that drives a ``box_in_`` or ``obj_out_`` pin, or
+first receives one, stands next to its pin. ``flow/port_registers.tcl``
+finds these registers from the ports by query and places them.
+
+On the west edge the box input's registers stand within a few um of their
+pins. The east edge does not leave that room. The cost matrix
+(``u_assign.u_costs.u_mem``, 33.25 x 46.8 um at x = 221.63 to 254.88 um
+and y = 63.0 to 109.8 um) stands flush with the east edge against the whole
+``obj_out_`` pin window (y = 62.8 to 110.0 um), so the object output's
+registers stand at the cost matrix's north and south corners, up to about
+25 to 30 um from their pins. That is a constraint of the layout, and those
+port paths keep that much wire.
+
+The second stage of the reset synchronizer closes both handshake outputs
+through one gate each (``box_in_ready = ready_q & ~reset``,
+``obj_out_valid = word_valid & ~reset``), but it is not moved. It drives
+pins on both edges, about 250 um apart, and the whole reset tree, so no place at
+one edge serves it. The registers before those gates,
+``u_ingest.ready_q`` and ``u_egress.word_valid``, stand at their pins like
+the rest.
+
+With their registers at the pins, the box inputs and ``obj_out_ready`` lose
+the wire that covered their hold. An input may change from the mean clock
+arrival on (its minimum input delay is 0), so a register at the pin that is
+clocked at the mean or later needs its hold time, the 8 ps uncertainty and
+its lateness from the path. These inputs therefore take hold buffers, as
+the bus inputs do. The bus inputs took 1,216 on 544 inputs before the first
+bus stage was clocked early (run H0), 2.2 an input, which gives about 150
+on the 67 inputs here (``box_in_valid``, ``box_in_cmd``, the 64 data bits
+and ``obj_out_ready``). The plan is about 90 to 150 buffers, counted in
+the area and power (section Cost in area and power), with room left for
+them beside the pins. The registers cannot be clocked early instead,
+because the port-register skew is 27.7 ps of the 31.25 ps limit at 625 ps
+(run V5), set by the early first bus stage, and only 3.55 ps are left.
+
+Port budgets
+~~~~~~~~~~~~
+
+The outside budget of each port class is the input or output delay of both
+grades' ``func`` constraints, counted from the mean clock arrival at the
+registers. The rest of the period, less the 25 ps setup uncertainty, is
+the macro's path between the pin and its port register. The path between
+the port register and its unit has a whole period, less the same
+uncertainty as any path between registers, and takes the wire that the
+port paths lose.
+
+==============  ================================  =============  ===============  ===============
+Class           Ports                             Outside (ps)   Pin to register  Register to
+                                                                 or register to   unit, period
+                                                                 pin, 625 / 727   625 / 727 (ps)
+                                                                 (ps)
+==============  ================================  =============  ===============  ===============
+box input       ``box_in_valid``,                 290 in         310 / 412        625 / 727
+                ``box_in_data``, ``box_in_cmd``
+box_in_ready    ``box_in_ready``                  290 out        310 / 412        625 / 727
+object output   ``obj_out_valid``,                365 out        235 / 337        625 / 727
+                ``obj_out_data``,
+                ``obj_out_status``
+obj_out_ready   ``obj_out_ready``                 365 in         235 / 337        625 / 727
+bus input       ``fbus_in_data``,                 330 in         270 / 372        625 / 727
+                ``fbus_in_side``
+bus output      ``fbus_out_data``,                330 out        270 / 372        625 / 727
+                ``fbus_out_side``
+scan            ``scan_en``, ``scan_in``,         290 in and     310 / 412        625 / 727
+                ``scan_out``                      out
+==============  ================================  =============  ===============  ===============
+
+The bus rows are those of 3.0, since the bus stages stay where 3.0 put
+them. In ``shift`` every budget is 1,000 ps of the 5 ns period.
+
+Reset bound at 625 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The wire from ``core_rst_n`` to the synchronizer's first flop is bounded
+to just under half a period in each grade, at 360 ps in the 727 ps grade
+(half is 363.5 ps) and at 310 ps in the 625 ps grade (half is 312.5 ps).
+The 625 ps constraints of 3.0 kept the 727 ps figure of 360 ps, and those
+of 3.1 restate it.
+
+Cost in area and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The planned figures below are derived from the 3.0 record (run V5) and the
+plan of about 100 clusters, 200 spare flops and 90 to 150 hold buffers.
+The measured figures are in the release record of 3.1.
+
+=======================================  ============================  ============================
+Figure                                   3.0 (run V5)                  3.1, planned
+=======================================  ============================  ============================
+standard-cell area                       18,017.5 um2                  about 18,210 um2
+utilization, routed                      74.0%                         about 74.5%
+final cells                              106,947                       108,540 to 108,600
+gated share                              95.10% (20,954 of 22,033)     94.25% (20,954 of 22,233)
+scan chains                              15 of 1,445, 1 of 1,446       16 of 1,457 to 1,458
+SLVT share, final netlist                17.76%                        about 17.5%
+power at TT, 1.6 GHz                     73.30 mW                      about 0.3 mW more
+power at TT, 1.375 GHz                   68.58 mW                      about 0.25 mW more
+=======================================  ============================  ============================
+
+Area. 100 clusters take 100 x 1.852 = 185.2 um2, 1.03% of 3.0's
+18,017.5 um2 of standard cells, and 150 hold buffers at most 11 um2 more
+as BUFx2 (0.0729 um2 each), 1.1% in all.
+
+Utilization. The core is 252.72 x 168.48 = 42,578.3 um2 and the macros
+take 13,494.2 um2, so 3.0 routed at (18,017.5 + 13,494.2) / 42,578.3 =
+74.0%. The spares add 185.2 / 42,578.3 = 0.43 points and the hold buffers
+at most 0.03, which gives about 74.5%, within the floorplan check's 67% to
+76%.
+
+Gated share. The project's gated-share script counts every flop except the
+two bus stages (1,088 flops) and the two synchronizer flops. 3.0 has
+23,121 flops on the chains (15 x 1,445 + 1,446), so 22,033 are counted, of
+which 20,954 are gated. The 200 spare flops are ungated, which gives
+20,954 of 22,233, 94.25%, against the limit of 90%.
+
+Scan chains. 23,121 + 200 = 23,321 flops in 16 chains is 1,457.6 a chain,
+12 to 13 more than in 3.0. The 5% limit is then 73 flops.
+
+SLVT share. The spares and hold buffers are LVT, so 3.0's 18,994 SLVT
+cells (17.76% of 106,947) become 17.5% of 108,540 to 108,600.
+
+Power. The spare flops hold their state, D low, SE low and QN high, and
+only their clock switches. The kit's Liberty at TT (0.7 V) gives the
+SDFHx1 clock pin an internal energy of about 0.63 fJ a cycle from VDD in
+that state at 20 ps of slew, and a pin capacitance of 0.49 fF. At 1.6 GHz
+200 flops then take 200 x 0.63 fJ x 1.6 GHz = 0.20 mW inside the flops and
+200 x 0.49 fF x (0.7 V)^2 x 1.6 GHz = 0.08 mW on the clock net, and at
+1.375 GHz 0.17 and 0.07 mW. The leakage of a cluster is 17 nW at TT,
+1.7 uW for 100. The buffers that the tree adds for the 98 fF and the hold
+buffers on the box inputs are not in these figures. The whole is about
+0.4% of 3.0's power in either grade.
+
+Cost of a spare hop
+~~~~~~~~~~~~~~~~~~~
+
+One spare gate in a path costs its own delay, the wire to it and back, and
+the load that it adds to the net that it taps. For an inversion through a
+spare INVx1 20 um away that is about 35 to 55 ps at SS. The tapped driver
+takes about 3.5 fF more (10 to 25 ps), and the spare drives its 20 um of
+wire back into the path. The trial change below measures the cost, and the
+release record gives it.
+
+A change on an endpoint whose slack at 625 ps is below the cost of one
+spare hop cannot go in by metal alone in the 1.6 GHz grade. It needs new
+base layers, or it holds at 727 ps only. The worst routed paths of the
+control units at 625 ps all have less slack than the planned cost's upper
+end (55 ps), and three of them less than its lower end (35 ps), while at
+727 ps every one has more than twice that cost to spare:
+
+======================  ========================  ========================
+Unit                    Worst setup at 625 ps     Worst setup at 727 ps
+======================  ========================  ========================
+``u_ingest``            +28.6 ps                  +130.6 ps
+``u_control``           +14.3 ps                  +116.3 ps
+``u_merge``             +47.9 ps                  +149.9 ps
+``u_assign``            +14.0 ps                  +116.0 ps
+``u_track_update``      +53.7 ps                  +155.7 ps
+``u_egress``            +48.7 ps                  +150.7 ps
+======================  ========================  ========================
+
+These are the routed figures of 3.0 (run V5, ``make triage``). The release
+record lists, for each unit, its endpoints at 625 ps whose slack is below
+the measured cost.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change starts from the 3.1 routed database, which make rebuilds from the
+release's RTL and scripts, and these stay as they are. The change is a
+script on that database, run by its own stage of the flow,
+``make metal-eco``, outside CI. An RTL or test change that goes with it is
+a patch in ``eco/`` that make applies to a copy. The script wires the
+spares by their names, ties every input that it frees to the cluster's
+ties again, and routes the nets that it changes with every other net held
+in its wiring, because the router otherwise moves neighbours and clock
+trunks, and no cell can be added to repair what that breaks.
+
+The change has its own sign-off configuration,
+``signoff/carpinus_nms_metal_eco.toml``, with the limits of the 625 ps
+level and a ``[frozen]`` table that starts from the 3.1 database and keeps
+``base_layers``, ``pins`` and ``outline``. It must pass the whole sign-off
+at 625 ps and the timing checks at 727 ps. The frozen check shows only that
+no cell moved, so the change's record also compares the clock nets' wiring,
+the port-register skew and both grades' port arcs before and after.
+
+Before release, a trial change is made this way on a scratch copy of the
+3.1 database, with a spare flop in it, on a path in control or egress whose
+slack at 625 ps is near the cost of one spare hop. The trial is not
+released. Its script is the start of the next real change.
+
 Vt plan
 -------
 
