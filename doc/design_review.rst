@@ -327,3 +327,87 @@ holds the result.
        paths between units, from the 2.0 triage less 102 ps.
      - The placed 625 ps triage of run H0 (``runs/triage_3.0_place.rst``)
        against those figures, and the placed triage of each re-timed unit.
+
+Release 3.1
+-----------
+
+The plan of release 3.1, the 3.0 engine laid out again with spare cells for
+metal-only changes and with the box input's and object output's registers
+at their pins, was reviewed in one round by one reviewer who read the
+requirements, the whole plan with its section on release 3.1, the 3.0
+records and the scan and flow scripts, and looked for faults in ordinary
+operation, at limits and mode changes, and against the budgets. The
+specification's section Spare cells and port registers holds the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR21
+     - A condition is added on the worst path of ``u_control``
+       (``survivor_count`` to ``loop_done_q``, +14.3 ps routed at 625 ps)
+       through a spare 20 um away. The tapped driver takes about 3.5 fF
+       more (10 to 25 ps at SS), a minimum-size spare NAND driving 20 um
+       back takes 49 to 75 ps, and even an inversion through INVx1 costs
+       35 to 55 ps in all, so the slack ends at about -25 to -85 ps.
+       ``u_assign`` (+14.0 ps) and ``u_ingest`` (+28.6 ps) fail the same
+       way. The plan's 5 ps for 20 um was the bare wire.
+     - serious
+     - Spare gates of drive 1 or more, clusters about 12 um apart over the
+       control units, and the cost of one spare hop measured in a trial
+       change. A change on an endpoint whose slack at 625 ps is below that
+       cost needs base layers, or holds at 727 ps only. The trial is made
+       on such a path, not on a status bit with slack to spare.
+     - The trial change's sign-off at 625 ps, and the 3.1 record's list of
+       each unit's endpoints at 625 ps whose slack is below the cost of one
+       spare hop.
+   * - DR22
+     - A status bit is inverted in egress and the database is
+       detailed-routed again. The router also moves neighbours and clock
+       trunks, so the port registers' clock arrivals shift, while 3.0
+       leaves 3.55 ps of port-register skew (27.7 of 31.25 ps), +7.5 ps of
+       hold at FF and +11.8 ps of setup. The frozen check with
+       ``base_layers`` compares cells and fill only and passes all the
+       same, and no cell can be added to repair what moved.
+     - serious
+     - The trial is routed with every net that it does not touch held, and
+       has its own sign-off configuration with a ``[frozen]`` table that
+       keeps ``base_layers``, ``pins`` and ``outline``. It passes the whole
+       sign-off at 625 ps and the timing checks at 727 ps.
+     - The trial's own configuration,
+       ``signoff/carpinus_nms_metal_eco.toml``, with its ``[frozen]``
+       table, its whole sign-off at 625 ps and its timing at 727 ps, and
+       the 3.1 record's before-and-after comparison of the clock nets'
+       wiring, the port-register skew and both grades' port arcs.
+   * - DR23
+     - A flag is added through a spare SDFHx1 one gate away from a gated
+       register. At FF the path has 29 to 37 ps of clock to output and
+       about 5 ps of gate, against 8 ps of uncertainty, up to 7 ps of hold
+       time and the skew between the ungated spare and its gated neighbour
+       (29.1 ps over all registers at FF in 3.0), about -9 ps. The cluster
+       had no delay cell, only its one buffer.
+     - serious
+     - A hold delay cell (HB1xp67) in every cluster, which leaves the
+       buffer free for a long wire. The record gives each spare flop's
+       clock arrival at FF against the gated registers within 20 um.
+     - The hold delay cell in every cluster, the 3.1 record's table of
+       spare-flop clock arrivals at FF against the gated registers within
+       20 um, and the trial's hold at FF.
+   * - DR24
+     - In 3.0 the box inputs carried 35 to 45 ps of wire, which covered
+       their hold. With their registers within 10 um of the pins they
+       behave as the bus inputs did (1,216 hold buffers on 544 inputs
+       before the first stage was clocked early), about 90 to 150 buffers
+       on the 66 box inputs and ``obj_out_ready``, which the plan had not
+       counted. Clocking these registers early is not open, since only
+       3.55 ps of port-register skew is left.
+     - minor
+     - The buffers are counted in the area and power, and room is left for
+       them beside the pins.
+     - The hold-buffer count on the box inputs in the 3.1 record, and hold
+       at FF of the box input group.
