@@ -67,10 +67,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # reset
 # core_rst_n is asynchronous at the port and reaches only the D pin of the first
-# synchronizer flop. Its wire is bounded to half a period, and it has no hold check
-# because the reset may change at any time.
+# synchronizer flop. Its wire is bounded to just under half a period (312.5 ps), and
+# it has no hold check because the reset may change at any time.
 # An input delay of 0 makes the synchronizer's D pin a timed endpoint, and the
 # maximum delay then takes the place of its setup check.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 360 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 310 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
