@@ -78,7 +78,8 @@ $(FLOORPLAN_DEF): $(FLOORPLAN_DIR)/geometry.tcl $(CONSTRAINTS) flow/config.mk \
 	STAGE_ODB=$(RESULTS)/2_floorplan.odb STAGE_DEF=$@ $(WRITE_DEF) flow/write_def.tcl
 
 # placement: global, scan stitching, repair and detailed
-$(PLACED_DEF): $(FLOORPLAN_DEF) flow/scan_stitch.tcl
+$(PLACED_DEF): $(FLOORPLAN_DEF) flow/port_registers.tcl flow/global_place_post.tcl flow/spares.tcl \
+		flow/scan_stitch.tcl
 	$(ORFS) clean_place
 	$(TIMED) $(ORFS) $(FLOW_SKIP_SYNTH) do-place
 	STAGE_ODB=$(RESULTS)/3_place.odb STAGE_DEF=$@ $(WRITE_DEF) flow/write_def.tcl

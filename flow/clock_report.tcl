@@ -116,6 +116,95 @@ foreach cell [dict keys $port_registers] {
 puts [format "clock report: port-register skew %.1f ps at %s, limit %.2f ps, %d of %d port registers over" \
     $worst $worst_pin $limit $over [dict size $port_registers]]
 
+# Compare each spare flop, on the ungated tree, with the gated registers within
+# 20 um, which a change that uses it would meet.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc behind_gate {net memo} {
+    upvar $memo gated
+    set seen {}
+    while {$net ne "NULL"} {
+        if {[info exists gated($net)]} {
+            return $gated($net)
+        }
+        lappend seen $net
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            set result 0
+            break
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set result 1
+            break
+        }
+        set input NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            }
+        }
+        set net $input
+        set result 0
+    }
+    foreach net $seen {
+        set gated($net) $result
+    }
+    return $result
+}
+set gated_places {}
+set spare_flops {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $arrivals $name]} continue
+    lassign [$inst getLocation] x y
+    if {[string match spare_*_flop_* $name]} {
+        lappend spare_flops [list $name $x $y]
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[behind_gate [$clock_pin getNet] gated_nets]} {
+        lappend gated_places [list $name $x $y]
+    }
+}
+set reach [expr {20.0 * $dbu}]
+set worst_gap 0.0
+set worst_flop ""
+foreach flop $spare_flops {
+    lassign $flop name x y
+    set arrival [lindex [dict get $arrivals $name] 1]
+    set near {}
+    foreach entry $gated_places {
+        lassign $entry other ox oy
+        if {abs($ox - $x) < $reach && abs($oy - $y) < $reach && hypot($ox - $x, $oy - $y) < $reach} {
+            lappend near [expr {[lindex [dict get $arrivals $other] 1] - $arrival}]
+        }
+    }
+    if {[llength $near] == 0} {
+        puts [format "clock report: spare %s at %.1f ps, no gated register within 20 um" $name $arrival]
+        continue
+    }
+    set low [tcl::mathfunc::min {*}$near]
+    set high [tcl::mathfunc::max {*}$near]
+    puts [format "clock report: spare %s at %.1f ps, %d gated registers within 20 um from %+.1f to %+.1f ps" \
+        $name $arrival [llength $near] $low $high]
+    foreach gap [list $low $high] {
+        if {abs($gap) > abs($worst_gap)} {
+            set worst_gap $gap
+            set worst_flop $name
+        }
+    }
+}
+if {[llength $spare_flops]} {
+    puts [format "clock report: %d spare flops, largest gap to a gated register within 20 um %+.1f ps at %s" \
+        [llength $spare_flops] $worst_gap $worst_flop]
+}
+
 # the timer's own skew between registers joined by a path
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

@@ -35,7 +35,9 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 
-# placement, with the scan chains stitched after global placement
+# placement, with the port registers fixed at their pins for global placement, and
+# the spare cells placed and the scan chains stitched after it
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_registers.tcl
 # The rows left beside the SRAM halos are filled to 64% by the synthesized cells and
 # to about 69% once repair has sized them, so the target sits just above that. Cells
 # swell wherever global routing asks for more than 85% of a gcell's capacity, which
@@ -43,7 +45,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 # left a spot of 107% where the bus crosses the register file's west side.
 export PLACE_DENSITY = 0.70
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_post.tcl
 export SCAN_CHAIN_FILE ?= $(PROJECT_ROOT)/build/scan_chains.tsv
 
 # clock tree, with timing repaired against the constraints read again after it

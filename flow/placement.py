@@ -26,6 +26,7 @@ UNITS = [
 UNIT_NAMES = [name for name, _, _ in UNITS]
 OTHER = 0xc7c7c7
 MACRO = 0xeeeeee
+SPARE = 0xff00ff
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 # ports: name prefix, caption, unit that drives or takes them
@@ -91,6 +92,7 @@ def layer(colour):
 macro_shapes = layer(MACRO)
 other_shapes = layer(OTHER)
 unit_shapes = [layer(colour) for _, colour, _ in UNITS]
+spare_shapes = layer(SPARE)
 ink = layer(0x000000)
 plates = layer(0xffffff)
 labels = layer(0x000000)
@@ -100,11 +102,16 @@ unit_boxes = [db.Box() for _ in UNITS]
 unit_cells = [0] * len(UNITS)
 centres = {}
 macros = []
+clusters = {}
 for inst in top.each_inst():
     name = inst.property(1)
     if name is None or inst.cell.name.startswith(PHYSICAL):
         continue
     box = inst.bbox()
+    if name.startswith("spare_"):
+        cluster = name.split("_")[1]
+        clusters[cluster] = clusters.get(cluster, db.Box()) + box
+        continue
     if inst.cell.name.startswith("fakeram"):
         macros.append((name, box))
         continue
@@ -122,6 +129,7 @@ for name, cells in zip(UNIT_NAMES, unit_cells):
     if cells == 0:
         sys.exit(f"placement: FAIL, no cells of {name}")
 print(f"placement: {other_shapes.size():6d} buffers and top-level cells, {len(macros)} macros")
+print(f"placement: {len(clusters):6d} spare clusters")
 
 # port windows
 ports = {}
@@ -234,11 +242,17 @@ for prefix, caption, unit in PORTS:
     else:
         text(caption, far.x - 5 * micron, (near.y + far.y) // 2, 7, align=db.HAlign.HAlignRight)
 
+# spare clusters, drawn larger than they are so that they show
+for box in clusters.values():
+    marker = box.enlarged(micron, micron)
+    spare_shapes.insert(marker)
+    frame(ink, marker, micron // 4)
+
 # legend below the die, down the columns in data-flow order
 entries = [(f"{unit + 1} {name}", unit_shapes[unit]) for unit, name in enumerate(UNIT_NAMES)]
-entries += [("buffers, top level", other_shapes), ("An, Bn band banks", macro_shapes),
-            ("placed box", ink)]
-rows = 5
+entries += [("buffers, top level", other_shapes), ("spare cells", spare_shapes),
+            ("An, Bn band banks", macro_shapes), ("placed box", ink)]
+rows = 6
 legend_top = die.bottom - 26 * micron
 x = die.left
 for column in range(0, len(entries), rows):

@@ -67,27 +67,22 @@ if {$scan_flops != [llength $flops]} {
     error "scan reorder: the tree reaches [llength $flops] of $scan_flops scan flops"
 }
 
-# Read the head and tail of each chain that placement stitched.
-set first [dict create]
-set last [dict create]
-set handle [open $chain_file]
-while {[gets $handle line] >= 0} {
-    if {[string match #* $line]} continue
-    lassign [split $line \t] chain position name
-    if {[string match scan_out* $name]} continue
-    if {$position == 0} {
-        dict set first $chain $name
-    }
-    dict set last $chain $name
-}
-close $handle
-
 # Find the net that feeds each chain's first flop, and the buffer input that
 # takes its last flop towards scan_out.
 set heads [dict create]
 set tails [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set head [[[dict get $by_name [dict get $first $chain]] findITerm SI] getNet]
+    # Follow scan_in through its buffers rather than read the chain file, which a
+    # stopped run may have left in tree order.
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while {[llength [$head getITerms]] == 1} {
+        set load [[lindex [$head getITerms] 0] getInst]
+        if {![string match BUF* [[$load getMaster] getName]]} break
+        set head [[$load findITerm Y] getNet]
+    }
+    if {[llength [$head getITerms]] != 2} {
+        error "scan reorder: scan_in\[$chain\] reaches no single first flop"
+    }
     dict set heads $chain $head
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set tail NULL
@@ -198,12 +193,13 @@ foreach chain [lsort -integer [dict keys $chains]] {
 close $out
 
 # Remove buffers that placement put on the old links and that now drive nothing.
+# The spare cells, which are dont_touch, stay.
 set removed 0
 set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
         if {[[$inst findITerm A] getNet] eq "NULL" || [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} continue
