@@ -41,24 +41,54 @@ def check(condition, text):
         failures.append(text)
 
 
-def read_sizes(lef_dir):
-    sizes = {}
+class DefError(Exception):
+    pass
+
+
+def read_macros(lef_dir):
+    """Size, class and pin directions of every LEF macro of the kit."""
+    macros = {}
     for path in sorted(Path(lef_dir).glob("*.lef")):
-        name = None
+        macro = pin = None
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
+                macro = macros[words[1]] = {"size": None, "class": None, "pins": {}}
+            elif macro is None or not words:
+                continue
+            elif words[0] == "CLASS" and pin is None and len(words) >= 2:
+                macro["class"] = words[1]
+            elif words[0] == "SIZE" and len(words) >= 4:
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and len(words) >= 2:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None and len(words) >= 2:
+                macro["pins"][pin] = words[1]
+            elif words[0] == "END" and len(words) >= 2 and words[1] == pin:
+                pin = None
+    return macros
+
+
+def read_sizes(lef_dir):
+    return {name: macro["size"] for name, macro in read_macros(lef_dir).items() if macro["size"]}
+
+
+def section_items(text, name):
+    """Statements of one DEF section as text, checked against the section's count."""
+    match = re.search(rf"^{name}\s+(\d+)\s*;(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise DefError(f"no {name} section")
+    items = [item.strip() for item in match.group(2).split(";") if item.strip()]
+    unread = next((item for item in items if not item.startswith("-")), None)
+    if unread is not None:
+        raise DefError(f"unparsed line in {name}: {unread[:80]}")
+    if len(items) != int(match.group(1)):
+        raise DefError(f"{name} holds {len(items)} statements, its header {match.group(1)}")
+    return items
 
 
 def section(text, name):
-    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
-    if not match:
-        sys.exit(f"check_floorplan: no {name} section")
-    return [item.split() for item in match.group(1).split(";") if item.strip()]
+    return [item.split() for item in section_items(text, name)]
 
 
 def read_def(path):
@@ -71,11 +101,11 @@ def read_def(path):
 
     components = []
     for words in section(text, "COMPONENTS"):
-        if words[0] != "-":
-            continue
-        entry = {"name": words[1].replace("\\", ""), "master": words[2], "placed": None, "halo": None}
+        entry = {"name": words[1].replace("\\", ""), "master": words[2], "placed": None, "status": None,
+                 "halo": None}
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                entry["status"] = word
                 entry["placed"] = (float(words[index + 2]) / units, float(words[index + 3]) / units,
                                    words[index + 5])
             elif word == "HALO":
@@ -85,8 +115,6 @@ def read_def(path):
 
     pins = []
     for words in section(text, "PINS"):
-        if words[0] != "-":
-            continue
         entry = {"name": words[1].replace("\\", ""), "layer": None, "placed": None}
         for index, word in enumerate(words):
             if word == "LAYER":
@@ -257,4 +285,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except DefError as error:
+        sys.exit(f"check_floorplan: FAIL, {error}")
