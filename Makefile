@@ -37,6 +37,7 @@ CTS_DEF = $(RESULTS)/4_cts.def
 ROUTED_DEF = $(RESULTS)/5_2_route.def
 ROUTED_NETLIST = $(RESULTS)/5_2_route.v
 FINAL_GDS = $(RESULTS)/6_final.gds
+FINAL_DEF = $(RESULTS)/6_final.def
 SCAN_CHAINS = $(abspath $(BUILD))/scan_chains.tsv
 FLOW_REPORT = $(abspath $(BUILD))/flow_checks_$(GRADE).rpt
 PICTURE = $(abspath $(BUILD))/layout.png
@@ -205,7 +206,7 @@ clean:
 SIM_MODELS = sim/asap7_cells.sv sim/fakeram_256x64.sv sim/fakeram7_64x256.sv
 CHECK_DIR = $(abspath $(BUILD))/checks
 
-.PHONY: checks xcheck gated-share slvt-share
+.PHONY: checks xcheck gated-share slvt-share spare-report
 
 checks: xcheck gated-share slvt-share check-floorplan
 
@@ -223,6 +224,16 @@ gated-share: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 slvt-share: $(SYNTH_NETLIST) $(FINAL_GDS)
 	python3 scripts/slvt_share.py $(SYNTH_NETLIST)
 	python3 scripts/slvt_share.py $(RESULTS)/6_final.v
+
+# Spare cells of the final layout against their mix, ties, chain links, halos and distance
+# limits. Give SPARE_REPORT_OUTPUT=runs/spares.rst for the release record, and
+# SPARE_DISTANCE_LIMITS=report to list the distance misses without failing on them.
+SPARE_REPORT_OUTPUT ?= $(BUILD)/spares.rst
+SPARE_DISTANCE_LIMITS ?= fail
+
+spare-report: $(FINAL_GDS)
+	python3 scripts/spare_report.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --chains $(SCAN_CHAINS) \
+		--distance-limits $(SPARE_DISTANCE_LIMITS) --rst $(SPARE_REPORT_OUTPUT)
 
 # reference model, its width proofs, and the committed cases against their generator
 .PHONY: model bench ci
