@@ -225,15 +225,23 @@ slvt-share: $(SYNTH_NETLIST) $(FINAL_GDS)
 	python3 scripts/slvt_share.py $(SYNTH_NETLIST)
 	python3 scripts/slvt_share.py $(RESULTS)/6_final.v
 
-# Spare cells of the final layout against their mix, ties, chain links, halos and distance
-# limits. Give SPARE_REPORT_OUTPUT=runs/spares.rst for the release record, and
-# SPARE_DISTANCE_LIMITS=report to list the distance misses without failing on them.
+# Spare cells against their mix, ties, chain links, halos and distance limits, on the
+# final layout, or on the routed one in CI, which stops before fill. The distance
+# limits are the plan's aims, so their misses are listed and do not fail the report
+# unless SPARE_DISTANCE_LIMITS=fail. Give SPARE_REPORT_OUTPUT=runs/spares.rst for the
+# release record.
 SPARE_REPORT_OUTPUT ?= $(BUILD)/spares.rst
-SPARE_DISTANCE_LIMITS ?= fail
+SPARE_DISTANCE_LIMITS ?= report
+spare_report = python3 scripts/spare_report.py --def $(1) --platform $(PLATFORM_DIR) --chains $(SCAN_CHAINS) \
+	--distance-limits $(SPARE_DISTANCE_LIMITS) --rst $(SPARE_REPORT_OUTPUT)
+
+.PHONY: spare-report-routed
 
 spare-report: $(FINAL_GDS)
-	python3 scripts/spare_report.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --chains $(SCAN_CHAINS) \
-		--distance-limits $(SPARE_DISTANCE_LIMITS) --rst $(SPARE_REPORT_OUTPUT)
+	$(call spare_report,$(FINAL_DEF))
+
+spare-report-routed: $(ROUTED_DEF)
+	$(call spare_report,$(ROUTED_DEF))
 
 # reference model, its width proofs, and the committed cases against their generator
 .PHONY: model bench ci
@@ -254,7 +262,8 @@ bench:
 		--out $(BUILD)/signoff/bench_1375
 
 # what every landing runs
-ci: model unit bench ci-flow early check-floorplan equiv scan-flush gated-share slvt-share xcheck
+ci: model unit bench ci-flow early check-floorplan equiv scan-flush gated-share slvt-share xcheck \
+	spare-report-routed
 
 # scan shift through every chain of the routed netlist
 SCAN_FLUSH_DIR = $(abspath $(BUILD))/scan_flush
@@ -414,7 +423,7 @@ triage: $(TRIAGE_LAYOUT) flow/triage_paths.tcl scripts/timing_triage.py $(CONSTR
 # may be open, and leaves the record as it is.
 SIGNOFF_OUT = $(abspath $(BUILD))/signoff/whole
 SIGNOFF_FAILED = $(SIGNOFF_OUT).failed
-LAYOUT_CHECKS = scan-flush xcheck gated-share slvt-share check-floorplan
+LAYOUT_CHECKS = scan-flush xcheck gated-share slvt-share check-floorplan spare-report
 GRADE_CHECKS = check-flow clock-report rf-report triage
 RELEASE ?= 0
 SIGNOFF_MODE = $(if $(filter 1,$(RELEASE)),--release,--record)
