@@ -930,36 +930,70 @@ The delay cell is there for hold at FF around a spare flop (see Spare
 flops), so that the buffer stays free for a long wire. The flops are the
 chains' own scan flop.
 
+A cluster is four rows high (1.08 um) and 1.782 um wide (33 sites), so that
+it fits the narrow strips and the sorter channels beside the macros. Its
+cells abut in each row, from west to east in the order below:
+
+=============  =============================================  ==========
+Row            Cells                                          Width (um)
+=============  =============================================  ==========
+0 (bottom)     flop 0, tiehi, tielo                           1.674
+1              flop 1, inv 0, inv 1                           1.674
+2              nand2 0 and 1, nor2 0 and 1, buf, delay        1.782
+3 (top)        aoi22, oai22, xor2                             1.728
+=============  =============================================  ==========
+
 Every spare input is tied. The tie-high drives every input of the NAND2s
 and the AOI22, and the tie-low every input of the inverters, the buffer,
 the delay cell, the NOR2s, the XOR2, the OAI22 and the D pins of both
 flops, so the inputs of the NAND2s, NOR2s, AOI22 and OAI22 sit at the
 level that does not control their first stage. A tie serves only its own
 cluster, so an input that a change frees can be tied again from the
-cluster without a new cell. Every gate output is left open, with no net. The tie nets are ``spare_<cluster>_high`` and
-``spare_<cluster>_low``.
+cluster without a new cell. Every gate output is left open, with no net.
+The tie nets are ``spare_<cluster>_high`` and ``spare_<cluster>_low``.
 
 Placement and names
 ~~~~~~~~~~~~~~~~~~~
 
-``flow/spares.tcl`` creates the clusters right after global placement, so
-that the clock tree and every repair see them, and before the scan chains
-are stitched. Each cluster is two abutting rows of cells, placed legally on
-the site grid with status FIXED. There are about 100 clusters, about 1,500
-cells, on a grid over the standard-cell area:
+The clusters are placed right after global placement, so that the clock
+tree and every repair see them. ``flow/global_place_post.tcl`` first
+releases the port registers (section Port registers at the pins), then
+places the spares with ``flow/spares.tcl``, then stitches the scan chains.
+The control units are ``u_ingest``, ``u_control``, ``u_merge``,
+``u_assign``, ``u_track_update`` and ``u_egress``. The clusters are aimed
+from the registers as global placement left them:
 
-==============================================================  ============  ==========================
-Registers                                                       Grid (um)     Nearest spare of each type
-==============================================================  ============  ==========================
-``u_ingest``, ``u_control``, ``u_merge``, ``u_assign``,         about 12      within about 10 um
-``u_track_update``, ``u_egress``
-every other unit (sorters, lanes, register file, cost build)    about 30      within about 25 um
-==============================================================  ============  ==========================
+=============  =========  ========================================  ==========================
+Registers      Grid (um)  Cluster aimed at                          Nearest spare of each type
+=============  =========  ========================================  ==========================
+control units  12         the centre of every grid cell that holds  within about 10 um
+                          one of their registers
+the rest       30         the mean of the registers in every grid   within about 25 um
+                          cell
+=============  =========  ========================================  ==========================
 
-On a square grid no point is further from a node than half the diagonal,
-8.5 um at 12 um and 21.2 um at 30 um, which leaves a little for the
-clusters that the macros and blockages push aside. No cluster lies inside
-a macro's halo or a placement blockage. The release record gives the
+A 30 um cell gets no cluster of its own where a cluster is already aimed
+within 10 um of its mean. No register of a 12 um cell is further from its
+centre than half the diagonal, 8.5 um, which leaves a little for the
+clusters that the macros and blockages push aside. Up to three further
+passes then find the registers left more than 20 um from every cluster,
+group them by 30 um cell and aim one cluster at the mean of each group. An
+aim within 10 um of an earlier one is dropped, because a blockage can keep
+every cluster away from some registers, and aiming there again would only
+add clusters.
+
+Each cluster goes to the nearest four free rows on the site grid, searched
+within 15 um of its aim, then 30 um, then 45 um, with status FIXED. A
+cluster may not overlap a macro with its halo, any placement blockage, hard
+or soft, or any fixed cell (taps, end caps, the clusters placed before it).
+A cluster with no room within 45 um stops the flow.
+
+The count follows from where the registers lie. In the candidate layout
+(run S2) the control units' 7,822 registers lie at global placement in 141
+cells of the 12 um grid, far more of the die than the plan's count assumed.
+Of its 159 clusters, 141 are aimed on the 12 um grid, 14 on the 30 um grid
+and 4 by the first further pass: 2,385 cells, of which 318 are flops,
+against about 100 clusters in the plan. The release record of 3.1 gives the
 distance from each unit's registers to the nearest spare of each type.
 
 Every spare is named ``spare_<cluster>_<type>_<n>``, with the cluster a
@@ -985,10 +1019,13 @@ A spare flop sits on the ungated tree while most registers beside it sit
 behind clock gates, so a change that uses it must hold against the skew
 between the two. Take a flag that a change adds through a spare flop, one
 gate before a gated register. At FF its path has 29 to 37 ps of clock to
-output and about 5 ps of gate, against 8 ps of hold uncertainty, up to 7 ps of hold time and up to 29.1 ps
-of skew (over all registers at FF in 3.0, run V5). That is about -9 ps at
-worst, which the cluster's delay cell covers. The release record gives each
-spare flop's clock arrival at FF against the gated registers within 20 um.
+output and about 5 ps of gate, against 8 ps of hold uncertainty, up to 7 ps
+of hold time and up to 29.1 ps of skew (over all registers at FF in 3.0,
+run V5). That is about -9 ps at worst, which the cluster's delay cell
+covers. The clock report (``make clock-report``) prints, for each spare
+flop, its clock arrival and the range of arrivals of the gated registers
+within 20 um, and the largest gap over all spare flops. The release record
+of 3.1 gives that table at FF.
 
 Port registers at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -998,23 +1035,62 @@ east pins, and the box input's a median of 105 um from the west pins, so
 every port path carries 35 to 45 ps of wire, and the data part of the
 timing models' port arcs depends on where the placer put ingest and egress.
 In 3.1 every register that drives a ``box_in_`` or ``obj_out_`` pin, or
-first receives one, stands next to its pin. ``flow/port_registers.tcl``
-finds these registers from the ports by query and places them.
+first receives one, is placed at its pin by ``flow/port_registers.tcl``,
+the hook before global placement. It follows each of these ports through
+at most five levels of gates to its registers. Macros and clock gates end
+the search, and the reset synchronizer is left out (see below). 134
+registers serve the 134 ports:
+
+=====  ==============================================================  ==============================
+Edge   Registers                                                       Ports
+=====  ==============================================================  ==============================
+west   ``u_ingest.word_data[63:0]``, ``word_cmd``, ``word_valid``,     ``box_in_data``,
+       ``ready_q``                                                     ``box_in_cmd``,
+                                                                       ``box_in_valid``,
+                                                                       ``box_in_ready``
+east   ``u_egress.obj_out_data[63:0]``, ``obj_out_status``,            ``obj_out_data``,
+       ``word_valid``, and ``u_ingest.frame_done_q``                   ``obj_out_status``,
+                                                                       ``obj_out_valid``,
+                                                                       ``obj_out_ready``
+=====  ==============================================================  ==============================
+
+``u_ingest.frame_done_q`` first receives ``obj_out_ready``, through the
+``status_taken`` gates of egress, so it stands at the east edge with the
+object output's registers, and its output crosses the die to ingest with a
+whole period. The path into it from ``obj_out_ready`` has the object
+output's share of the period, and it was the worst path of the first 3.1
+layout at sign-off (+7.6 ps at 625 ps, layout run S1).
+
+The script lays a lattice of slots over the core near the pins, each
+1.62 x 0.54 um (a register's width by two rows), and keeps the slots that
+lie outside every macro halo and hard blockage. In order of height, each
+register is fixed for global placement in the free slot nearest the mean
+of its pins. After global placement it is released, and detailed placement
+legalizes it where it stands.
 
 On the west edge the box input's registers stand within a few um of their
 pins. The east edge does not leave that room. The cost matrix
 (``u_assign.u_costs.u_mem``, 33.25 x 46.8 um at x = 221.63 to 254.88 um
 and y = 63.0 to 109.8 um) stands flush with the east edge against the whole
 ``obj_out_`` pin window (y = 62.8 to 110.0 um), so the object output's
-registers stand at the cost matrix's north and south corners, up to about
-25 to 30 um from their pins. That is a constraint of the layout, and those
-port paths keep that much wire.
+registers stand at the cost matrix's north and south corners. In run S2
+the slots lie at most 27.4 um from the mean of their pins, the farthest at
+those corners, and a median of 9.6 um. That is a constraint of the layout,
+and those port paths keep that much wire.
+
+The north corner lies in the soft blockage above the cost matrix, the
+pocket that keeps global placement's logic out (section Release 2.0
+outline). A soft blockage binds only the global placer, so the port
+registers, which are fixed during global placement, may stand there. The
+spare clusters avoid every blockage and cannot, so the egress registers in
+the pocket lie more than 10 um from a spare, and a change there takes a
+longer wire.
 
 The second stage of the reset synchronizer closes both handshake outputs
 through one gate each (``box_in_ready = ready_q & ~reset``,
 ``obj_out_valid = word_valid & ~reset``), but it is not moved. It drives
-pins on both edges, about 250 um apart, and the whole reset tree, so no place at
-one edge serves it. The registers before those gates,
+pins on both edges, about 250 um apart, and the whole reset tree, so no
+place at one edge serves it. The registers before those gates,
 ``u_ingest.ready_q`` and ``u_egress.word_valid``, stand at their pins like
 the rest.
 
@@ -1079,55 +1155,58 @@ of 3.1 restate it.
 Cost in area and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The planned figures below are derived from the 3.0 record (run V5) and the
-plan of about 100 clusters, 200 spare flops and 90 to 150 hold buffers.
-The measured figures are in the release record of 3.1.
+The planned figures below are derived from the 3.0 record (run V5) for the
+159 clusters of run S2, with their 318 spare flops, and 90 to 150 hold
+buffers. The measured figures are given in the release record of 3.1. The
+last column gives those of run S2 that its flow reports.
 
-=======================================  ============================  ============================
-Figure                                   3.0 (run V5)                  3.1, planned
-=======================================  ============================  ============================
-standard-cell area                       18,017.5 um2                  about 18,210 um2
-utilization, routed                      74.0%                         about 74.5%
-final cells                              106,947                       108,540 to 108,600
-gated share                              95.10% (20,954 of 22,033)     94.25% (20,954 of 22,233)
-scan chains                              15 of 1,445, 1 of 1,446       16 of 1,457 to 1,458
-SLVT share, final netlist                17.76%                        about 17.5%
-power at TT, 1.6 GHz                     73.30 mW                      about 0.3 mW more
-power at TT, 1.375 GHz                   68.58 mW                      about 0.25 mW more
-=======================================  ============================  ============================
+=======================================  ============================  ============================  ============================
+Figure                                   3.0 (run V5)                  3.1, derived                  3.1, run S2
+=======================================  ============================  ============================  ============================
+standard-cell area                       18,017.5 um2                  about 18,320 um2              in the release record
+design area and utilization, routed      31,512 um2, 74.0%             about 31,820 um2, 74.7%       32,093 um2, 75%
+final cells                              106,947                       109,422 to 109,482            in the release record
+gated share                              95.10% (20,954 of 22,033)     93.75% (20,954 of 22,351)     in the release record
+scan chains                              15 of 1,445, 1 of 1,446       16 of 1,464 to 1,465          16 of 1,464 or 1,465
+SLVT share, final netlist                17.76%                        about 17.35%                  in the release record
+power at TT, 1.6 GHz                     73.30 mW                      about 0.44 mW more            in the release record
+power at TT, 1.375 GHz                   68.58 mW                      about 0.38 mW more            in the release record
+=======================================  ============================  ============================  ============================
 
-Area. 100 clusters take 100 x 1.852 = 185.2 um2, 1.03% of 3.0's
-18,017.5 um2 of standard cells, and 150 hold buffers at most 11 um2 more
-as BUFx2 (0.0729 um2 each), 1.1% in all.
+Area. 159 clusters take 159 x 1.852 = 294.5 um2, 1.63% of 3.0's
+18,017.5 um2 of standard cells, and 150 hold buffers at most 10.9 um2 more
+as BUFx2 (0.0729 um2 each), 1.7% in all.
 
 Utilization. The core is 252.72 x 168.48 = 42,578.3 um2 and the macros
 take 13,494.2 um2, so 3.0 routed at (18,017.5 + 13,494.2) / 42,578.3 =
-74.0%. The spares add 185.2 / 42,578.3 = 0.43 points and the hold buffers
-at most 0.03, which gives about 74.5%, within the floorplan check's 67% to
-76%.
+74.0%. The spares add 294.5 / 42,578.3 = 0.69 points and the hold buffers
+at most 0.03, which gives about 74.7%, within the floorplan check's 67% to
+76%. Run S2's design area after routing is 32,093 um2 in the flow's report
+(75%), 581 um2 more than 3.0's, of which the spares take 294.5 um2.
 
 Gated share. The project's gated-share script counts every flop except the
 two bus stages (1,088 flops) and the two synchronizer flops. 3.0 has
 23,121 flops on the chains (15 x 1,445 + 1,446), so 22,033 are counted, of
-which 20,954 are gated. The 200 spare flops are ungated, which gives
-20,954 of 22,233, 94.25%, against the limit of 90%.
+which 20,954 are gated. The 318 spare flops are ungated, which gives
+20,954 of 22,351, 93.75%, against the limit of 90%.
 
-Scan chains. 23,121 + 200 = 23,321 flops in 16 chains is 1,457.6 a chain,
-12 to 13 more than in 3.0. The 5% limit is then 73 flops.
+Scan chains. 23,121 + 318 = 23,439 flops in 16 chains is 1,464.9 a chain,
+19 or 20 more than in 3.0. The 5% limit is then 73 flops. Run S2 has 16
+chains of 1,464 or 1,465 flops, 0.07% apart.
 
 SLVT share. The spares and hold buffers are LVT, so 3.0's 18,994 SLVT
-cells (17.76% of 106,947) become 17.5% of 108,540 to 108,600.
+cells (17.76% of 106,947) become 17.35% of 109,422 to 109,482.
 
 Power. The spare flops hold their state, D low, SE low and QN high, and
 only their clock switches. The kit's Liberty at TT (0.7 V) gives the
 SDFHx1 clock pin an internal energy of about 0.63 fJ a cycle from VDD in
 that state at 20 ps of slew, and a pin capacitance of 0.49 fF. At 1.6 GHz
-200 flops then take 200 x 0.63 fJ x 1.6 GHz = 0.20 mW inside the flops and
-200 x 0.49 fF x (0.7 V)^2 x 1.6 GHz = 0.08 mW on the clock net, and at
-1.375 GHz 0.17 and 0.07 mW. The leakage of a cluster is 17 nW at TT,
-1.7 uW for 100. The buffers that the tree adds for the 98 fF and the hold
+318 flops then take 318 x 0.63 fJ x 1.6 GHz = 0.32 mW inside the flops and
+318 x 0.49 fF x (0.7 V)^2 x 1.6 GHz = 0.12 mW on the clock net, and at
+1.375 GHz 0.28 and 0.10 mW. The leakage of a cluster is 17 nW at TT,
+2.7 uW for 159. The buffers that the tree adds for the 156 fF and the hold
 buffers on the box inputs are not in these figures. The whole is about
-0.4% of 3.0's power in either grade.
+0.6% of 3.0's power in either grade.
 
 Cost of a spare hop
 ~~~~~~~~~~~~~~~~~~~
@@ -1167,20 +1246,22 @@ Making a metal-only change
 A change starts from the 3.1 routed database, which make rebuilds from the
 release's RTL and scripts, and these stay as they are. The change is a
 script on that database, run by its own stage of the flow,
-``make metal-eco``, outside CI. An RTL or test change that goes with it is
-a patch in ``eco/`` that make applies to a copy. The script wires the
-spares by their names, ties every input that it frees to the cluster's
-ties again, and routes the nets that it changes with every other net held
-in its wiring, because the router otherwise moves neighbours and clock
-trunks, and no cell can be added to repair what that breaks.
+``make metal-eco``, outside CI, which takes the script from ``ECO_CHANGE``
+(``eco/metal_trial.tcl`` by default). An RTL or test change that goes with
+it is a patch in ``eco/`` that make applies to a copy. The script wires the
+spares by their names, ties every input that it frees to the cluster's ties
+again, and routes the nets that it changes with every other net held in its
+wiring, because the router otherwise moves neighbours and clock trunks, and
+no cell can be added to repair what that breaks.
 
-The change has its own sign-off configuration,
-``signoff/carpinus_nms_metal_eco.toml``, with the limits of the 625 ps
-level and a ``[frozen]`` table that starts from the 3.1 database and keeps
-``base_layers``, ``pins`` and ``outline``. It must pass the whole sign-off
-at 625 ps and the timing checks at 727 ps. The frozen check shows only that
-no cell moved, so the change's record also compares the clock nets' wiring,
-the port-register skew and both grades' port arcs before and after.
+``make metal-eco-signoff`` signs the change off under configurations of its
+own. ``signoff/carpinus_nms_metal_eco.toml`` has the limits of the 625 ps
+level and a ``[frozen]`` table that starts from the release's final DEF
+and keeps ``base_layers``, ``pins`` and ``outline``, and the change must
+pass the whole sign-off under it. ``signoff/carpinus_nms_metal_eco_1375.toml``
+runs the timing checks at 727 ps. The frozen check shows only that no cell
+moved, so the change's record also compares the clock nets' wiring, the
+port-register skew and both grades' port arcs before and after.
 
 Before release, a trial change is made this way on a scratch copy of the
 3.1 database, with a spare flop in it, on a path in control or egress whose
