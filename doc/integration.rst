@@ -2,16 +2,21 @@ Carpinus-NMS integration notes
 ==============================
 
 Carpinus-NMS is delivered as one flat ASAP7 hard macro, ``carpinus_nms``,
-clocked by ``core_clk``. Release 3.0 comes in two speed grades of the same
-layout: 1.6 GHz (625 ps) for SoCs whose vision fabric runs at 6,400 MT/s,
-and 1.375 GHz (727 ps) for those that keep the 5,500 MT/s fabric. The macro
-takes boxes from the decode heads on its west edge, returns tracked objects
-to the fabric port on its east edge, and carries the vision fabric's feature
-bus from its north edge to its south edge through two register stages. It
-holds 93,625 synthesized cells (W7), six IoU lanes and 18 SRAMs. The port
-functions are defined in *Carpinus-NMS interface*, and the design in
-*Carpinus-NMS specification*. These notes give what you need to place,
+clocked by ``core_clk``. Release 3.1, like 3.0, comes in two speed grades of
+one layout: 1.6 GHz (625 ps) for SoCs whose vision fabric runs at 6,400
+MT/s, and 1.375 GHz (727 ps) for those that keep the 5,500 MT/s fabric. The
+macro takes boxes from the decode heads on its west edge, returns tracked
+objects to the fabric port on its east edge, and carries the vision fabric's
+feature bus from its north edge to its south edge through two register
+stages. It holds 93,625 synthesized cells (W7), six IoU lanes and 18 SRAMs.
+The port functions are defined in *Carpinus-NMS interface*, and the design
+in *Carpinus-NMS specification*. These notes give what you need to place,
 route, time, power and test the macro in either grade.
+
+Release 3.1 is laid out again from the RTL of 3.0, and its measured
+figures are given in the release record of 3.1. The figures in these notes
+are those of release 3.0 unless they name a run of 3.1, and section Changes
+in release 3.1 says which of them the new layout changes.
 
 Run H9 built the 3.0 layout from the RTL through the flow, which closes it
 with the 625 ps constraints and ends in a timing ECO, and wrote the views of
@@ -19,10 +24,83 @@ both grades. The whole sign-off judged that build twice without rebuilding
 it (*Runs*). Run W7, under the configuration of the 1.6 GHz grade (sign-off
 level ``carpinus_nms_1600``), gave ``SIGNOFF PASS`` with 29 checks passed,
 and run W8, under that of the 1.375 GHz grade (level ``carpinus_nms``), gave
-``SIGNOFF PASS`` with 29 checks passed. Every figure below names the run that made it, in a Run column or
-in parentheses. A figure without a run is a budget or a setting. Figures of
-release 2.0 that are kept for comparison name its runs, N2 for the build and
-W6 for its sign-off.
+``SIGNOFF PASS`` with 29 checks passed. Every figure below names the run
+that made it, in a Run column or in parentheses. A figure without a run is a
+budget or a setting. Figures of release 2.0 that are kept for comparison
+name its runs, N2 for the build and W6 for its sign-off.
+
+Changes in release 3.1
+----------------------
+
+Release 3.1 is the engine of release 3.0 laid out again, with spare cells
+for changes that are made later in the metal and via masks alone, and with
+the registers of the box input and the object output placed at their pins
+(*Carpinus-NMS specification*, section Spare cells and port registers).
+Your software, floorplan, pin and supply
+connections stay as they were for 3.0. Your timing, power figures and scan
+patterns must take the views of 3.1.
+
+==================================  ==============================================
+Item                                Release 3.1 against 3.0
+==================================  ==============================================
+ports, their order and sides        unchanged
+outline and pin positions           unchanged, the LEF abstract of run S2 is
+                                    byte-identical to 3.0's
+supply pins and power grid          unchanged
+function and command set            unchanged, cycle for cycle at the ports
+frame cycles                        unchanged
+port budgets in ps                  unchanged in both grades (Port budgets)
+speed grades                        both, 625 ps and 727 ps, on one layout
+names of the views                  unchanged, ``views/`` and ``views/1600``
+build targets                       unchanged, with ``make metal-eco`` and
+                                    ``make metal-eco-signoff`` added for a
+                                    later change (Metal-only changes)
+spare cells                         new, 159 clusters of 15 cells in run S2
+port registers                      beside their pins, so the data part of the
+                                    port arcs is set by a script (below)
+box inputs and ``obj_out_ready``    hold buffers between the pin and the
+                                    register (below)
+reset bound at 625 ps               310 ps, in place of 360 ps (Reset)
+scan chains                         16, on the same ports, with the spare flops
+                                    on them and new lengths (Scan)
+area and power                      the spares' share added, measured in the
+                                    release record of 3.1
+==================================  ==============================================
+
+The spare cells are part of the netlist and the layout. Each cluster holds
+two inverters, two NAND2s, two NOR2s, an AOI22, an OAI22, an XOR2, a
+buffer, a hold delay cell, two scan flops and a tie-high and a tie-low
+cell, and every instance is named ``spare_<cluster>_<type>_<n>``. Run S2
+has 159 clusters, 2,385 cells, of which 318 are scan flops. Every spare
+input is tied, every gate output is left open, and the flops take tied data
+on the ungated clock, so the spares do nothing until a change wires them.
+The specification derives their planned share as about 1.7% of the
+standard-cell area and 0.6% of the power in either grade. The measured
+share is given in the release record of 3.1.
+
+In 3.0 the port registers stood where the placer put ingest and egress, up
+to 124 um from their pins, so the data part of each port arc changed from
+build to build. In 3.1 a script places every register that drives a
+``box_in_`` or ``obj_out_`` pin, or first receives one, beside its pin
+before global placement, so the data part of those arcs is set by that
+script and no longer by the placer. The object output's registers stand at
+the cost matrix's corners, at most 27.4 um from their pins (S2), and
+``u_ingest.frame_done_q``, which first receives ``obj_out_ready``, stands
+at the east edge with them. The arcs of both grades' models are written
+again from the 3.1 layout, and their figures are given in the release
+record of 3.1.
+
+With their registers at the pins, the box inputs and ``obj_out_ready`` no
+longer have the wire that covered their hold, so they carry hold buffers
+between the pin and the register, as the bus inputs do. The minimum input
+delay of 0 stands, and the hold arcs of the models include the buffers.
+Their count is given in the release record of 3.1.
+
+The candidate layout, run S2, closes in the flow after the routed timing
+ECO with setup +12.3 ps at SS and hold +10.0 ps at FF at 625 ps. The
+sign-off's timing of the first 3.1 layout (S1) gave setup +7.6 ps, on the
+path from ``obj_out_ready`` to ``u_ingest.frame_done_q``, and hold +9.6 ps
+at 625 ps.
 
 Changes in release 3.0
 ----------------------
@@ -225,7 +303,8 @@ corners, so the figures below hold for both. Only the period in the grade's
 constraints differs. Every arc was written again for 3.0, so take these
 figures and not those of 2.0. The layout closes every port path within the
 625 ps share, so the setup arcs of the functional inputs are 28 to 103 ps
-lower than in 2.0 (N2).
+lower than in 2.0 (N2). In 3.1 the port registers stand at their pins,
+and the release record of 3.1 gives the arcs of its models.
 
 ======================  =====================  =====================  ======
 Inputs (ps)             Setup / hold, SS       Setup / hold, FF       Run
@@ -328,7 +407,9 @@ It reaches only the D pin of the first of two plain flops in series
 internal reset. The synchronizer has no asynchronous set or clear, so
 ``box_in_ready`` and ``obj_out_valid`` change only after rising edges of
 ``core_clk``, in reset as well. The wire from the pin to the first flop is
-bounded to 360 ps, and it has no hold check.
+bounded to just under half a period, 310 ps in the 1.6 GHz grade and
+360 ps in the 1.375 GHz grade, and it has no hold check. In release 3.0 the
+1.6 GHz grade's constraints kept the 360 ps of the 1.375 GHz grade.
 
 In both grades, ``box_in_ready`` and ``obj_out_valid`` leave the macro
 through one gate after their registers, by which the internal reset closes
@@ -389,6 +470,11 @@ order of the flops and the lengths of the chains differ from 2.0, and test
 patterns must be generated again from the 3.0 netlist. The order of the
 flops in each chain, with the inversion at each link, is written to
 ``build/scan_chains.tsv`` by the build that made the layout.
+
+In 3.1 the spare flops are stitched into the chains like every other flop.
+Their D is tied low, so they capture 0. The chains of run S2 hold 1,464 or
+1,465 flops each, 0.07% apart. The order and lengths change again, so
+generate the patterns of 3.1 from its netlist and chain file.
 
 Shift runs at up to 200 MHz (5 ns) in both grades. Set ``scan_en`` to 1 to
 shift. It selects the scan input of every flop and enables every clock gate
@@ -505,6 +591,42 @@ Most flops of both stages lie in the north half (their median heights are
 centre band. Stage 1 is clocked early (see Clock), and the bus inputs carry
 732 hold buffers besides their port buffers, against 1,193 in 2.0 (H9 and
 N2). The budgets are met as placed (W7).
+
+Metal-only changes
+------------------
+
+The spare cells of 3.1 let a later change to the function go in by the
+metal and via masks alone, with the base layers, the pins and the outline
+kept. The LEF abstract then stays as it is. You take the new GDS, netlist,
+SPEF and both grades' models and constraints, and time your level again.
+
+A change is a script on the release's routed database, which make rebuilds
+from the release's RTL and scripts. ``make metal-eco`` runs it, outside CI,
+taking the script from ``ECO_CHANGE`` (``eco/metal_trial.tcl`` by default).
+The script wires spares by their names, ties again every input that it
+frees, and routes the nets that it changes with every other net held in its
+wiring.
+
+``make metal-eco-signoff`` then checks the change under two configurations
+of its own. ``signoff/carpinus_nms_metal_eco.toml`` runs the whole
+sign-off at 625 ps with the limits of the 1.6 GHz grade, and its
+``[frozen]`` table starts from the release's final DEF and keeps
+``base_layers``, ``pins`` and ``outline``, so the change fails if a cell, a
+pin or the outline differs from the release.
+``signoff/carpinus_nms_metal_eco_1375.toml`` runs the timing checks at
+727 ps. The change's record compares the clock nets' wiring, the
+port-register skew and both grades' port arcs before and after.
+
+A spare gate in a path costs its own delay, the wire to it and back and the
+load that it adds to the net that it taps. For an inversion 20 um away the
+specification estimates 35 to 55 ps at SS, and a trial change measures the
+cost before release. Every control unit's worst routed path at 625 ps has
+less slack than 55 ps (3.0, V5), so a change on a near-critical path may
+need new base layers in the 1.6 GHz grade, or hold in the 1.375 GHz grade
+only. The release record of 3.1 lists, for each unit, the endpoints with
+less slack at 625 ps than one spare hop. The egress registers in the soft
+blockage above the cost matrix lie more than 10 um from a spare, so a change
+there takes a longer wire.
 
 Known weaknesses and what was not run
 -------------------------------------
