@@ -44,7 +44,7 @@ patterns must take the views of 3.1.
 Item                                Release 3.1 against 3.0
 ==================================  ==============================================
 ports, their order and sides        unchanged
-outline and pin positions           unchanged, the LEF abstract of run S2 is
+outline and pin positions           unchanged, the LEF abstract of run K2 is
                                     byte-identical to 3.0's
 supply pins and power grid          unchanged
 function and command set            unchanged, cycle for cycle at the ports
@@ -55,7 +55,7 @@ names of the views                  unchanged, ``views/`` and ``views/1600``
 build targets                       unchanged, with ``make metal-eco`` and
                                     ``make metal-eco-signoff`` added for a
                                     later change (Metal-only changes)
-spare cells                         new, 159 clusters of 15 cells in run S2
+spare cells                         new, 159 clusters of 15 cells in run K2
 port registers                      beside their pins, so the data part of the
                                     port arcs is set by a script (below)
 box inputs and ``obj_out_ready``    hold buffers between the pin and the
@@ -70,7 +70,7 @@ area and power                      the spares' share added, measured in the
 The spare cells are part of the netlist and the layout. Each cluster holds
 two inverters, two NAND2s, two NOR2s, an AOI22, an OAI22, an XOR2, a
 buffer, a hold delay cell, two scan flops and a tie-high and a tie-low
-cell, and every instance is named ``spare_<cluster>_<type>_<n>``. Run S2
+cell, and every instance is named ``spare_<cluster>_<type>_<n>``. Run K2
 has 159 clusters, 2,385 cells, of which 318 are scan flops. Every spare
 input is tied, every gate output is left open, and the flops take tied data
 on the ungated clock, so the spares do nothing until a change wires them.
@@ -84,7 +84,7 @@ build to build. In 3.1 a script places every register that drives a
 ``box_in_`` or ``obj_out_`` pin, or first receives one, beside its pin
 before global placement, so the data part of those arcs is set by that
 script and no longer by the placer. The object output's registers stand at
-the cost matrix's corners, at most 27.4 um from their pins (S2), and
+the cost matrix's corners, at most 27.4 um from their pins (K2), and
 ``u_ingest.frame_done_q``, which first receives ``obj_out_ready``, stands
 at the east edge with them. The arcs of both grades' models are written
 again from the 3.1 layout, and their figures are given in the release
@@ -96,9 +96,9 @@ between the pin and the register, as the bus inputs do. The minimum input
 delay of 0 stands, and the hold arcs of the models include the buffers.
 Their count is given in the release record of 3.1.
 
-The candidate layout, run S2, closes in the flow after the routed timing
+The candidate layout, run K2, closes in the flow after the routed timing
 ECO with setup +12.3 ps at SS and hold +10.0 ps at FF at 625 ps. The
-sign-off's timing of the first 3.1 layout (S1) gave setup +7.6 ps, on the
+sign-off's timing of the first 3.1 layout (K1) gave setup +7.6 ps, on the
 path from ``obj_out_ready`` to ``u_ingest.frame_done_q``, and hold +9.6 ps
 at 625 ps.
 
@@ -472,7 +472,7 @@ flops in each chain, with the inversion at each link, is written to
 ``build/scan_chains.tsv`` by the build that made the layout.
 
 In 3.1 the spare flops are stitched into the chains like every other flop.
-Their D is tied low, so they capture 0. The chains of run S2 hold 1,464 or
+Their D is tied low, so they capture 0. The chains of run K2 hold 1,464 or
 1,465 flops each, 0.07% apart. The order and lengths change again, so
 generate the patterns of 3.1 from its netlist and chain file.
 

@@ -989,7 +989,7 @@ or soft, or any fixed cell (taps, end caps, the clusters placed before it).
 A cluster with no room within 45 um stops the flow.
 
 The count follows from where the registers lie. In the candidate layout
-(run S2) the control units' 7,822 registers lie at global placement in 141
+(run K2) the control units' 7,822 registers lie at global placement in 141
 cells of the 12 um grid, far more of the die than the plan's count assumed.
 Of its 159 clusters, 141 are aimed on the 12 um grid, 14 on the 30 um grid
 and 4 by the first further pass: 2,385 cells, of which 318 are flops,
@@ -1059,7 +1059,7 @@ east   ``u_egress.obj_out_data[63:0]``, ``obj_out_status``,            ``obj_out
 object output's registers, and its output crosses the die to ingest with a
 whole period. The path into it from ``obj_out_ready`` has the object
 output's share of the period, and it was the worst path of the first 3.1
-layout at sign-off (+7.6 ps at 625 ps, layout run S1).
+layout at sign-off (+7.6 ps at 625 ps, layout run K1).
 
 The script lays a lattice of slots over the core near the pins, each
 1.62 x 0.54 um (a register's width by two rows), and keeps the slots that
@@ -1073,7 +1073,7 @@ pins. The east edge does not leave that room. The cost matrix
 (``u_assign.u_costs.u_mem``, 33.25 x 46.8 um at x = 221.63 to 254.88 um
 and y = 63.0 to 109.8 um) stands flush with the east edge against the whole
 ``obj_out_`` pin window (y = 62.8 to 110.0 um), so the object output's
-registers stand at the cost matrix's north and south corners. In run S2
+registers stand at the cost matrix's north and south corners. In run K2
 the slots lie at most 27.4 um from the mean of their pins, the farthest at
 those corners, and a median of 9.6 um. That is a constraint of the layout,
 and those port paths keep that much wire.
@@ -1156,12 +1156,12 @@ Cost in area and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The planned figures below are derived from the 3.0 record (run V5) for the
-159 clusters of run S2, with their 318 spare flops, and 90 to 150 hold
+159 clusters of run K2, with their 318 spare flops, and 90 to 150 hold
 buffers. The measured figures are given in the release record of 3.1. The
-last column gives those of run S2 that its flow reports.
+last column gives those of run K2 that its flow reports.
 
 =======================================  ============================  ============================  ============================
-Figure                                   3.0 (run V5)                  3.1, derived                  3.1, run S2
+Figure                                   3.0 (run V5)                  3.1, derived                  3.1, run K2
 =======================================  ============================  ============================  ============================
 standard-cell area                       18,017.5 um2                  about 18,320 um2              in the release record
 design area and utilization, routed      31,512 um2, 74.0%             about 31,820 um2, 74.7%       32,093 um2, 75%
@@ -1181,7 +1181,7 @@ Utilization. The core is 252.72 x 168.48 = 42,578.3 um2 and the macros
 take 13,494.2 um2, so 3.0 routed at (18,017.5 + 13,494.2) / 42,578.3 =
 74.0%. The spares add 294.5 / 42,578.3 = 0.69 points and the hold buffers
 at most 0.03, which gives about 74.7%, within the floorplan check's 67% to
-76%. Run S2's design area after routing is 32,093 um2 in the flow's report
+76%. Run K2's design area after routing is 32,093 um2 in the flow's report
 (75%), 581 um2 more than 3.0's, of which the spares take 294.5 um2.
 
 Gated share. The project's gated-share script counts every flop except the
@@ -1191,7 +1191,7 @@ which 20,954 are gated. The 318 spare flops are ungated, which gives
 20,954 of 22,351, 93.75%, against the limit of 90%.
 
 Scan chains. 23,121 + 318 = 23,439 flops in 16 chains is 1,464.9 a chain,
-19 or 20 more than in 3.0. The 5% limit is then 73 flops. Run S2 has 16
+19 or 20 more than in 3.0. The 5% limit is then 73 flops. Run K2 has 16
 chains of 1,464 or 1,465 flops, 0.07% apart.
 
 SLVT share. The spares and hold buffers are LVT, so 3.0's 18,994 SLVT
@@ -1280,7 +1280,7 @@ Lane count
 
 The lane count L is the parameter ``LANES`` of ``carpinus_nms``, from 2 to 7.
 It was set once, after the first full synthesis, to the value whose cell
-count came nearest 85,000. That synthesis (run S1 of the runs table) gave
+count came nearest 85,000. That synthesis (run K1 of the runs table) gave
 79,627 cells at five lanes, 86,471 at six and 91,863 at seven, so ``LANES``
 is 6. A lane with its divider and read port came to about 5,300 cells, not
 the 9,000 planned, and the assignment and the band sorters came out larger
