@@ -159,8 +159,9 @@ foreach round {1 2 3} {
 # after the mean needs hold buffers on every bus input. Each leaf's group of
 # first-stage flops moves to a buffer of its own on a tree net that arrives bus_lead
 # before the mean. The port-register skew limit, 5% of the period (31.25 ps at
-# 625 ps), bounds the lead.
-set bus_lead 20.0
+# 625 ps), bounds the lead: at 20 ps the earliest first-stage flops stood 31.6 ps
+# from the mean at SS once the spare flops joined the tree (run K2).
+set bus_lead 16.0
 set total 0.0
 set count 0
 set register_clock [dict create]

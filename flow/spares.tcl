@@ -104,13 +104,18 @@ proc row_segment {rows y x0 x1} {
 # Find the registers of the design from the global placement, by unit.
 set control_registers {}
 set other_registers {}
+set file_registers {}
 foreach inst [$block getInsts] {
     if {![is_register $inst]} continue
     lassign [$inst getLocation] x y
-    if {[unit_of [$inst getName]] in $control_units} {
+    set unit [unit_of [$inst getName]]
+    if {$unit in $control_units} {
         lappend control_registers [list $x $y]
     } else {
         lappend other_registers [list $x $y]
+    }
+    if {$unit eq "u_kept_rf"} {
+        lappend file_registers [list $x $y]
     }
 }
 puts "spares: [llength $control_registers] registers in the control units, [llength $other_registers] elsewhere"
@@ -129,8 +134,22 @@ foreach point $control_registers {
     lassign $point x y
     dict incr fine_cells [list [expr {($x - $core_x0) / $fine}] [expr {($y - $core_y0) / $fine}]]
 }
+
+# Leave the fine grid out of the cells that the register file's entries hold
+# mostly. Global routing is tightest there, where the read wiring meets the bus,
+# and the fixed clusters and their tie nets took the last tracks (runs K2 to K4).
+set file_cells [dict create]
+foreach point $file_registers {
+    lassign $point x y
+    dict incr file_cells [list [expr {($x - $core_x0) / $fine}] [expr {($y - $core_y0) / $fine}]]
+}
 set targets {}
-foreach cell [dict keys $fine_cells] {
+set file_skipped 0
+dict for {cell count} $fine_cells {
+    if {[dict exists $file_cells $cell] && [dict get $file_cells $cell] > $count} {
+        incr file_skipped
+        continue
+    }
     lassign $cell i j
     lappend targets [list [expr {$core_x0 + $i * $fine + $fine / 2}] [expr {$core_y0 + $j * $fine + $fine / 2}]]
 }
@@ -163,7 +182,7 @@ dict for {cell points} $coarse_cells {
     }
 }
 set targets [lsort -integer -index 0 [lsort -integer -index 1 $targets]]
-puts "spares: [llength $targets] clusters, [dict size $fine_cells] on the ${fine_pitch} um grid"
+puts "spares: [llength $targets] clusters, [expr {[dict size $fine_cells] - $file_skipped}] on the ${fine_pitch} um grid, $file_skipped grid cells left to the register file"
 
 # Place each cluster on the free rows nearest its aim, on the site grid.
 set cluster_height [expr {$cluster_rows * $row_height}]
