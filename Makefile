@@ -226,22 +226,22 @@ slvt-share: $(SYNTH_NETLIST) $(FINAL_GDS)
 	python3 scripts/slvt_share.py $(RESULTS)/6_final.v
 
 # Spare cells against their mix, ties, chain links, halos and distance limits, on the
-# final layout, or on the routed one in CI, which stops before fill. The distance
-# limits are the plan's aims, so their misses are listed and do not fail the report
-# unless SPARE_DISTANCE_LIMITS=fail. Give SPARE_REPORT_OUTPUT=runs/spares.rst for the
-# release record.
-SPARE_REPORT_OUTPUT ?= $(BUILD)/spares.rst
+# final layout into runs/spares.rst, or on the routed one in CI, which stops before
+# fill, into build/. The distance limits are the plan's aims, so their misses are
+# listed and do not fail the report unless SPARE_DISTANCE_LIMITS=fail.
+SPARE_REPORT_OUTPUT ?= runs/spares.rst
 SPARE_DISTANCE_LIMITS ?= report
 spare_report = python3 scripts/spare_report.py --def $(1) --platform $(PLATFORM_DIR) --chains $(SCAN_CHAINS) \
-	--distance-limits $(SPARE_DISTANCE_LIMITS) --rst $(SPARE_REPORT_OUTPUT)
+	--distance-limits $(SPARE_DISTANCE_LIMITS) --rst $(2)
 
 .PHONY: spare-report-routed
 
 spare-report: $(FINAL_GDS)
-	$(call spare_report,$(FINAL_DEF))
+	$(call spare_report,$(FINAL_DEF),$(SPARE_REPORT_OUTPUT))
 
 spare-report-routed: $(ROUTED_DEF)
-	$(call spare_report,$(ROUTED_DEF))
+	mkdir -p $(BUILD)
+	$(call spare_report,$(ROUTED_DEF),$(BUILD)/spares_routed.rst)
 
 # reference model, its width proofs, and the committed cases against their generator
 .PHONY: model bench ci
