@@ -836,7 +836,8 @@ whose arrival meets that aim. The lead cannot be larger, because the
 first-stage flops are port registers and must stay within the port-register
 skew limit of the mean (31.25 ps at 625 ps), so it removes only part of the
 hold buffers (run H8 in ``runs/grade_1600.rst``). The bus inputs' setup slack
-(+93 ps at placement in run H0) pays for it.
+(+93 ps at placement in run H0) pays for it. Release 3.1 clocks the first
+stage 16 ps early (section First bus stage).
 
 Clock tree
 ~~~~~~~~~~
@@ -972,6 +973,17 @@ the rest       30         the mean of the registers in every grid   within about
                           cell
 =============  =========  ========================================  ==========================
 
+A 12 um cell whose register-file registers (``u_kept_rf``) outnumber its
+control-unit registers gets no cluster. Global routing is tightest there,
+where the file's read wiring meets the bus, and in runs K2 to K4 the fixed
+clusters and their tie nets took the last tracks. The control-unit
+registers of such a cell are served by the clusters of the neighbouring
+cells and by the further passes below. Run K7, with this rule, routes
+globally with no overflow and its tightest area at 105%. Its register file
+is placed in a box of 87.48 x 70.47 um (6,165 um2), and at 625 ps in the
+flow's timing its reads have +36.6 ps of slack from the select register and
++60.7 ps from an entry to the operand register.
+
 A 30 um cell gets no cluster of its own where a cluster is already aimed
 within 10 um of its mean. No register of a 12 um cell is further from its
 centre than half the diagonal, 8.5 um, which leaves a little for the
@@ -988,13 +1000,34 @@ cluster may not overlap a macro with its halo, any placement blockage, hard
 or soft, or any fixed cell (taps, end caps, the clusters placed before it).
 A cluster with no room within 45 um stops the flow.
 
-The count follows from where the registers lie. In the candidate layout
-(run K2) the control units' 7,822 registers lie at global placement in 141
-cells of the 12 um grid, far more of the die than the plan's count assumed.
-Of its 159 clusters, 141 are aimed on the 12 um grid, 14 on the 30 um grid
-and 4 by the first further pass: 2,385 cells, of which 318 are flops,
-against about 100 clusters in the plan. The release record of 3.1 gives the
-distance from each unit's registers to the nearest spare of each type.
+The count follows from where the registers lie. In the release candidate
+(run K7) the control units' 7,822 registers lie at global placement in 141
+cells of the 12 um grid, far more of the die than the plan's count assumed,
+and 13 of these cells are left to the register file. Of its 149 clusters,
+128 are aimed on the 12 um grid, 18 on the 30 um grid and 3 by the first
+further pass, which gives 2,235 cells, of which 298 are flops, against about
+100 clusters in the plan.
+
+The spare report (``scripts/spare_report.py``) measures on the final layout
+the distance from each unit's registers to the nearest spare of each type.
+The limit is 10 um for the control units and 25 um for every other unit,
+and the report lists a miss without failing. In run K7 every unit is within
+its limit except these four:
+
+==================  ======================  =============
+Unit                Registers beyond 10 um  Farthest (um)
+==================  ======================  =============
+``u_ingest``        9 of 705                11.5
+``u_control``       22 of 509               17.5
+``u_track_update``  12 of 412               15.2
+``u_egress``        43 of 85                29.0
+==================  ======================  =============
+
+The misses of ingest, control and track update come from the register-file
+rule and the macro halos. The 95th percentile of control stays at 8.4 to
+9.1 um over the spare types. The egress registers beyond the limit are the
+object output's registers in the soft blockage north of the cost matrix
+(section Port registers at the pins).
 
 Every spare is named ``spare_<cluster>_<type>_<n>``, with the cluster a
 three-digit number from 000, the type as in the table above and n from 0
@@ -1024,8 +1057,23 @@ of hold time and up to 29.1 ps of skew (over all registers at FF in 3.0,
 run V5). That is about -9 ps at worst, which the cluster's delay cell
 covers. The clock report (``make clock-report``) prints, for each spare
 flop, its clock arrival and the range of arrivals of the gated registers
-within 20 um, and the largest gap over all spare flops. The release record
-of 3.1 gives that table at FF.
+within 20 um, and the largest gap over all spare flops. In run K7 the
+largest gap over the 298 spare flops is -22.8 ps at SS and -16.3 ps at FF,
+the spare flop being later than its gated neighbour. The release record of
+3.1 gives the table at FF.
+
+First bus stage
+~~~~~~~~~~~~~~~
+
+With the spare flops on the ungated tree and the first bus stage still
+clocked 20 ps before the mean register arrival, as in 3.0, the earliest
+first-stage flops stood 31.6 ps from the mean at SS (run K2), over the
+port-register skew limit of 31.25 ps at 625 ps. In 3.1 the first stage is
+therefore clocked 16 ps before the mean (``bus_lead`` in
+``flow/cts_post.tcl``). In run K7 the port-register skew at 625 ps is
+19.8 ps at SS and 14.1 ps at FF. The smaller lead costs hold buffers on the
+bus inputs, and run K7 has 1,156 of them beside 536 port buffers, against
+732 in 3.0 (run H9).
 
 Port registers at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1073,7 +1121,7 @@ pins. The east edge does not leave that room. The cost matrix
 (``u_assign.u_costs.u_mem``, 33.25 x 46.8 um at x = 221.63 to 254.88 um
 and y = 63.0 to 109.8 um) stands flush with the east edge against the whole
 ``obj_out_`` pin window (y = 62.8 to 110.0 um), so the object output's
-registers stand at the cost matrix's north and south corners. In run K2
+registers stand at the cost matrix's north and south corners. In run K7
 the slots lie at most 27.4 um from the mean of their pins, the farthest at
 those corners, and a median of 9.6 um. That is a constraint of the layout,
 and those port paths keep that much wire.
@@ -1107,6 +1155,10 @@ the area and power (section Cost in area and power), with room left for
 them beside the pins. The registers cannot be clocked early instead,
 because the port-register skew is 27.7 ps of the 31.25 ps limit at 625 ps
 (run V5), set by the early first bus stage, and only 3.55 ps are left.
+
+Run K7 has 222 hold buffers on these 67 inputs, beside 67 port buffers
+(``scripts/port_hold_buffers.py``). The 3.0 layout already had 137 there
+(run H9), so 3.1 adds 85, which the 90 to 150 of the area and power cover.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1156,57 +1208,67 @@ Cost in area and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The planned figures below are derived from the 3.0 record (run V5) for the
-159 clusters of run K2, with their 318 spare flops, and 90 to 150 hold
-buffers. The measured figures are given in the release record of 3.1. The
-last column gives those of run K2 that its flow reports.
+149 clusters of run K7, with their 298 spare flops, and 90 to 150 hold
+buffers. The last column gives the figures of run K7 that its build and its
+own checks measure, and the release record of 3.1 gives the rest.
 
 =======================================  ============================  ============================  ============================
-Figure                                   3.0 (run V5)                  3.1, derived                  3.1, run K2
+Figure                                   3.0 (run V5)                  3.1, derived                  3.1, run K7
 =======================================  ============================  ============================  ============================
-standard-cell area                       18,017.5 um2                  about 18,320 um2              in the release record
-design area and utilization, routed      31,512 um2, 74.0%             about 31,820 um2, 74.7%       32,093 um2, 75%
-final cells                              106,947                       109,422 to 109,482            in the release record
-gated share                              95.10% (20,954 of 22,033)     93.75% (20,954 of 22,351)     in the release record
-scan chains                              15 of 1,445, 1 of 1,446       16 of 1,464 to 1,465          16 of 1,464 or 1,465
-SLVT share, final netlist                17.76%                        about 17.35%                  in the release record
-power at TT, 1.6 GHz                     73.30 mW                      about 0.44 mW more            in the release record
-power at TT, 1.375 GHz                   68.58 mW                      about 0.38 mW more            in the release record
+standard-cell area                       18,017.5 um2                  about 18,300 um2              in the release record
+design area and utilization, routed      31,512 um2, 74.0%             about 31,800 um2, 74.7%       32,112 um2, 75.4%
+final cells                              106,947                       109,272 to 109,332            111,104
+gated share                              95.10% (20,954 of 22,033)     93.83% (20,954 of 22,331)     93.83% (20,954 of 22,331)
+scan chains                              15 of 1,445, 1 of 1,446       16 of 1,463 to 1,464          16 of 1,463 or 1,464
+SLVT share, final netlist                17.76%                        about 17.38%                  13.56% (15,064 cells)
+power at TT, 1.6 GHz                     73.30 mW                      about 0.41 mW more            in the release record
+power at TT, 1.375 GHz                   68.58 mW                      about 0.36 mW more            in the release record
 =======================================  ============================  ============================  ============================
 
-Area. 159 clusters take 159 x 1.852 = 294.5 um2, 1.63% of 3.0's
+Area. 149 clusters take 149 x 1.852 = 275.9 um2, 1.53% of 3.0's
 18,017.5 um2 of standard cells, and 150 hold buffers at most 10.9 um2 more
-as BUFx2 (0.0729 um2 each), 1.7% in all.
+as BUFx2 (0.0729 um2 each), 1.6% in all.
 
 Utilization. The core is 252.72 x 168.48 = 42,578.3 um2 and the macros
 take 13,494.2 um2, so 3.0 routed at (18,017.5 + 13,494.2) / 42,578.3 =
-74.0%. The spares add 294.5 / 42,578.3 = 0.69 points and the hold buffers
+74.0%. The spares add 275.9 / 42,578.3 = 0.65 points and the hold buffers
 at most 0.03, which gives about 74.7%, within the floorplan check's 67% to
-76%. Run K2's design area after routing is 32,093 um2 in the flow's report
-(75%), 581 um2 more than 3.0's, of which the spares take 294.5 um2.
+76%. Run K7's design area after routing is 32,112 um2 in the flow's report
+(75.4%), 600 um2 more than 3.0's, of which the spares take 275.9 um2. The
+derivation leaves out the bus inputs' hold buffers, which rise with the
+smaller lead of the first bus stage from 732 in 3.0 (run H9) to 1,156 in
+run K7 (section First bus stage).
+
+Final cells. 106,947 + 2,235 spares + 90 to 150 hold buffers gives 109,272
+to 109,332. Run K7's final netlist holds 111,104 cells, 4,157 more than
+3.0's. Of these, 2,235 are spares and 509 are the hold buffers on the bus
+and box inputs beyond those of 3.0 (424 and 85).
 
 Gated share. The project's gated-share script counts every flop except the
 two bus stages (1,088 flops) and the two synchronizer flops. 3.0 has
 23,121 flops on the chains (15 x 1,445 + 1,446), so 22,033 are counted, of
-which 20,954 are gated. The 318 spare flops are ungated, which gives
-20,954 of 22,351, 93.75%, against the limit of 90%.
+which 20,954 are gated. The 298 spare flops are ungated, which gives
+20,954 of 22,331, 93.83%, against the limit of 90%. Run K7's check gives
+the same.
 
-Scan chains. 23,121 + 318 = 23,439 flops in 16 chains is 1,464.9 a chain,
-19 or 20 more than in 3.0. The 5% limit is then 73 flops. Run K2 has 16
-chains of 1,464 or 1,465 flops, 0.07% apart.
+Scan chains. 23,121 + 298 = 23,419 flops in 16 chains is 1,463.7 a chain,
+18 or 19 more than in 3.0. The 5% limit is then 73 flops. Run K7 has 16
+chains of 1,463 or 1,464 flops, 0.07% apart, and its scan flush passes.
 
 SLVT share. The spares and hold buffers are LVT, so 3.0's 18,994 SLVT
-cells (17.76% of 106,947) become 17.35% of 109,422 to 109,482.
+cells (17.76% of 106,947) become 17.37% to 17.38% of 109,272 to 109,332.
+Run K7's final netlist has 15,064 SLVT cells of 111,104, 13.56%.
 
 Power. The spare flops hold their state, D low, SE low and QN high, and
 only their clock switches. The kit's Liberty at TT (0.7 V) gives the
 SDFHx1 clock pin an internal energy of about 0.63 fJ a cycle from VDD in
 that state at 20 ps of slew, and a pin capacitance of 0.49 fF. At 1.6 GHz
-318 flops then take 318 x 0.63 fJ x 1.6 GHz = 0.32 mW inside the flops and
-318 x 0.49 fF x (0.7 V)^2 x 1.6 GHz = 0.12 mW on the clock net, and at
-1.375 GHz 0.28 and 0.10 mW. The leakage of a cluster is 17 nW at TT,
-2.7 uW for 159. The buffers that the tree adds for the 156 fF and the hold
+298 flops then take 298 x 0.63 fJ x 1.6 GHz = 0.30 mW inside the flops and
+298 x 0.49 fF x (0.7 V)^2 x 1.6 GHz = 0.11 mW on the clock net, and at
+1.375 GHz 0.26 and 0.10 mW. The leakage of a cluster is 17 nW at TT,
+2.5 uW for 149. The buffers that the tree adds for the 146 fF and the hold
 buffers on the box inputs are not in these figures. The whole is about
-0.6% of 3.0's power in either grade.
+0.57% of 3.0's power at 1.6 GHz and 0.52% at 1.375 GHz.
 
 Cost of a spare hop
 ~~~~~~~~~~~~~~~~~~~
