@@ -44,7 +44,7 @@ patterns must take the views of 3.1.
 Item                                Release 3.1 against 3.0
 ==================================  ==============================================
 ports, their order and sides        unchanged
-outline and pin positions           unchanged, the LEF abstract of run K2 is
+outline and pin positions           unchanged, the LEF abstract of run K7 is
                                     byte-identical to 3.0's
 supply pins and power grid          unchanged
 function and command set            unchanged, cycle for cycle at the ports
@@ -55,11 +55,13 @@ names of the views                  unchanged, ``views/`` and ``views/1600``
 build targets                       unchanged, with ``make metal-eco`` and
                                     ``make metal-eco-signoff`` added for a
                                     later change (Metal-only changes)
-spare cells                         new, 159 clusters of 15 cells in run K2
+spare cells                         new, 149 clusters of 15 cells in run K7
 port registers                      beside their pins, so the data part of the
                                     port arcs is set by a script (below)
 box inputs and ``obj_out_ready``    hold buffers between the pin and the
                                     register (below)
+first bus stage                     clocked 16 ps before the mean arrival, in
+                                    place of 20 ps (below)
 reset bound at 625 ps               310 ps, in place of 360 ps (Reset)
 scan chains                         16, on the same ports, with the spare flops
                                     on them and new lengths (Scan)
@@ -70,13 +72,18 @@ area and power                      the spares' share added, measured in the
 The spare cells are part of the netlist and the layout. Each cluster holds
 two inverters, two NAND2s, two NOR2s, an AOI22, an OAI22, an XOR2, a
 buffer, a hold delay cell, two scan flops and a tie-high and a tie-low
-cell, and every instance is named ``spare_<cluster>_<type>_<n>``. Run K2
-has 159 clusters, 2,385 cells, of which 318 are scan flops. Every spare
+cell, and every instance is named ``spare_<cluster>_<type>_<n>``. Run K7
+has 149 clusters, 2,235 cells, of which 298 are scan flops. Every spare
 input is tied, every gate output is left open, and the flops take tied data
 on the ungated clock, so the spares do nothing until a change wires them.
-The specification derives their planned share as about 1.7% of the
-standard-cell area and 0.6% of the power in either grade. The measured
-share is given in the release record of 3.1.
+The control units' 12 um grid of clusters leaves out every grid cell in
+which the register file's registers outnumber theirs, because global
+routing is tightest there, and the control-unit registers of those cells
+are served by clusters nearby. The specification derives the spares'
+planned share as about 1.6% of the standard-cell area and 0.57% of the
+power at 1.6 GHz and 0.52% at 1.375 GHz. Run K7's design area after routing
+is 32,112 um2, 75.4% of the core, against 31,512 um2 and 74.0% in 3.0 (H9).
+The rest of the measured share is given in the release record of 3.1.
 
 In 3.0 the port registers stood where the placer put ingest and egress, up
 to 124 um from their pins, so the data part of each port arc changed from
@@ -84,7 +91,7 @@ build to build. In 3.1 a script places every register that drives a
 ``box_in_`` or ``obj_out_`` pin, or first receives one, beside its pin
 before global placement, so the data part of those arcs is set by that
 script and no longer by the placer. The object output's registers stand at
-the cost matrix's corners, at most 27.4 um from their pins (K2), and
+the cost matrix's corners, at most 27.4 um from their pins (K7), and
 ``u_ingest.frame_done_q``, which first receives ``obj_out_ready``, stands
 at the east edge with them. The arcs of both grades' models are written
 again from the 3.1 layout, and their figures are given in the release
@@ -94,13 +101,24 @@ With their registers at the pins, the box inputs and ``obj_out_ready`` no
 longer have the wire that covered their hold, so they carry hold buffers
 between the pin and the register, as the bus inputs do. The minimum input
 delay of 0 stands, and the hold arcs of the models include the buffers.
-Their count is given in the release record of 3.1.
+Run K7 has 222 of them on these 67 inputs, beside 67 port buffers, where
+the 3.0 layout had 137 (H9).
 
-The candidate layout, run K2, closes in the flow after the routed timing
-ECO with setup +12.3 ps at SS and hold +10.0 ps at FF at 625 ps. The
-sign-off's timing of the first 3.1 layout (K1) gave setup +7.6 ps, on the
-path from ``obj_out_ready`` to ``u_ingest.frame_done_q``, and hold +9.6 ps
-at 625 ps.
+The spare flops sit on the ungated tree. With the first bus stage clocked
+20 ps before the mean register arrival, as in 3.0, the earliest
+first-stage flops stood 31.6 ps from the mean at SS (K2), over the
+port-register skew limit of 31.25 ps at 625 ps. In 3.1 the first stage is
+clocked 16 ps before the mean. The port-register skew of run K7 at 625 ps
+is 19.8 ps at SS and 14.1 ps at FF, and its bus inputs carry 1,156 hold
+buffers beside 536 port buffers, against 732 in 3.0 (H9).
+
+The release candidate, run K7, closes in the flow after the routed timing
+ECO with setup +14.1 ps at SS and hold +10.1 ps at FF at 625 ps, and its
+global route ends with no overflow and the tightest area at 105%. Its
+sign-off figures are given in the release record of 3.1. The sign-off's
+timing of the first 3.1 layout (K1) gave setup +7.6 ps, on the path from
+``obj_out_ready`` to ``u_ingest.frame_done_q``, and hold +9.6 ps at
+625 ps.
 
 Changes in release 3.0
 ----------------------
@@ -472,9 +490,10 @@ flops in each chain, with the inversion at each link, is written to
 ``build/scan_chains.tsv`` by the build that made the layout.
 
 In 3.1 the spare flops are stitched into the chains like every other flop.
-Their D is tied low, so they capture 0. The chains of run K2 hold 1,464 or
-1,465 flops each, 0.07% apart. The order and lengths change again, so
-generate the patterns of 3.1 from its netlist and chain file.
+Their D is tied low, so they capture 0. The chains of run K7 hold 1,463 or
+1,464 flops each, 0.07% apart, and its scan flush passes. The order and
+lengths change again, so generate the patterns of 3.1 from its netlist and
+chain file.
 
 Shift runs at up to 200 MHz (5 ns) in both grades. Set ``scan_en`` to 1 to
 shift. It selects the scan input of every flop and enables every clock gate
@@ -625,8 +644,11 @@ less slack than 55 ps (3.0, V5), so a change on a near-critical path may
 need new base layers in the 1.6 GHz grade, or hold in the 1.375 GHz grade
 only. The release record of 3.1 lists, for each unit, the endpoints with
 less slack at 625 ps than one spare hop. The egress registers in the soft
-blockage above the cost matrix lie more than 10 um from a spare, so a change
-there takes a longer wire.
+blockage above the cost matrix lie more than 10 um from a spare (43 of the
+85 egress registers, up to 29.0 um in K7), so a change there takes a longer
+wire. Beside the register file and the macro halos a few registers of
+ingest, control and track update lie beyond 10 um as well (9, 22 and 12 of
+them, up to 11.5, 17.5 and 15.2 um in K7).
 
 Known weaknesses and what was not run
 -------------------------------------
