@@ -142,8 +142,22 @@ V5    d0531c2 (v3.0),          6       final      +11.8     0          +27.3 / +
       release run, 625 ps
 V5    same, at 727 ps          6       final      +113.8    0          +27.3 / +7.5     0         0    31,512 (74.0%)  release_3.0.rst
 C13   02f9b33, clean clone     6       route      +9.5      0          +28.5 / +9.4     0         0    not recorded    release_3.0.rst
+K1    4528509                  6       final      +11.3     0          +26.8 / +4.0     1         0    not recorded    spares_3.1.rst
+K2    K1, chain heads from     6       final      +12.3     0          +27.0 / +10.0    1         0    32,090 (75%)    spares_3.1.rst
+      the scan_in pins
+K3    K2, bus lead 16 ps,      6       final      +17.1     0          +29.9 / +10.1    0         0    not recorded    spares_3.1.rst
+      M7 reserve 0.12
+K4    K2, bus lead 16 ps       6       route      n/a       n/a        n/a              1         0    not recorded    spares_3.1.rst
+K5    K4, routability 0.80     6       final      +0.6      0          +25.3 / +6.0     0         0    not recorded    spares_3.1.rst
+K6    K3, routability 0.80     6       final      -0.0      -0.0       +29.5 / +10.1    0         0    not recorded    spares_3.1.rst
+K7    c3e8188                  6       final      +14.1     0          +30.2 / +10.1    0         0    32,112 (75.4%)  spares_3.1.rst
+K8    K7, M7 reserve 0.12      6       final      +5.7      0          +26.4 / +10.1    0         0    not recorded    spares_3.1.rst
+Y1    K7, sign-off checks      6       final      +12.3     0          +29.4 / +8.2     0         0    32,112 (75.4%)  spares_3.1.rst
+      at 625 ps, recorded
+Y2    K7, sign-off checks      6       final      +114.3    0          +29.4 / +8.2     0         0    32,112 (75.4%)  spares_3.1.rst
+      at 727 ps, recorded
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
-W7, W8 and V5 are timed by the sign-off, W8 and V5's second row at 727 ps. H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
+W7, W8, V5, Y1 and Y2 are timed by the sign-off, W8, V5's second row and Y2 at 727 ps. K1 to K8 are the 3.1 layouts, timed by the flow after the routed timing ECO at 625 ps. H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
 ``triage_3.0_cts.rst``), with placement parasitics, and its routed row the
 timing ECO's report on the extracted layout.
