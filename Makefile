@@ -234,7 +234,12 @@ SPARE_DISTANCE_LIMITS ?= report
 spare_report = python3 scripts/spare_report.py --def $(1) --platform $(PLATFORM_DIR) --chains $(SCAN_CHAINS) \
 	--distance-limits $(SPARE_DISTANCE_LIMITS) --rst $(2)
 
-.PHONY: spare-report-routed
+.PHONY: spare-report-routed port-register-report
+
+# distance of the box_in_ and obj_out_ port registers from their pins, by port class
+port-register-report: $(FINAL_GDS) flow/port_register_report.tcl flow/port_registers.tcl
+	$(ORFS) $(FLOW_SKIP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/port_register_report.tcl RUN_LOG_NAME_STEM=port_register_report
+
 
 spare-report: $(FINAL_GDS)
 	$(call spare_report,$(FINAL_DEF),$(SPARE_REPORT_OUTPUT))
@@ -423,7 +428,7 @@ triage: $(TRIAGE_LAYOUT) flow/triage_paths.tcl scripts/timing_triage.py $(CONSTR
 # may be open, and leaves the record as it is.
 SIGNOFF_OUT = $(abspath $(BUILD))/signoff/whole
 SIGNOFF_FAILED = $(SIGNOFF_OUT).failed
-LAYOUT_CHECKS = scan-flush xcheck gated-share slvt-share check-floorplan spare-report
+LAYOUT_CHECKS = scan-flush xcheck gated-share slvt-share check-floorplan spare-report port-register-report
 GRADE_CHECKS = check-flow clock-report rf-report triage
 RELEASE ?= 0
 SIGNOFF_MODE = $(if $(filter 1,$(RELEASE)),--release,--record)

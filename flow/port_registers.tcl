@@ -21,12 +21,26 @@ proc is_register {inst} {
 # through at most a few gates. Macros and clock gates end the search, and the
 # reset synchronizer is left out: its second stage closes both handshake
 # outputs, on opposite edges, and drives the whole reset tree.
-proc port_registers {bterm} {
+proc port_registers {bterm {through_buffers 0}} {
     set found {}
     set nets [list [$bterm getNet]]
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     for {set level 0} {$level < 5 && [llength $nets]} {incr level} {
         set next {}
+
+        # A report on a routed layout follows the hold and port buffers at no cost.
+        for {set index 0} {$through_buffers && $index < [llength $nets] && $index < 1000} {incr index} {
+            foreach iterm [[lindex $nets $index] getITerms] {
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+                set term [expr {$input ? "Y" : "A"}]
+                if {[[$iterm getMTerm] getName] eq $term} continue
+                set other [[$inst findITerm $term] getNet]
+                if {$other ne "NULL" && $other ni $nets} {
+                    lappend nets $other
+                }
+            }
+        }
         foreach net $nets {
             foreach iterm [$net getITerms] {
                 if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
@@ -73,7 +87,7 @@ foreach bterm [$block getBTerms] {
     }
     if {!$matched} continue
     incr port_count
-    set registers [port_registers $bterm]
+    set registers [port_registers $bterm [info exists ::port_registers_report]]
     if {[llength $registers] == 0} {
         error "port registers: no register found for $name"
     }
@@ -83,6 +97,31 @@ foreach bterm [$block getBTerms] {
 }
 set ::port_register_names [lmap inst [dict keys $served] {$inst getName}]
 puts "port registers: [dict size $served] registers serve $port_count ports"
+
+# On a placed layout, report the distance from each pin to its registers by port
+# class, and stop.
+if {[info exists ::port_registers_report]} {
+    set distances [dict create]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![regexp {^(box_in|obj_out)_} $name]} continue
+        set class [expr {$name in {box_in_ready obj_out_ready} ? $name : \
+            "[string range $name 0 [string first _ $name 4]][string tolower [$bterm getIoType]]s"}]
+        lassign [pin_center $bterm] px py
+        foreach inst [port_registers $bterm 1] {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            dict lappend distances $class [expr {hypot($x - $px, $y - $py) / $dbu}]
+        }
+    }
+    dict for {class values} $distances {
+        set values [lsort -real $values]
+        puts [format "port registers: %-18s %3d pin-register pairs, %.1f um median, %.1f um at most" \
+            $class [llength $values] [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]]
+    }
+    return
+}
 
 # Collect the areas that no register may take: macros with their halos and the
 # hard placement blockages. A soft blockage keeps the placer's logic out and

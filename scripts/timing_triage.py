@@ -43,6 +43,7 @@ UNITS = [
     re.compile(r"^(u_egress)\."),
     re.compile(r"^(u_fbus_north)\."),
     re.compile(r"^(u_fbus_south)\."),
+    re.compile(r"^(spare)_(\d+)_"),
 ]
 
 # port paths by interface, from the port that starts or ends them
@@ -125,6 +126,8 @@ def unit_of(end):
             name = match.group(1)
             if name in ("sort_waiting", "sorted"):
                 name = "top level"
+            elif name == "spare":
+                name = "spare cells"
             index = int(match.group(2)) if pattern.groups > 1 else 0
             return name, (position, index)
     return None, None
