@@ -151,7 +151,7 @@ at a time from then on.
 ==================================  ========================  ========================
 Figure                              Y1, 625 ps                Y2, 727 ps
 ==================================  ========================  ========================
-setup at SS / FF, ``func``          +12.3 / +126.8 ps         +114.3 / +228.8 ps
+setup at SS / FF, ``func``          +12.3 / +120.3 ps         +114.3 / +222.3 ps
 hold at SS / FF                     +29.4 / +8.2 ps           +29.4 / +8.2 ps
 port-register skew at SS / FF       19.6 / 14.1 ps (31.25)    19.6 / 14.1 ps (36.35)
 power at TT, sustained workload     76.56 mW (goal 152.9)     71.37 mW (goal 131.4)
@@ -160,11 +160,36 @@ wire length                         881,314 um                the same
 timed endpoints                     129,474                   129,474
 ==================================  ========================  ========================
 
-The worst setup path at 625 ps is a bus input into the first stage
-(``fbus_in_data[142]`` to ``u_fbus_north.q[142]``), and the worst hold at FF
-a band sorter's write data into its SRAM. Power is 3.26 mW over 3.0's
+Setup takes the worse of register and output paths. The worst at SS is a
+bus input into the first stage (``fbus_in_data[142]`` to
+``u_fbus_north.q[142]``), the worst at FF the reset synchronizer's path to
+``obj_out_valid``, and the worst hold at FF a band sorter's write data into
+its SRAM. Power is 3.26 mW over 3.0's
 73.30 mW at 1.6 GHz: the clock tree takes 18.40 mW, the SRAMs 43.19 mW and
 leakage 2.59 mW. The difference was not broken down by cause. Its
 likely parts are the spares (planned at about 0.4 mW), the 424 bus and 85
 box hold buffers more than 3.0, and the longer tree. These figures rest on the kit's
 typical-only SRAM views and are estimates.
+
+Checks seen to fail
+-------------------
+
+The spare report was tested on copies of the 3.0 final and placed layouts
+with 250 clusters added by a generator outside the repository, and both
+copies passed. Each bad copy was made from a good one by one edit.
+Deleting ``spare_003_nand2_1`` and its tie pins printed ``spare_003_nand2_1
+is missing``. Changing ``spare_007_inv_0`` to INVx2 printed
+``spare_007_inv_0 is INVx2_ASAP7_75t_L, the mix has INVx1_ASAP7_75t_L
+(resized or replaced)``. Moving input B of ``spare_011_nor2_0`` onto a
+``u_control`` net printed ``spare_011_nor2_0/B is on _01105_, not
+spare_011_low``. Changing ``spare_015_xor2_0`` from FIXED to UNPLACED
+printed ``spare_015_xor2_0 is unplaced``. Moving ``spare_019_buf_0`` beside
+a band bank printed that it ``lies in the halo of
+g_band[1].u_sort.u_band_b.u_mem`` and in a hard placement blockage. Further
+copies put a spare in the soft blockage, left a tie PLACED, wired one spare
+inverter into another, put a spare flop's clock behind a clock gate,
+swapped a spare flop with its neighbour in the chain file and put a design
+pin on a tie net, and each printed the fault by cell. A broken parenthesis
+printed ``cannot run: unparsed connections of net spare_051_high``, and a
+layout without spares or a missing chain file failed as ``cannot run``.
+Every one of these exited 1.
