@@ -27,9 +27,12 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/carpinus_nms.v
 FLOORPLAN_DIR = $(BUILD)/floorplan
 FLOW_DIR = $(abspath $(BUILD))/flow
-RESULTS = $(FLOW_DIR)/results/asap7/carpinus_nms/base
-REPORTS = $(FLOW_DIR)/reports/asap7/carpinus_nms/base
-LOGS = $(FLOW_DIR)/logs/asap7/carpinus_nms/base
+# Another flow variant, given on the command line, names a layout of its own
+# (metal_eco, the metal-only change), whose views and reports the same rules make.
+FLOW_VARIANT ?= base
+RESULTS = $(FLOW_DIR)/results/asap7/carpinus_nms/$(FLOW_VARIANT)
+REPORTS = $(FLOW_DIR)/reports/asap7/carpinus_nms/$(FLOW_VARIANT)
+LOGS = $(FLOW_DIR)/logs/asap7/carpinus_nms/$(FLOW_VARIANT)
 FLOORPLAN_DEF = $(RESULTS)/2_floorplan.def
 PLACED_DEF = $(RESULTS)/3_place.def
 PLACED_NETLIST = $(RESULTS)/3_place.v
@@ -474,3 +477,6 @@ update-views: views
 	cp $(VIEWS_DIR)/carpinus_nms.lef views/
 	cp $(addprefix $(VIEWS_1600)/,$(GRADE_VIEW_FILES)) views/1600/
 	cp $(addprefix $(VIEWS_1375)/,$(GRADE_VIEW_FILES)) views/
+
+# metal-only change on a copy of the final layout, outside CI
+include eco/metal_eco.mk
