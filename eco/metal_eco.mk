@@ -19,11 +19,16 @@ METAL_ECO_SIGNOFF_1600 = signoff/carpinus_nms_metal_eco.toml
 METAL_ECO_SIGNOFF_1375 = signoff/carpinus_nms_metal_eco_1375.toml
 METAL_ECO_SIGNOFF_OUT = $(abspath $(BUILD))/signoff/metal_eco
 
-# Time the layout through the changed pins at SS in the 1.6 GHz grade. Arguments:
-# layout DEF, tag.
+# Time the layout through the changed pins in the 1.6 GHz grade at one corner.
+# Arguments: layout DEF, tag, corner.
 metal_eco_timing = $(METAL_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco_timing.tcl \
-	RUN_LOG_NAME_STEM=metal_eco_timing_$(2) $(call corner_vars,SS) FUNC_SDC=$(abspath $(LAYOUT_SDC)) \
+	RUN_LOG_NAME_STEM=metal_eco_timing_$(2)_$(3) $(call corner_vars,$(3)) FUNC_SDC=$(abspath $(LAYOUT_SDC)) \
 	ECO_TIMING_DEF=$(1) ECO_TIMING_TAG=$(2) ECO_DIR=$(METAL_ECO_DIR)
+
+# Tabulate the slack through the changed pins before and after. Argument: corner.
+metal_eco_table = $(METAL_ECO_SPLICE) timing --before $(METAL_ECO_DIR)/timing_before_$(1).tsv \
+	--after $(METAL_ECO_DIR)/timing_after_$(1).tsv --title "$(1), 625 ps, extracted wires" \
+	--report $(METAL_ECO_DIR)/timing_$(1).rpt
 
 .PHONY: metal-eco metal-eco-views metal-eco-signoff
 
@@ -47,12 +52,13 @@ metal-eco:
 	$(METAL_ECO_SPLICE) compare --start $(METAL_ECO_DIR)/start.def --final $(METAL_ECO_RESULTS)/6_final.def \
 		--nets $(METAL_ECO_DIR)/changed_nets.tsv --report $(METAL_ECO_DIR)/held_nets.rpt \
 		--clocks $(METAL_ECO_DIR)/clock_nets.tsv
-	$(call metal_eco_timing,$(METAL_ECO_DIR)/start.def,before)
-	$(call metal_eco_timing,$(METAL_ECO_RESULTS)/6_final.def,after)
-	$(METAL_ECO_SPLICE) timing --before $(METAL_ECO_DIR)/timing_before_SS.tsv \
-		--after $(METAL_ECO_DIR)/timing_after_SS.tsv --title "SS, 625 ps, extracted wires" \
-		--report $(METAL_ECO_DIR)/timing.rpt
-	cat $(METAL_ECO_DIR)/held_nets.rpt $(METAL_ECO_DIR)/timing.rpt > $(METAL_ECO_REPORT)
+	$(call metal_eco_timing,$(METAL_ECO_DIR)/start.def,before,SS)
+	$(call metal_eco_timing,$(METAL_ECO_RESULTS)/6_final.def,after,SS)
+	$(call metal_eco_timing,$(METAL_ECO_DIR)/start.def,before,FF)
+	$(call metal_eco_timing,$(METAL_ECO_RESULTS)/6_final.def,after,FF)
+	$(call metal_eco_table,SS)
+	$(call metal_eco_table,FF)
+	cat $(METAL_ECO_DIR)/held_nets.rpt $(METAL_ECO_DIR)/timing_SS.rpt $(METAL_ECO_DIR)/timing_FF.rpt > $(METAL_ECO_REPORT)
 	grep -h "final report:" $(METAL_ECO_LOGS)/6_report.log >> $(METAL_ECO_REPORT)
 	@echo "metal eco: PASS, layout in $(METAL_ECO_RESULTS), report in $(METAL_ECO_REPORT)"
 

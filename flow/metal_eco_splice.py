@@ -87,8 +87,15 @@ def read_changes(path):
     return changes
 
 
+def connections(lines):
+    """The name, pins and properties of a net, up to its routing statements."""
+    text = "\n".join(lines)
+    match = re.search(r"\+ (ROUTED|FIXED|COVER|NOSHIELD)\b", text)
+    return text[:match.start()] if match else text
+
+
 def is_clock(lines):
-    return "+ USE CLOCK" in lines[0] or any(line.strip().startswith("+ USE CLOCK") for line in lines)
+    return "+ USE CLOCK" in connections(lines)
 
 
 def wiring(lines):
@@ -191,7 +198,7 @@ def compare(arguments):
                 state = "new"
             elif new is None:
                 state = "removed"
-            elif old[0] != new[0]:
+            elif connections(old) != connections(new):
                 state = "pins and wiring" if wiring(old) != wiring(new) else "pins"
             else:
                 state = "wiring"
@@ -269,6 +276,9 @@ def timing(arguments):
     for pin in ["design"] + sorted((before.keys() | after.keys()) - {"design"}):
         old = before.get(pin, {})
         new = after.get(pin, {})
+        # tied spare inputs lie on no path before or after
+        if all(table.get(key, "-") == "-" for table in (old, new) for key in ("setup_ps", "hold_ps")):
+            continue
         setup = (old.get("setup_ps", "-"), new.get("setup_ps", "-"))
         hold = (old.get("hold_ps", "-"), new.get("hold_ps", "-"))
         path = f"{new.get('setup_from', '-')} to {new.get('setup_to', '-')}" if pin != "design" else ""
