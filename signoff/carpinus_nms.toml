@@ -4,6 +4,7 @@ patience = 3
 
 [vars]
 build = "build"
+layout = "$build/flow/results/asap7/carpinus_nms/base"
 
 # modes at 1.375 GHz
 [[mode]]

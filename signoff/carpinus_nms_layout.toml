@@ -1,9 +1,11 @@
 # Carpinus-NMS sign-off settings that follow the layout, shared by both grades
 
+# Each configuration names its layout folder, the flow's own or that of the
+# metal-only change.
 [files]
 synth = "$build/synth/carpinus_nms.v"
-def = "$build/flow/results/asap7/carpinus_nms/base/6_final.def"
-gds = "$build/flow/results/asap7/carpinus_nms/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
