@@ -63,7 +63,7 @@ metal-eco:
 	@echo "metal eco: PASS, layout in $(METAL_ECO_RESULTS), report in $(METAL_ECO_REPORT)"
 
 # Hand-off views of the changed layout, both grades, built by the main flow's
-# rules on the variant. Marking its GDS as old keeps make from building the
+# rules on the variant for the record's comparison of port arcs. Marking its GDS as old keeps make from building the
 # variant's earlier stages, which it never had.
 METAL_ECO_VIEW_VARS = FLOW_VARIANT=metal_eco VIEWS_DIR=$(METAL_ECO_VIEWS) -o $(METAL_ECO_RESULTS)/6_final.gds
 
@@ -79,12 +79,13 @@ metal-eco-views:
 
 # The whole sign-off of the changed layout at 625 ps, then its timing checks at
 # 727 ps, one after the other, each into its own folder and log.
-metal-eco-signoff: metal-eco-views
+metal-eco-signoff:
+	@test -f $(METAL_ECO_RESULTS)/6_final.gds || { echo "metal eco: run make metal-eco first"; exit 1; }
 	mkdir -p $(dir $(METAL_ECO_SIGNOFF_OUT))
 	$(TIMED) signoff run $(METAL_ECO_SIGNOFF_1600) -j 8 --out $(METAL_ECO_SIGNOFF_OUT)_1600 -D build=$(BUILD) \
 		2>&1 | tee $(METAL_ECO_SIGNOFF_OUT)_1600.log; \
 	status=$$?; \
-	$(TIMED) signoff run $(METAL_ECO_SIGNOFF_1375) --only timing,rebuilt -j 8 --out $(METAL_ECO_SIGNOFF_OUT)_1375 \
+	$(TIMED) signoff run $(METAL_ECO_SIGNOFF_1375) --only timing -j 8 --out $(METAL_ECO_SIGNOFF_OUT)_1375 \
 		-D build=$(BUILD) 2>&1 | tee $(METAL_ECO_SIGNOFF_OUT)_1375.log || status=1; \
 	grep -E '^SIGNOFF [A-Z]+' $(METAL_ECO_SIGNOFF_OUT)_1600.log | tail -1 | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
 	grep -E '^SIGNOFF [A-Z]+' $(METAL_ECO_SIGNOFF_OUT)_1375.log | tail -1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' || status=1; \

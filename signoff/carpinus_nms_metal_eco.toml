@@ -24,25 +24,11 @@ start = "$build/metal_eco/start.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "a change after the base layers are frozen goes in by metal and vias alone, through the spare cells"
 
-# Views of the changed layout against those of the release. The LEF is left out,
-# because the layout is read back from its DEF, which lists the supply pins ahead
-# of the signal pins, and the abstract keeps that order. The frozen check holds
-# the pins and the outline, and the view check the LEF's content.
-[[rebuilt]]
-committed = "views/1600/carpinus_nms_SS.lib"
-built = "$build/metal_eco/views/1600/carpinus_nms_SS.lib"
-
-[[rebuilt]]
-committed = "views/1600/carpinus_nms_FF.lib"
-built = "$build/metal_eco/views/1600/carpinus_nms_FF.lib"
-
-[[rebuilt]]
-committed = "views/1600/carpinus_nms_func.sdc"
-built = "$build/metal_eco/views/1600/carpinus_nms_func.sdc"
-
-[[rebuilt]]
-committed = "views/1600/carpinus_nms_shift.sdc"
-built = "$build/metal_eco/views/1600/carpinus_nms_shift.sdc"
+# The change is a trial and not released, so its views are not committed and
+# nothing is rebuilt. make metal-eco-views builds them for the record, which
+# compares their port arcs with the release's. A byte comparison would not serve
+# anyway, because the Liberty tables' load axes follow each port net's extracted
+# load, and the trial's wires moved those of some feature-bus outputs.
 
 # goals of the 1.6 GHz grade
 [[goal]]

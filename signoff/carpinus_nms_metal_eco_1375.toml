@@ -4,8 +4,8 @@ design = "design.json"
 patience = 3
 
 # The metal-only change timed at 1.375 GHz. Its whole sign-off runs at 1.6 GHz
-# under carpinus_nms_metal_eco.toml, and this configuration serves the timing
-# checks and the views of the 1.375 GHz grade on the same layout.
+# under carpinus_nms_metal_eco.toml, and this configuration serves its timing
+# checks in the 1.375 GHz grade on the same layout.
 [vars]
 build = "build"
 layout = "$build/flow/results/asap7/carpinus_nms/metal_eco"
@@ -24,23 +24,11 @@ start = "$build/metal_eco/start.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "a change after the base layers are frozen goes in by metal and vias alone, through the spare cells"
 
-# views of the changed layout against those of the release, the LEF left out as
-# in carpinus_nms_metal_eco.toml
-[[rebuilt]]
-committed = "views/carpinus_nms_SS.lib"
-built = "$build/metal_eco/views/carpinus_nms_SS.lib"
-
-[[rebuilt]]
-committed = "views/carpinus_nms_FF.lib"
-built = "$build/metal_eco/views/carpinus_nms_FF.lib"
-
-[[rebuilt]]
-committed = "views/carpinus_nms_func.sdc"
-built = "$build/metal_eco/views/carpinus_nms_func.sdc"
-
-[[rebuilt]]
-committed = "views/carpinus_nms_shift.sdc"
-built = "$build/metal_eco/views/carpinus_nms_shift.sdc"
+# The change is a trial and not released, so its views are not committed and
+# nothing is rebuilt. make metal-eco-views builds them for the record, which
+# compares their port arcs with the release's. A byte comparison would not serve
+# anyway, because the Liberty tables' load axes follow each port net's extracted
+# load, and the trial's wires moved those of some feature-bus outputs.
 
 # goals of the 1.375 GHz grade
 [[goal]]
