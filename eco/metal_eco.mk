@@ -42,7 +42,7 @@ metal-eco:
 	cp $(ECO_CHANGE) $(METAL_ECO_DIR)/change.tcl
 	@echo "metal eco: $(ECO_CHANGE) on $(METAL_ECO_FROM)/6_final.def"
 	$(TIMED) $(METAL_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco \
-		ECO_START_DEF=$(METAL_ECO_DIR)/start.def ECO_CHANGE=$(METAL_ECO_DIR)/change.tcl ECO_DIR=$(METAL_ECO_DIR)
+		$(call corner_vars,SS) ECO_START_DEF=$(METAL_ECO_DIR)/start.def ECO_CHANGE=$(METAL_ECO_DIR)/change.tcl ECO_DIR=$(METAL_ECO_DIR)
 	$(METAL_ECO_SPLICE) splice --start $(METAL_ECO_DIR)/start.def --routed $(METAL_ECO_DIR)/routed.def \
 		--nets $(METAL_ECO_DIR)/changed_nets.tsv --out $(METAL_ECO_DIR)/spliced.def
 	$(TIMED) $(METAL_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco_final.tcl RUN_LOG_NAME_STEM=metal_eco_final \

@@ -1,7 +1,9 @@
 # Metal-only change on the final layout
 
-# Read the scratch copy of the final layout from its DEF. The cells' Liberty is
-# not needed, since nothing is timed or sized here.
+# Read the scratch copy of the final layout from its DEF, with the slow corner's
+# Liberty for the routers' timing
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
@@ -173,7 +175,13 @@ foreach net [signal_nets] {
 }
 puts "metal eco: $held nets held with $held_shapes shapes"
 
-# Route the changed nets alone
+# Route the changed nets alone, driven by timing with the functional constraints
+# after the tree. Untimed, the routers gave a rerouted clock leaf 35% more
+# capacitance and the registers on it up to 7 ps of later clock.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/route.tcl
 set_thread_count $::env(NUM_CORES)
 puts "metal eco: routing [dict size $route_nets] nets"
