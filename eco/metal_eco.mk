@@ -30,7 +30,7 @@ metal_eco_table = $(METAL_ECO_SPLICE) timing --before $(METAL_ECO_DIR)/timing_be
 	--after $(METAL_ECO_DIR)/timing_after_$(1).tsv --title "$(1), 625 ps, extracted wires" \
 	--report $(METAL_ECO_DIR)/timing_$(1).rpt
 
-.PHONY: metal-eco metal-eco-views metal-eco-signoff
+.PHONY: metal-eco metal-eco-views metal-eco-clock-report metal-eco-signoff
 
 metal-eco:
 	@test -f $(METAL_ECO_FROM)/6_final.def || { echo "metal eco: no final layout in $(METAL_ECO_FROM)"; exit 1; }
@@ -76,6 +76,18 @@ metal-eco-views:
 	done
 	python3 scripts/check_views.py --views $(METAL_ECO_VIEWS) --def $(METAL_ECO_RESULTS)/6_final.def \
 		--grade 1600 $(METAL_ECO_VIEWS)/1600 --grade 1375 $(METAL_ECO_VIEWS)
+
+# Clock and port-register skew of the changed layout in both grades, from its
+# views' wires, into the variant's logs. Every grade runs, and the target fails
+# if either report does.
+metal-eco-clock-report:
+	@test -f $(METAL_ECO_VIEWS)/carpinus_nms_SS.spef || { echo "metal eco: run make metal-eco-views first"; exit 1; }
+	status=0; \
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory $(METAL_ECO_VIEW_VARS) clock-report GRADE=$$grade || status=1; \
+	done; \
+	grep -h "port-register skew" $(METAL_ECO_LOGS)/clock_report_*.log; \
+	exit $$status
 
 # The whole sign-off of the changed layout at 625 ps, then its timing checks at
 # 727 ps, one after the other, each into its own folder and log.
