@@ -19,9 +19,11 @@ The stage reads the final layout of the main flow, or of the folder that
 
    make metal-eco ECO_CHANGE=eco/metal_trial.tcl NUM_THREADS=4
    make metal-eco-views NUM_THREADS=4
+   make metal-eco-clock-report NUM_THREADS=4
    make metal-eco-signoff
 
-``ECO_CHANGE`` defaults to ``eco/metal_trial.tcl``. The stage takes a few
+``ECO_CHANGE`` defaults to ``eco/metal_trial.tcl``. The views and the clock
+report, with its port-register skew, serve the comparison with the release. The stage takes a few
 minutes. It is not part of CI. The whole sign-off at 625 ps and the timing
 checks at 727 ps take as long as those of the release.
 
