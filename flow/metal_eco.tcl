@@ -1,7 +1,7 @@
 # Metal-only change on the final layout
 
 # Read the scratch copy of the final layout from its DEF, with the slow corner's
-# Liberty for the routers' timing
+# Liberty for the change script's timing and the routers'
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
@@ -11,6 +11,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(ECO_START_DEF)
 set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)
+set_thread_count $::env(NUM_CORES)
 puts "metal eco: [llength [$block getInsts]] cells and [llength [$block getNets]] nets\
     read from [file tail $::env(ECO_START_DEF)]"
 
@@ -47,6 +48,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Time the start layout as sign-off does, with the functional constraints after
+# the tree at SS and the wires extracted from its DEF, so that a change script can
+# choose its paths, registers and gates by slack
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_dir/start_SS.spef
+read_spef $eco_dir/start_SS.spef
+puts [format "metal eco: start layout timed at SS, setup %.1f ps, hold %.1f ps" \
+    [worst_slack -max] [worst_slack -min]]
 
 # Apply the change
 puts "metal eco: applying $::env(ECO_CHANGE)"
@@ -175,15 +190,10 @@ foreach net [signal_nets] {
 }
 puts "metal eco: $held nets held with $held_shapes shapes"
 
-# Route the changed nets alone, driven by timing with the functional constraints
-# after the tree. Untimed, the routers gave a rerouted clock leaf 35% more
-# capacitance and the registers on it up to 7 ps of later clock.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Route the changed nets alone, driven by timing with the constraints read above.
+# Untimed, the routers gave a rerouted clock leaf 35% more capacitance and the
+# registers on it up to 7 ps of later clock.
 source $::env(PROJECT_ROOT)/flow/route.tcl
-set_thread_count $::env(NUM_CORES)
 puts "metal eco: routing [dict size $route_nets] nets"
 global_route -verbose
 detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
