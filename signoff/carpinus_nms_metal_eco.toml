@@ -39,14 +39,14 @@ max = 45150
 figure = "power_mw"
 max = 152.9
 
-# No cell added, removed, resized or moved, and no net rerouted beyond the ten
-# that eco/metal_trial.tcl changes: the two clock nets of the clone's clock pin,
-# the register's output, the clone's D and output, the spare inverter's input
-# and output, the replaced inverter's old output and the two clusters' tie-low
-# nets. A change of another script sets its own count.
+# No cell added, removed, resized or moved, and no net rerouted beyond the nine
+# that eco/metal_trial.tcl changes on the 3.1 layout: the two clock nets of the
+# clone's clock pin, the register's D and output, the clone's output, the input
+# and output of the replaced inverter, which the spare takes over, and the two
+# clusters' tie-low nets. A change of another script sets its own count.
 [[goal]]
 figure = "nets_rerouted"
-max = 10
+max = 9
 
 [[goal]]
 figure = "cells_added"
