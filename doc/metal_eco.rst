@@ -42,13 +42,23 @@ Writing a change script
 -----------------------
 
 A change script is Tcl, sourced in a session that holds the layout read from
-its DEF. It rewires pins with ``connect_pin``, ``disconnect_pin`` and
-``make_net``, and it finds spares by their names, ``spare_<cluster>_<type>_<n>``.
-The stage refuses a script that adds, removes, resizes, moves or turns any
-cell, filler cells included, that moves a port to another net, or that leaves
-an input pin without a net. A spare input that a change frees is tied again to
-its cluster's ``spare_<cluster>_low`` or ``spare_<cluster>_high`` net. A
-replaced gate keeps its inputs and drives nothing.
+its DEF. Before the script runs, the stage times that layout as the sign-off
+does, at SS with the 625 ps constraints after the tree and the wires extracted
+from the DEF, so that the script can choose its paths by slack
+(``find_timing_paths``). It rewires pins with ``connect_pin``,
+``disconnect_pin`` and ``make_net``, and it finds spares by their names,
+``spare_<cluster>_<type>_<n>``. The stage refuses a script that adds,
+removes, resizes, moves or turns any cell, filler cells included, that moves
+a port to another net, or that leaves an input pin without a net. A spare
+input that a change frees is tied again to its cluster's
+``spare_<cluster>_low`` or ``spare_<cluster>_high`` net.
+
+A spare that replaces a gate takes the gate's input nets and its output net.
+The gate keeps its inputs and drives nothing, because no tie serves it, so
+each net that it reads carries one more input than before. In the 3.1 trial
+that load cost the tapped net 5.5 ps at SS, more than the 3.8 ps that the
+spare's faster Vt gained, so a swap in place gains little unless the spare
+drives harder.
 
 Every scan register has only a QN output, as every spare flop has, so
 a clone's QN carries the same polarity as the register's. A clone takes the
@@ -59,9 +69,22 @@ register holds. Moving the clone's clock pin reroutes two clock nets, the
 register's leaf and the leaf that the spare leaves, and the registers on the
 first one see their clock a few picoseconds later.
 
-A script should check that the spares that it uses are still unused and near
-the cells that they serve, because a layout built again can place them
-elsewhere. ``eco/metal_trial.tcl`` does so and stops otherwise.
+A clone keeps its place in the scan chain, so its scan input still comes
+from a flop on the ungated tree while the clone itself is now gated. In the
+3.1 trial the hold slack of that link fell from 13.5 to 8.6 ps at FF, which
+became the design's worst hold. Note also that a clone and its register may
+power up unequal and stay so until the register's gate first opens, so an
+equivalence check that accepts any power-up state cannot prove the change.
+
+A script should find its registers, gates and spares by query rather than by
+the synthesized names of cells and nets (``_3086_``), which change whenever
+synthesis runs again, and check that the spares that it uses are still free
+and near the cells that they serve, because a layout built again can place
+them elsewhere. ``eco/metal_trial.tcl`` takes the endpoint of ``u_control``
+or ``u_egress`` with the least setup slack from 35 to 70 ps whose start
+register drives eight loads or more and whose path passes a gate that a free
+spare of the same function outdrives, both spares within 12 um, and stops
+when no endpoint qualifies. It prints what it chose.
 
 How other nets are held
 -----------------------
