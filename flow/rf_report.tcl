@@ -45,6 +45,8 @@ puts [format "rf report: %d cells of %.0f um2 within (%.2f, %.2f) to (%.2f, %.2f
 # register clock pins and operand data pins, by name
 set select_clocks {}
 set entry_clocks {}
+set written_clocks {}
+set ranking_inputs {}
 set operand_inputs {}
 set lane_inputs [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -54,8 +56,14 @@ foreach pin [all_registers -clock_pins] {
     } elseif {[string match u_kept_rf.entry_word* $name]} {
         lappend entry_clocks $pin
     }
+    if {[regexp {^u_kept_rf\.entry_(word|band|valid)} $name]} {
+        lappend written_clocks $pin
+    }
 }
 foreach pin [all_registers -data_pins] {
+    if {[string match u_control.byte_total_q*/D [get_full_name $pin]]} {
+        lappend ranking_inputs $pin
+    }
     if {[regexp {^g_lane\[(\d+)\]\.u_lane\.operand_\S*/D$} [get_full_name $pin] -> lane]} {
         lappend operand_inputs $pin
         dict lappend lane_inputs $lane $pin
@@ -81,6 +89,10 @@ proc worst_read {title from to} {
 set read_slack [worst_read "read, read-select register to operand register" $select_clocks $operand_inputs]
 set entry_slack [worst_read "read, entry register to operand register" $entry_clocks $operand_inputs]
 
+# Time the next-cycle visibility: an entry written at one edge, through the next
+# candidate's match vector, into the ranking register.
+set visible_slack [worst_read "visibility, written entry to ranking register" $written_clocks $ranking_inputs]
+
 # worst read of each lane
 foreach lane [lsort -integer [dict keys $lane_inputs]] {
     set path [lindex [find_timing_paths -path_delay max -from $select_clocks -to [dict get $lane_inputs $lane]] 0]
@@ -89,7 +101,7 @@ foreach lane [lsort -integer [dict keys $lane_inputs]] {
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
-if {$read_slack < 0 || $entry_slack < 0} {
+if {$read_slack < 0 || $entry_slack < 0 || $visible_slack < 0} {
     puts "rf report $corner: FAIL, negative slack in grade $grade"
     exit 1
 }
