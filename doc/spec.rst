@@ -1152,9 +1152,10 @@ bus stage was clocked early (run H0), 2.2 an input, which gives about 150
 on the 67 inputs here (``box_in_valid``, ``box_in_cmd``, the 64 data bits
 and ``obj_out_ready``). The plan is about 90 to 150 buffers, counted in
 the area and power (section Cost in area and power), with room left for
-them beside the pins. The registers cannot be clocked early instead,
-because the port-register skew is 27.7 ps of the 31.25 ps limit at 625 ps
-(run V5), set by the early first bus stage, and only 3.55 ps are left.
+them beside the pins. The registers are not clocked early instead. In
+3.0 the port-register skew was 27.7 ps of the 31.25 ps limit at 625 ps (run
+V5), set by the early first bus stage, which left 3.55 ps. In 3.1 it is
+19.6 ps (run V6), and clocking the box registers early was not tried.
 
 Run K7 has 222 hold buffers on these 67 inputs, beside 67 port buffers
 (``scripts/port_hold_buffers.py``). The 3.0 layout already had 137 there

@@ -1,10 +1,10 @@
 Metal-only trial on the 3.1 layout
 ==================================
 
-This is the draft record of the metal-only trial of release 3.1. The change
-was made with ``make metal-eco`` on a scratch copy of the final layout of
-run K7, the release candidate, through its spare cells, and it is not
-released. The whole sign-off of the changed layout at 625 ps and its timing
+This is the record of run M1, the metal-only trial of release 3.1. The
+change was made with ``make metal-eco`` on a scratch copy of the final
+layout of run K7, which the release run V6 rebuilt exactly, through its
+spare cells, and it is not released. The whole sign-off of the changed layout at 625 ps and its timing
 checks at 727 ps are not yet run, so the trial is not signed off. The
 figures below come from the stage's own checks and timing sessions, the
 views of both grades, the clock report, the scan flush, the equivalence

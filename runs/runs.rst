@@ -160,8 +160,12 @@ V6    0f0df74 (v3.1),          6       final      +12.3     0          +29.4 / +
       release run, 625 ps
 V6    same, at 727 ps          6       final      +114.3    0          +29.4 / +8.2     0         0    32,112 (75.4%)  release_3.1.rst
 C14   0a93b5f, clean clone     6       route      +14.1     0          +30.2 / +10.1    0         0    not recorded    release_3.1.rst
+M1    K7 with the metal-only   6       final      +14.4     0          +23.6 / +8.6     n/a       0    not recorded    metal_trial_3.1.rst
+      trial change
+C15   0f0df74 with the stage   6       route      +14.1     0          +30.2 / +10.1    0         0    not recorded    metal_trial_3.1.rst
+      merged, clean clone
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
-W7, W8, V5, Y1, Y2 and V6 are timed by the sign-off, W8, Y2 and the second rows of V5 and V6 at 727 ps. K1 to K8 are the 3.1 layouts, timed by the flow after the routed timing ECO at 625 ps. H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
+W7, W8, V5, Y1, Y2 and V6 are timed by the sign-off, W8, Y2 and the second rows of V5 and V6 at 727 ps. K1 to K8 are the 3.1 layouts, timed by the flow after the routed timing ECO at 625 ps, and M1 the trial's stage timing of the changed layout at 625 ps. H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
 ``triage_3.0_cts.rst``), with placement parasitics, and its routed row the
 timing ECO's report on the extracted layout.
