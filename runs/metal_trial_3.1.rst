@@ -4,8 +4,9 @@ Metal-only trial on the 3.1 layout
 This is the record of run M1, the metal-only trial of release 3.1. The
 change was made with ``make metal-eco`` on a scratch copy of the final
 layout of run K7, which the release run V6 rebuilt exactly, through its
-spare cells, and it is not released. The whole sign-off of the changed layout at 625 ps and its timing
-checks at 727 ps are not yet run, so the trial is not signed off. The
+spare cells, and it is not released. The trial is not signed off: its whole sign-off at 625 ps (run
+Y3, below) was stopped before its last checks, and its timing checks at
+727 ps are not run. The
 figures below come from the stage's own checks and timing sessions, the
 views of both grades, the clock report, the scan flush, the equivalence
 check and the sign-off's lock and frozen checks.
@@ -266,3 +267,26 @@ Not run, and open points
   against +10.1 ps before. The cluster's delay cell was not used.
 * Power, IR drop and the other checks of the whole sign-off were not run on
   the changed layout.
+
+Y3: the trial's sign-off at 625 ps, stopped
+-------------------------------------------
+
+After the release run, the whole sign-off of the changed layout ran with
+its own configuration (``signoff run signoff/carpinus_nms_metal_eco.toml -j 8
+--record``, started 09:13:43 UTC, alone on the machine but for a CI run).
+It was stopped at 10:24 UTC, 70 minutes in, to end the session's work
+between runs, with six checks unfinished: equiv (still in its proof after
+64 minutes, where the release layout's took 5), rtl, ir, drc, gatesim and
+mutants. Every check that had finished passed:
+
+    PASS  lock, design, bench, coverage, size, placement, grid, structure,
+          parasitics, electrical, slack (36 of 36), corners, frozen (3 of 3),
+          crossings, macros, lvs, exceptions, constrained, clocks (10 of 10),
+          sdc, routing (6 of 6), power
+
+The frozen check kept base layers, pins and outline with 0 cells added,
+removed, resized or moved. The 727 ps timing checks
+(``signoff/carpinus_nms_metal_eco_1375.toml --only timing``) were not run.
+Both are the next work on the trial, and the slow equivalence proof is to
+be watched there, since the project's own check gave no answer on this
+netlist.

@@ -164,6 +164,9 @@ M1    K7 with the metal-only   6       final      +14.4     0          +23.6 / +
       trial change
 C15   0f0df74 with the stage   6       route      +14.1     0          +30.2 / +10.1    0         0    not recorded    metal_trial_3.1.rst
       merged, clean clone
+Y3    M1, whole sign-off at    6       final      stopped   n/a        n/a              0         0    not recorded    metal_trial_3.1.rst
+      625 ps, stopped
+C16   9f3d585, clean clone     6       route      +14.1     0          +30.2 / +10.1    0         0    not recorded    metal_trial_3.1.rst
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
 W7, W8, V5, Y1, Y2 and V6 are timed by the sign-off, W8, Y2 and the second rows of V5 and V6 at 727 ps. K1 to K8 are the 3.1 layouts, timed by the flow after the routed timing ECO at 625 ps, and M1 the trial's stage timing of the changed layout at 625 ps. H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
