@@ -46,6 +46,10 @@ FLOW_REPORT = $(abspath $(BUILD))/flow_checks_$(GRADE).rpt
 PICTURE = $(abspath $(BUILD))/layout.png
 PLACEMENT_PICTURE = runs/placement.png
 
+# the triage tables and the spare report, copied into runs/ by make update-tables
+TABLES_DIR = $(abspath $(BUILD))/tables
+RUN_TABLES = triage.rst triage_1375.rst spares.rst
+
 # the stock flow with this design's settings
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_DIR) NUM_CORES=$(NUM_THREADS) \
@@ -229,10 +233,10 @@ slvt-share: $(SYNTH_NETLIST) $(FINAL_GDS)
 	python3 scripts/slvt_share.py $(RESULTS)/6_final.v
 
 # Spare cells against their mix, ties, chain links, halos and distance limits, on the
-# final layout into runs/spares.rst, or on the routed one in CI, which stops before
-# fill, into build/. The distance limits are the plan's aims, so their misses are
-# listed and do not fail the report unless SPARE_DISTANCE_LIMITS=fail.
-SPARE_REPORT_OUTPUT ?= runs/spares.rst
+# final layout, or on the routed one in CI, which stops before fill. The distance
+# limits are the plan's aims, so their misses are listed and do not fail the report
+# unless SPARE_DISTANCE_LIMITS=fail.
+SPARE_REPORT_OUTPUT ?= $(TABLES_DIR)/spares.rst
 SPARE_DISTANCE_LIMITS ?= report
 spare_report = python3 scripts/spare_report.py --def $(1) --platform $(PLATFORM_DIR) --chains $(SCAN_CHAINS) \
 	--distance-limits $(SPARE_DISTANCE_LIMITS) --rst $(2)
@@ -245,6 +249,7 @@ port-register-report: $(FINAL_GDS) flow/port_register_report.tcl flow/port_regis
 
 
 spare-report: $(FINAL_GDS)
+	mkdir -p $(TABLES_DIR)
 	$(call spare_report,$(FINAL_DEF),$(SPARE_REPORT_OUTPUT))
 
 spare-report-routed: $(ROUTED_DEF)
@@ -403,7 +408,7 @@ rf-report: $(VIEWS_DIR)/carpinus_nms_SS.spef flow/rf_report.tcl
 # them into the triage table by unit and path class. TRIAGE_STAGE=3_place or 4_cts
 # triages an earlier stage of the layout, with wires estimated from its placement.
 TRIAGE_STAGE ?= 6_final
-TRIAGE_OUTPUT ?= runs/triage$(if $(filter 1375,$(GRADE)),_1375).rst
+TRIAGE_OUTPUT ?= $(TABLES_DIR)/triage$(if $(filter 1375,$(GRADE)),_1375).rst
 TRIAGE_DIR = $(abspath $(BUILD))/triage/$(GRADE)/$(TRIAGE_STAGE)
 TRIAGE_LAYOUT = $(if $(filter 6_final,$(TRIAGE_STAGE)),$(VIEWS_DIR)/carpinus_nms_SS.spef \
 	$(VIEWS_DIR)/carpinus_nms_FF.spef,$(if $(filter 4_cts,$(TRIAGE_STAGE)),$(CTS_DEF),$(PLACED_DEF)))
@@ -414,7 +419,7 @@ triage_session = $(call flow_session,triage_paths,triage_$(GRADE)_$(1)_$(2),$(ca
 
 triage: $(TRIAGE_LAYOUT) flow/triage_paths.tcl scripts/timing_triage.py $(CONSTRAINTS)
 	rm -rf $(TRIAGE_DIR)
-	mkdir -p $(TRIAGE_DIR)
+	mkdir -p $(TRIAGE_DIR) $(TABLES_DIR)
 	$(call triage_session,func,SS)
 	$(call triage_session,func,FF)
 	$(call triage_session,shift,SS)
@@ -448,7 +453,7 @@ grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)_$(1).log | tail -1 | grep -Eq '^SIGNOFF
 	|| echo "verdict:$(1)" >> $(SIGNOFF_FAILED)
 endef
 
-.PHONY: signoff update-views
+.PHONY: signoff update-views update-tables
 
 signoff: final
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -473,6 +478,12 @@ signoff: final
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "signoff: PASS, both sign-offs, every view and every own check"
+
+# Copy the tables of a finished sign-off run into runs/. They are written into the
+# build while the run goes on, so that each names the checkout as the run found it.
+update-tables:
+	for table in $(RUN_TABLES); do test -s $(TABLES_DIR)/$$table || { echo "missing table $$table"; exit 1; }; done
+	cp $(addprefix $(TABLES_DIR)/,$(RUN_TABLES)) runs/
 
 # Copy the small views into views/ after a change that moves them, the 1.6 GHz grade's
 # into views/1600. They are committed as built, so that the sign-off can compare them
