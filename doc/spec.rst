@@ -67,7 +67,8 @@ pins, so data requested in cycle n is valid in cycle n + 2.
 Ingest, band sort and merge
 ---------------------------
 
-Ingest takes one word a cycle. A box goes to band b, as defined in
+Ingest takes one box word a cycle, and no word in the cycle after a
+command word. A box goes to band b, as defined in
 *Carpinus-NMS interface*, section Frames, and is written into the band's
 set-A bank at the band's fill count. A box that finds its band holding 256
 boxes is dropped and counted.
@@ -107,8 +108,8 @@ start pulse. Count the sort's cycles from that pulse, cycle 0. A band without
 boxes is done in cycle 2. A band of n boxes runs as follows, and its sort
 time is the cycle in which it is done.
 
-* The first pass begins in cycle 1, and each later pass in the cycle after
-  the one that takes the previous pass's last word. Pass p (0 to 7) merges
+* The first pass begins in cycle 1, and each later pass in the cycle that
+  takes the previous pass's last word. Pass p (0 to 7) merges
   the runs of width w = 2^p in pairs from the start of the band, left run
   [2jw, 2jw + w) and right run [2jw + w, 2jw + 2w), both cut at n. A left run
   at the end of the band may have no right run.
@@ -191,8 +192,9 @@ candidate without a matching entry is kept in 3 cycles. A group's result is
 compared 11 cycles after its issue, and the first suppression ends the
 candidate in the next cycle, also while later groups are still being issued
 (possible only when k exceeds 11). A candidate suppressed by group g (from
-0) therefore takes 14 + (g + 1) cycles, as if it had g + 1 groups. Results
-still in flight for an ended candidate are discarded.
+0) therefore takes 14 + (g + 1) cycles, as if it had g + 1 groups. No
+group is issued in a candidate's last cycle. Results still in flight for an
+ended candidate are discarded.
 
 The loop clears the register file in cycle 1 of the loop (counted as in
 section Merge timing) and waits for a candidate from cycle 2. It takes one
@@ -200,8 +202,9 @@ in a waiting cycle, or in the last cycle of the previous candidate, when the
 candidate queue holds one. Otherwise it waits, one cycle at a time. The loop
 ends in the cycle after the last cycle of the 32nd kept candidate, or in
 the cycle after a waiting cycle in which the merge is exhausted and at
-least 12 cycles have passed since the last issue cycle. The loop phase is
-the number of cycles from the loop start to that cycle.
+least 12 cycles have passed since the last issue cycle (a loop that has
+issued no group meets this at once). A loop that ends in cycle X takes X
+cycles.
 
 The register file has L + 1 read ports. Each registers a one-hot select,
 decoded ahead of the register, rather than an entry index, so the read is a
@@ -331,9 +334,9 @@ which no owner changes.
 * Growth starts from the column that s holds, at level 0. In each round,
   every column that is not fixed, not yet reached and whose tight row has a
   column already reached is reached, with the round's number (from 1) as
-  its level. The last round is the first in which the lowest column of the
-  tight row of s is already reached, or in which no column is newly reached,
-  and the columns of that round are still reached.
+  its level. The last round is the first that begins with the lowest column
+  of the tight row of s (fixed or not) already reached, or in which no
+  column is newly reached, and the columns of that round are still reached.
 * s takes the target, the lowest reached column of its own tight row. The
   target is fixed and takes the tight row of s.
 * Unless the target is the column that s held, its former owner moves with
