@@ -122,9 +122,11 @@ Frames
 ------
 
 A frame opens with a frame start and closes with a frame end. The engine
-processes one frame at a time. ``box_in_ready`` is low from the cycle after
-the frame end is taken until the second cycle after the frame's status word
-is taken, so every command between two frames applies to the later frame.
+processes one frame at a time. ``box_in_ready`` is low at every edge from
+E + 1, where E takes the frame end, to X + 1, where X takes the frame's
+status word, and high again at X + 2, so every command between two frames
+applies to the later frame. ``box_in_ready`` is also low in the cycle after
+each command word is taken.
 
 Each box of a frame is binned by its centre row c = floor((y0 + y1) / 2)
 into band b, the number of boundaries k (1 to 7) whose row is at most c.
