@@ -494,5 +494,15 @@ update-views: views
 	cp $(addprefix $(VIEWS_1600)/,$(GRADE_VIEW_FILES)) views/1600/
 	cp $(addprefix $(VIEWS_1375)/,$(GRADE_VIEW_FILES)) views/
 
+# Write the port arc tables of the committed models into the integration notes.
+# VIEWS_RUN names the run that wrote the committed views.
+VIEWS_RUN ?= K7
+
+.PHONY: arc-table
+
+arc-table:
+	python3 scripts/arc_table.py --grade "1.375 GHz" views --grade "1.6 GHz" views/1600 \
+		--run $(VIEWS_RUN) --output doc/port_arcs.rst
+
 # metal-only change on a copy of the final layout, outside CI
 include eco/metal_eco.mk

@@ -94,8 +94,7 @@ script and no longer by the placer. The object output's registers stand at
 the cost matrix's corners, at most 27.4 um from their pins (K7), and
 ``u_ingest.frame_done_q``, which first receives ``obj_out_ready``, stands
 at the east edge with them. The arcs of both grades' models are written
-again from the 3.1 layout, and their figures are given in the release
-record of 3.1.
+again from the 3.1 layout, and section Port budgets gives their figures.
 
 With their registers at the pins, the box inputs and ``obj_out_ready`` no
 longer have the wire that covered their hold, so they carry hold buffers
@@ -313,42 +312,26 @@ macro with these drivers and loads. ``core_rst_n`` has no budget,
 because it is asynchronous (see Reset).
 
 The timing models give the macro's side of each port at the pin, relative to
-the edge at ``core_clk``, with zero input slew and 5 fF. Setup and hold
-leave out the clock uncertainty, so add your own. A negative setup means that
-the data may arrive after the edge at the pin. The models of the two grades
-are the same tables, because they describe the same layout at the same
-corners, so the figures below hold for both. Only the period in the grade's
-constraints differs. Every arc was written again for 3.0, so take these
-figures and not those of 2.0. The layout closes every port path within the
-625 ps share, so the setup arcs of the functional inputs are 28 to 103 ps
-lower than in 2.0 (N2). In 3.1 the port registers stand at their pins,
-and the release record of 3.1 gives the arcs of its models.
+the edge at ``core_clk``. The tables below are read from the committed
+models, those of release 3.1, which run K7 wrote and release run V6
+checked. They are taken at zero slew on the clock and data pins, and with
+5 fF at each output beyond the pin's own capacitance. Setup and hold leave
+out the clock uncertainty, so add your own. A negative setup means that the
+data may arrive after the edge at the pin. The models of the two grades
+describe the same layout at the same corners, and the grade's period enters
+no arc. Only the period in the grade's constraints differs.
 
-======================  =====================  =====================  ======
-Inputs (ps)             Setup / hold, SS       Setup / hold, FF       Run
-======================  =====================  =====================  ======
-``box_in_*``            -63.5 / 239.1          -52.5 / 143.9          H9
-``obj_out_ready``       -130.5 / 219.6         -82.2 / 136.8          H9
-``fbus_in_*``           -70.4 / 249.5          -61.5 / 153.0          H9
-``scan_in``             -86.9 / 242.6          -66.2 / 138.1          H9
-``scan_en``             1,262.8 / 123.8        650.6 / 76.9           H9
-``core_rst_n``          -216.1 / none          -136.0 / none          H9
-======================  =====================  =====================  ======
+``make arc-table`` (``scripts/arc_table.py``) writes these tables from the
+models in ``views/`` and ``views/1600``. Run it again after the views
+change.
 
-======================  =====================  =====================  ======
-Outputs (ps)            Clock to output, SS    Clock to output, FF    Run
-======================  =====================  =====================  ======
-``box_in_ready``        436.2 to 515.5         258.6 to 312.3         H9
-``obj_out_*``           379.9 to 449.9         226.2 to 269.3         H9
-``fbus_out_*``          380.5 to 472.1         221.7 to 280.3         H9
-``scan_out``            392.0 to 484.6         232.0 to 283.7         H9
-======================  =====================  =====================  ======
+.. include:: port_arcs.rst
 
 Each input figure is the worst over the group's pins, and each output range
 runs from the earliest pin to the latest. The clock-to-output times include
 the clock's insertion delay (see Clock). ``box_in_ready`` and
 ``obj_out_valid`` pass through the gate by which the reset closes them
-(see Reset), and ``box_in_ready`` is the latest output at SS.
+(see Reset).
 
 Clock
 -----
@@ -505,7 +488,7 @@ through its own buffer tree, and the capture cycle is timed at 5 ns as well.
 The sign-off gave setup +316.2 ps at SS and hold +27.3 ps at SS and
 +7.5 ps at FF in ``shift`` (W7). In functional mode hold ``scan_en`` at 0,
 because the functional timing takes it as constant. The models give
-``scan_en`` setup and hold arcs, whose setup (1,262.8 ps at SS, H9) spans
+``scan_en`` setup and hold arcs, whose setup (section Port budgets) spans
 its buffer tree and is met only at the shift period.
 
 The two synchronizer flops (``u_reset_sync.u_first`` and
