@@ -30,7 +30,7 @@ DROPPED_LIMIT = 1023
 CYCLE_LIMIT = 131071
 MASK64 = (1 << 64) - 1
 
-# frame timing of the design at its six lanes
+# frame timing, by default at the design's six lanes
 LANES = 6
 SORT_QUEUE = 4
 MERGE_QUEUE = 2
@@ -279,7 +279,9 @@ def candidate_loop_cycles(band_counts, order, work, lanes=LANES):
             else:
                 plan = "MATCH" if waiting else "WAIT"
         if plan == "IDLE":
-            return cycle + 1
+            # loop_done waits until the last issued group's result has left lane 0
+            last_issue = max(issues, default=-RESULT_DELAY)
+            return max(cycle + 1, last_issue + RESULT_DELAY)
         stop_hit = result_hit and state in ("ISSUE", "DRAIN")
         take = waiting != 0 and ready
 
@@ -368,7 +370,7 @@ class Engine:
     The testbench adds the cycles that depend on port timing.
     """
 
-    def __init__(self, lanes=5):
+    def __init__(self, lanes=LANES):
         self.lanes = lanes
         self.log = []
         self.reset()
@@ -513,7 +515,8 @@ class Engine:
     def _frame_cycles(self, frame, record, cost, count):
         sort = 1 + max(band_sort_cycles([(word >> 8) & 0xFF for word, _ in band])
                        for band in frame.bands)
-        loop = candidate_loop_cycles(record["band_counts"], record["order"], record["work"])
+        loop = candidate_loop_cycles(record["band_counts"], record["order"], record["work"],
+                                     self.lanes)
         build = 32 * count + COST_FILL if count else 1
         search, steps = assignment_cycles(cost, count)
         phases = {"sort": sort, "loop": loop, "cost build": build, "assignment": search,

@@ -993,8 +993,10 @@ def phase_points(record, lanes=5):
     """Cycles after the frame end at the middle of each phase, from the plan's budget."""
     deepest = max(record["band_counts"])
     survivors = record["survivors"]
+    groups = sum(-(-matching // lanes) if position is None else position // lanes + 1
+                 for matching, position in record["work"])
     sort = 8 * (deepest + 9)
-    loop = record["taken"] * 14 + record["issue_groups"]
+    loop = record["taken"] * 14 + groups
     cost = survivors * 33 + 20
     search = 3 * survivors * (survivors + 1)
     tie = 34 * survivors

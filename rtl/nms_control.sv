@@ -335,6 +335,9 @@ module nms_control #(
     // Survivor count and loop end pulses
     logic loop_done_q;
     logic merge_stop_q;
+    logic loop_ending;
+    logic lane_clear;
+    logic end_pending;
 
     always_ff @(posedge clk) begin
         if (reset | loop_start) begin
@@ -344,13 +347,22 @@ module nms_control #(
         end
     end
 
+    // Cost build counts every lane 0 result from the cycle after loop_done. With fewer
+    // than six lanes a loop that ends at its 32nd keep can still have results of a
+    // suppressed candidate in flight, so loop_done waits until the last one leaves lane 0
+    // no later than its own cycle.
+    assign loop_ending = (state != IDLE) & (state_plan == IDLE);
+    assign lane_clear = flight_count <= 4'd2;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             loop_done_q <= 1'b0;
             merge_stop_q <= 1'b0;
+            end_pending <= 1'b0;
         end else begin
-            loop_done_q <= ~loop_start & (state != IDLE) & (state_plan == IDLE);
+            loop_done_q <= ~loop_start & (loop_ending | end_pending) & lane_clear;
             merge_stop_q <= ~loop_start & (state == FINISH) & last_keep;
+            end_pending <= ~loop_start & (loop_ending | end_pending) & ~lane_clear;
         end
     end
 
