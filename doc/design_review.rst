@@ -266,7 +266,7 @@ holds the result.
      - Covered by
    * - DR16
      - The plan weighed added cycles against the testbench's 23,354. The
-       worst case is 29,820 at six lanes and 30,844 at five, and each cycle
+       worst case is 29,820 at six lanes and 30,845 at five, and each cycle
        between issue and keep costs 1,024 a frame. A radix-2 divider (+4), a
        split overlap stage (+1) and a split ranking (+1) give 35,964 at six
        lanes, and exceed 36,000 at five.

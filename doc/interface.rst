@@ -271,6 +271,8 @@ candidate loop                 3 for a candidate without a kept box to compare
                                issue groups of L (up to the first group that
                                suppresses it), plus the loop's start, its end
                                and the cycles in which it waits for the merge
+                               or, after the 32nd keep, for the last issued
+                               group's result
 cost build                     32n + 15 for n survivors, 1 without survivors
 assignment                     1 + the sum over the survivor rows i of
                                (2 + 6 k_i + p_i), then n + 3, then the sum over

@@ -200,11 +200,20 @@ The loop clears the register file in cycle 1 of the loop (counted as in
 section Merge timing) and waits for a candidate from cycle 2. It takes one
 in a waiting cycle, or in the last cycle of the previous candidate, when the
 candidate queue holds one. Otherwise it waits, one cycle at a time. The loop
-ends in the cycle after the last cycle of the 32nd kept candidate, or in
-the cycle after a waiting cycle in which the merge is exhausted and at
-least 12 cycles have passed since the last issue cycle (a loop that has
-issued no group meets this at once). A loop that ends in cycle X takes X
-cycles.
+ends in the cycle after the last cycle of the 32nd kept candidate, but not
+before issue + 11 of the last issue cycle, or in the cycle after a waiting
+cycle in which the merge is exhausted and at least 12 cycles have passed
+since the last issue cycle (a loop that has issued no group meets this at
+once). A loop that ends in cycle X takes X cycles.
+
+The bound on the 32nd keep holds the loop's end until the result of the
+last issued group has left lane 0, because cost build takes every lane 0
+result from the cycle after the loop's end. It matters only with fewer than
+six lanes, where a candidate suppressed by group g can still have results in
+flight when the next candidate is kept at once as the 32nd. The end then
+comes up to min(k - 6 - g, 6) cycles later, k being the suppressed
+candidate's issue groups: at most 1 cycle at five lanes, 2 at four, 5 at
+three and 6 at two.
 
 The register file has L + 1 read ports. Each registers a one-hot select,
 decoded ahead of the register, rather than an entry index, so the read is a
@@ -258,7 +267,8 @@ class is sent to the lane as a zero-area box, so its IoU is 0 and its cost
 Lane 0 is shared. While cost build runs (``cost_select``), its first operand
 enters read port 0's AND-OR selection as one more leg, and ``nms_control``
 passes cost build's second operand and valid to the lane. The candidate loop
-has finished by then, and its last results have left the lane.
+has finished by then, and its last results have left the lane (section
+Candidate loop).
 
 Assignment
 ----------
@@ -468,16 +478,17 @@ ingest, 1,024 boxes and commands                     1,030    1,030  planned
 frame end to sort start                                  4        4  RTL
 sort, 8 passes of up to 256 words                    2,215    2,215  model
 candidate loop, 1,024 x (14 + ceil(31 / L))         21,504   30,720  RTL
+loop end after the 32nd keep                             1        6  RTL
 cost build, 32 x 32 IoUs                             1,039    1,039  RTL
 assignment, at most 528 steps                        3,761    3,761  RTL
 tie pass                                             1,187    1,187  RTL
 update and output                                      104      104  RTL
-total                                               30,844   40,060
+total                                               30,845   40,066
 bound                                               36,000   48,000
 =================================================  =======  =======  ========
 
 At five lanes a candidate takes at most 14 + 7 = 21 cycles, and at two lanes
-14 + 16 = 30. The margin is 5,156 cycles (14%) at five lanes and 7,940
+14 + 16 = 30. The margin is 5,155 cycles (14%) at five lanes and 7,934
 (17%) at two. An earlier version of this budget counted 13 + ceil(31 / L)
 cycles a candidate, one fewer than the RTL takes, and planned values for
 the sort, cost build and output.
@@ -773,7 +784,7 @@ function that release 2.0 delivers. Every re-timed path is therefore closed
 inside its stage, by faster logic, by moving logic between the stages of one
 unit where the cycle counts stay as they are, or by placement and sizing.
 The worst case of section Frame budget stands: 29,820 cycles at six lanes
-and 30,844 at five, against 36,000. Each cycle between a candidate's issue
+and 30,845 at five, against 36,000. Each cycle between a candidate's issue
 and its keep would cost 1,024 cycles a frame, and the margin would allow at
 most five of them at five lanes and six at six.
 
