@@ -301,25 +301,39 @@ UNIT_FRONT_FILES = rtl/nms_prefix_adder.sv rtl/nms_clock_gate.sv rtl/nms_sram_25
 UNIT_LOOP_FILES = rtl/nms_prefix_adder.sv rtl/nms_iou_extent.sv rtl/nms_iou_divider.sv \
 	rtl/nms_iou_lane.sv rtl/nms_clock_gate.sv rtl/nms_kept_rf.sv rtl/nms_control.sv \
 	sim/asap7_cells.sv
+UNIT_LANE_SHARE_FILES = rtl/nms_prefix_adder.sv rtl/nms_iou_extent.sv rtl/nms_iou_divider.sv \
+	rtl/nms_iou_lane.sv rtl/nms_clock_gate.sv rtl/nms_kept_rf.sv rtl/nms_control.sv \
+	rtl/nms_sram_256x64.sv rtl/nms_cost_build.sv sim/asap7_cells.sv sim/fakeram_256x64.sv
+# Cost build shares lane 0 with the loop. Fewer than six lanes can leave loop
+# results in flight at the 32nd keep, so five and two lanes run as well.
+UNIT_LANE_SHARE_LANES = $(LANES) $(filter-out $(LANES),5 2)
 UNIT_TRACK_FILES = rtl/nms_prefix_adder.sv rtl/nms_clock_gate.sv rtl/nms_sram_256x64.sv \
 	rtl/nms_cost_build.sv rtl/nms_track_update.sv rtl/nms_egress.sv sim/asap7_cells.sv \
 	sim/fakeram_256x64.sv
 
 # Simulate one unit testbench on its vectors and require its last PASS or FAIL line
-# to be the pass line. Arguments: name, vectors, design files, options, pass line.
+# to be the pass line. Arguments: name, vectors, design files, options, pass line,
+# and the run's folder under the unit folder when it is not the name.
 define run_unit
-	@echo "unit $(1): simulating"
+	@echo "unit $(or $(6),$(1)): simulating"
 	$(SIMULATE_UNIT) --top nms_$(1)_tb $(4) tb/unit/nms_$(1)_tb.sv $(3) +vectors=$(2) \
-		2>&1 | tee $(UNIT_DIR)/$(1)/run.log
-	grep -E '\<(PASS|FAIL)\>' $(UNIT_DIR)/$(1)/run.log | tail -1 | grep -qx '$(5)' \
-		|| { echo "unit $(1): FAIL, see $(UNIT_DIR)/$(1)/run.log"; exit 1; }
-	@echo "unit $(1): PASS"
+		2>&1 | tee $(UNIT_DIR)/$(or $(6),$(1))/run.log
+	grep -E '\<(PASS|FAIL)\>' $(UNIT_DIR)/$(or $(6),$(1))/run.log | tail -1 | grep -qx '$(5)' \
+		|| { echo "unit $(or $(6),$(1)): FAIL, see $(UNIT_DIR)/$(or $(6),$(1))/run.log"; exit 1; }
+	@echo "unit $(or $(6),$(1)): PASS"
+endef
+
+# Generate and run the lane sharing vectors at one lane count
+define run_lane_share
+	python3 tb/unit/gen_lane_share_vectors.py $(UNIT_DIR)/lane_share_$(1) --lanes $(1)
+	$(call run_unit,lane_share,$(UNIT_DIR)/lane_share_$(1),$(UNIT_LANE_SHARE_FILES),-G LANES=$(1),PASS,lane_share_$(1))
+
 endef
 
 .PHONY: unit
 
 unit:
-	rm -rf $(UNIT_DIR)/assign $(UNIT_DIR)/front $(UNIT_DIR)/loop $(UNIT_DIR)/track
+	rm -rf $(UNIT_DIR)/assign $(UNIT_DIR)/front $(UNIT_DIR)/loop $(UNIT_DIR)/lane_share_* $(UNIT_DIR)/track
 	mkdir -p $(UNIT_DIR)/assign $(UNIT_DIR)/front $(UNIT_DIR)/loop $(UNIT_DIR)/track
 	python3 tb/unit/gen_assign_vectors.py --out $(UNIT_DIR)/assign/vectors.txt
 	$(call run_unit,assign,$(UNIT_DIR)/assign/vectors.txt,$(UNIT_ASSIGN_FILES),,PASS)
@@ -327,6 +341,7 @@ unit:
 	$(call run_unit,front,$(UNIT_DIR)/front,$(UNIT_FRONT_FILES),,PASS: .*)
 	python3 tb/unit/gen_loop_vectors.py $(UNIT_DIR)/loop
 	$(call run_unit,loop,$(UNIT_DIR)/loop,$(UNIT_LOOP_FILES),-G LANES=$(LANES),PASS)
+	$(foreach lanes,$(UNIT_LANE_SHARE_LANES),$(call run_lane_share,$(lanes)))
 	python3 tb/unit/gen_track_vectors.py --out $(UNIT_DIR)/track
 	$(call run_unit,track,$(UNIT_DIR)/track/track_vectors.txt,$(UNIT_TRACK_FILES),,TRACK PASS)
 
