@@ -511,7 +511,7 @@ update-views: views
 
 # Write the port arc tables of the committed models into the integration notes.
 # VIEWS_RUN names the run that wrote the committed views.
-VIEWS_RUN ?= K7
+VIEWS_RUN ?= A3
 
 .PHONY: arc-table
 
