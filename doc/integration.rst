@@ -2,7 +2,7 @@ Carpinus-NMS integration notes
 ==============================
 
 Carpinus-NMS is delivered as one flat ASAP7 hard macro, ``carpinus_nms``,
-clocked by ``core_clk``. Release 3.1, like 3.0, comes in two speed grades of
+clocked by ``core_clk``. Release 3.2, like 3.0 and 3.1, comes in two speed grades of
 one layout: 1.6 GHz (625 ps) for SoCs whose vision fabric runs at 6,400
 MT/s, and 1.375 GHz (727 ps) for those that keep the 5,500 MT/s fabric. The
 macro takes boxes from the decode heads on its west edge, returns tracked
@@ -13,10 +13,11 @@ The port functions are defined in *Carpinus-NMS interface*, and the design
 in *Carpinus-NMS specification*. These notes give what you need to place,
 route, time, power and test the macro in either grade.
 
-Release 3.1 is laid out again from the RTL of 3.0, and its measured
-figures are given in the release record of 3.1. The figures in these notes
-are those of release 3.0 unless they name a run of 3.1, and section Changes
-in release 3.1 says which of them the new layout changes.
+Release 3.2 is laid out again from the mended RTL of 3.1 (run A3), and its
+sign-off figures are given in the release record of 3.2. The figures in
+these notes are those of release 3.0 unless they name a run of 3.1 or 3.2,
+and sections Changes in release 3.2 and Changes in release 3.1 say which of
+them the later layouts change.
 
 Run H9 built the 3.0 layout from the RTL through the flow, which closes it
 with the 625 ps constraints and ends in a timing ECO, and wrote the views of
@@ -28,6 +29,46 @@ and run W8, under that of the 1.375 GHz grade (level ``carpinus_nms``), gave
 that made it, in a Run column or in parentheses. A figure without a run is a
 budget or a setting. Figures of release 2.0 that are kept for comparison
 name its runs, N2 for the build and W6 for its sign-off.
+
+Changes in release 3.2
+----------------------
+
+Release 3.2 is release 3.1 with the end of the candidate loop mended, laid
+out again from the mended RTL with the flow and settings of 3.1 (run A3).
+After the 32nd keep the loop ends only once the result of the last issued
+group has left lane 0 (*Carpinus-NMS specification*, section Candidate
+loop). With the macro's six lanes that was already so, and every word and
+every cycle count at the ports is unchanged. Your software, floorplan, pin
+and supply connections stay as they were for 3.1. Your timing, power
+figures and scan patterns must take the views of 3.2.
+
+==================================  ==============================================
+Item                                Release 3.2 against 3.1
+==================================  ==============================================
+ports, their order and sides        unchanged
+outline and pin positions           unchanged, the LEF abstract of run A3 is
+                                    byte-identical to 3.1's
+supply pins and power grid          unchanged
+function and command set            unchanged at six lanes, cycle for cycle at
+                                    the ports
+frame cycles                        unchanged at six lanes
+port budgets in ps                  unchanged in both grades (Port budgets)
+speed grades                        both, 625 ps and 727 ps, on one layout
+timing models and constraints       written again from run A3 by ``make
+                                    update-views``, same names
+port arc tables                     read from the committed views by ``make
+                                    arc-table``, naming run A3 (Port budgets)
+spare cells                         151 clusters of 15 cells in run A3, against
+                                    149 in 3.1 (K7)
+scan chains                         16, on the same ports, with a new order
+                                    (Scan)
+build targets                       ``make update-tables`` and ``make
+                                    arc-table`` added
+area and power                      measured in the release record of 3.2
+==================================  ==============================================
+
+The figures of the layout in the rest of these notes name run A3 where it
+changes them.
 
 Changes in release 3.1
 ----------------------
@@ -72,8 +113,8 @@ area and power                      the spares' share added, measured in the
 The spare cells are part of the netlist and the layout. Each cluster holds
 two inverters, two NAND2s, two NOR2s, an AOI22, an OAI22, an XOR2, a
 buffer, a hold delay cell, two scan flops and a tie-high and a tie-low
-cell, and every instance is named ``spare_<cluster>_<type>_<n>``. Run K7
-has 149 clusters, 2,235 cells, of which 298 are scan flops. Every spare
+cell, and every instance is named ``spare_<cluster>_<type>_<n>``. Run A3
+has 151 clusters, 2,265 cells, of which 302 are scan flops. Every spare
 input is tied, every gate output is left open, and the flops take tied data
 on the ungated clock, so the spares do nothing until a change wires them.
 The control units' 12 um grid of clusters leaves out every grid cell in
@@ -81,9 +122,9 @@ which the register file's registers outnumber theirs, because global
 routing is tightest there, and the control-unit registers of those cells
 are served by clusters nearby. The specification derives the spares'
 planned share as about 1.6% of the standard-cell area and 0.57% of the
-power at 1.6 GHz and 0.52% at 1.375 GHz. Run K7's design area after routing
-is 32,112 um2, 75.4% of the core, against 31,512 um2 and 74.0% in 3.0 (H9).
-The rest of the measured share is given in the release record of 3.1.
+power at 1.6 GHz and 0.52% at 1.375 GHz. Run A3's design area after routing
+is 32,184 um2, 75.6% of the core, against 31,512 um2 and 74.0% in 3.0 (H9).
+The rest of the measured share is given in the release record of 3.2.
 
 In 3.0 the port registers stood where the placer put ingest and egress, up
 to 124 um from their pins, so the data part of each port arc changed from
@@ -91,7 +132,7 @@ build to build. In 3.1 a script places every register that drives a
 ``box_in_`` or ``obj_out_`` pin, or first receives one, beside its pin
 before global placement, so the data part of those arcs is set by that
 script and no longer by the placer. The object output's registers stand at
-the cost matrix's corners, at most 27.4 um from their pins (K7), and
+the cost matrix's corners, at most 27.4 um from their pins (A3), and
 ``u_ingest.frame_done_q``, which first receives ``obj_out_ready``, stands
 at the east edge with them. The arcs of both grades' models are written
 again from the 3.1 layout, and section Port budgets gives their figures.
@@ -100,21 +141,22 @@ With their registers at the pins, the box inputs and ``obj_out_ready`` no
 longer have the wire that covered their hold, so they carry hold buffers
 between the pin and the register, as the bus inputs do. The minimum input
 delay of 0 stands, and the hold arcs of the models include the buffers.
-Run K7 has 222 of them on these 67 inputs, beside 67 port buffers, where
+Run A3 has 212 of them on these 67 inputs, beside 67 port buffers, where
 the 3.0 layout had 137 (H9).
 
 The spare flops sit on the ungated tree. With the first bus stage clocked
 20 ps before the mean register arrival, as in 3.0, the earliest
 first-stage flops stood 31.6 ps from the mean at SS (K2), over the
 port-register skew limit of 31.25 ps at 625 ps. In 3.1 the first stage is
-clocked 16 ps before the mean. The port-register skew of run K7 at 625 ps
-is 19.8 ps at SS and 14.1 ps at FF, and its bus inputs carry 1,156 hold
-buffers beside 536 port buffers, against 732 in 3.0 (H9).
+clocked 16 ps before the mean. The port-register skew of run A3 at 625 ps
+is 20.7 ps at SS and 11.0 ps at FF (``make clock-report``), and its bus
+inputs carry 1,171 hold buffers beside 543 port buffers, against 732 in 3.0
+(H9).
 
-The release candidate, run K7, closes in the flow after the routed timing
-ECO with setup +14.1 ps at SS and hold +10.1 ps at FF at 625 ps, and its
-global route ends with no overflow and the tightest area at 105%. Its
-sign-off figures are given in the release record of 3.1. The sign-off's
+The layout of 3.2, run A3, closes in the flow after the routed timing ECO
+with setup +6.2 ps at SS and hold +10.1 ps at FF at 625 ps, and its global
+route ends with no overflow and the tightest area at 101%. Its sign-off
+figures are given in the release record of 3.2. The sign-off's
 timing of the first 3.1 layout (K1) gave setup +7.6 ps, on the path from
 ``obj_out_ready`` to ``u_ingest.frame_done_q``, and hold +9.6 ps at
 625 ps.
@@ -313,8 +355,8 @@ because it is asynchronous (see Reset).
 
 The timing models give the macro's side of each port at the pin, relative to
 the edge at ``core_clk``. The tables below are read from the committed
-models, those of release 3.1, which run K7 wrote and release run V6
-checked. They are taken at zero slew on the clock and data pins, and with
+models, those of release 3.2, which ``make update-views`` wrote from the
+layout of run A3, and which the release run of 3.2 checks. They are taken at zero slew on the clock and data pins, and with
 5 fF at each output beyond the pin's own capacitance. Setup and hold leave
 out the clock uncertainty, so add your own. A negative setup means that the
 data may arrive after the edge at the pin. The models of the two grades
@@ -473,10 +515,9 @@ flops in each chain, with the inversion at each link, is written to
 ``build/scan_chains.tsv`` by the build that made the layout.
 
 In 3.1 the spare flops are stitched into the chains like every other flop.
-Their D is tied low, so they capture 0. The chains of run K7 hold 1,463 or
-1,464 flops each, 0.07% apart, and its scan flush passes. The order and
-lengths change again, so generate the patterns of 3.1 from its netlist and
-chain file.
+Their D is tied low, so they capture 0. The chains of run A3 hold 1,464
+flops each, and its scan flush passes. The order changes with every layout,
+so generate the patterns of 3.2 from its netlist and chain file.
 
 Shift runs at up to 200 MHz (5 ns) in both grades. Set ``scan_en`` to 1 to
 shift. It selects the scan input of every flop and enables every clock gate
@@ -597,7 +638,7 @@ N2). The budgets are met as placed (W7).
 Metal-only changes
 ------------------
 
-The spare cells of 3.1 let a later change to the function go in by the
+The spare cells let a later change to the function go in by the
 metal and via masks alone, with the base layers, the pins and the outline
 kept. The LEF abstract then stays as it is. You take the new GDS, netlist,
 SPEF and both grades' models and constraints, and time your level again.
@@ -625,13 +666,14 @@ specification estimates 35 to 55 ps at SS, and a trial change measures the
 cost before release. Every control unit's worst routed path at 625 ps has
 less slack than 55 ps (3.0, V5), so a change on a near-critical path may
 need new base layers in the 1.6 GHz grade, or hold in the 1.375 GHz grade
-only. The release record of 3.1 lists, for each unit, the endpoints with
-less slack at 625 ps than one spare hop. The egress registers in the soft
-blockage above the cost matrix lie more than 10 um from a spare (43 of the
-85 egress registers, up to 29.0 um in K7), so a change there takes a longer
-wire. Beside the register file and the macro halos a few registers of
-ingest, control and track update lie beyond 10 um as well (9, 22 and 12 of
-them, up to 11.5, 17.5 and 15.2 um in K7).
+only. The trial on the 3.1 layout (run M1) measured one spare hop at
+36.6 ps at SS, and in run A3 386 endpoints have less slack than that at
+625 ps, 10 of them in ingest, 6 in control and 35 in assignment. The egress
+registers in the soft blockage above the cost matrix lie more than 10 um
+from a spare (43 of the 85 egress registers, up to 28.9 um in A3), so a
+change there takes a longer wire. A few registers of ingest, merge, control
+and track update lie beyond 10 um as well (66, 13, 8 and 12 of them, up to
+20.0, 13.3, 15.1 and 13.4 um in A3).
 
 Known weaknesses and what was not run
 -------------------------------------

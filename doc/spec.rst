@@ -992,11 +992,11 @@ control-unit registers gets no cluster. Global routing is tightest there,
 where the file's read wiring meets the bus, and in runs K2 to K4 the fixed
 clusters and their tie nets took the last tracks. The control-unit
 registers of such a cell are served by the clusters of the neighbouring
-cells and by the further passes below. Run K7, with this rule, routes
-globally with no overflow and its tightest area at 105%. Its register file
-is placed in a box of 87.48 x 70.47 um (6,165 um2), and at 625 ps in the
-flow's timing its reads have +36.6 ps of slack from the select register and
-+60.7 ps from an entry to the operand register.
+cells and by the further passes below. Run A3, with this rule, routes
+globally with no overflow and its tightest area at 101%. Its register file
+is placed in a box of 101.84 x 65.07 um (6,627 um2), and at 625 ps in the
+flow's timing its reads have +22.4 ps of slack from the select register and
++63.5 ps from an entry to the operand register.
 
 A 30 um cell gets no cluster of its own where a cluster is already aimed
 within 10 um of its mean. No register of a 12 um cell is further from its
@@ -1014,32 +1014,32 @@ cluster may not overlap a macro with its halo, any placement blockage, hard
 or soft, or any fixed cell (taps, end caps, the clusters placed before it).
 A cluster with no room within 45 um stops the flow.
 
-The count follows from where the registers lie. In the release candidate
-(run K7) the control units' 7,822 registers lie at global placement in 141
+The count follows from where the registers lie. In the layout of 3.2
+(run A3) the control units' 7,823 registers lie at global placement in 147
 cells of the 12 um grid, far more of the die than the plan's count assumed,
-and 13 of these cells are left to the register file. Of its 149 clusters,
-128 are aimed on the 12 um grid, 18 on the 30 um grid and 3 by the first
-further pass, which gives 2,235 cells, of which 298 are flops, against about
+and 17 of these cells are left to the register file. Of its 151 clusters,
+130 are aimed on the 12 um grid, 19 on the 30 um grid and 2 by the first
+further pass, which gives 2,265 cells, of which 302 are flops, against about
 100 clusters in the plan.
 
 The spare report (``scripts/spare_report.py``) measures on the final layout
 the distance from each unit's registers to the nearest spare of each type.
 The limit is 10 um for the control units and 25 um for every other unit,
-and the report lists a miss without failing. In run K7 every unit is within
-its limit except these four:
+and the report lists a miss without failing. In run A3 every unit is within
+its limit except these five:
 
 ==================  ======================  =============
 Unit                Registers beyond 10 um  Farthest (um)
 ==================  ======================  =============
-``u_ingest``        9 of 705                11.5
-``u_control``       22 of 509               17.5
-``u_track_update``  12 of 412               15.2
-``u_egress``        43 of 85                29.0
+``u_ingest``        66 of 705               20.0
+``u_merge``         13 of 1,397             13.3
+``u_control``       8 of 510                15.1
+``u_track_update``  12 of 412               13.4
+``u_egress``        43 of 85                28.9
 ==================  ======================  =============
 
-The misses of ingest, control and track update come from the register-file
-rule and the macro halos. The 95th percentile of control stays at 8.4 to
-9.1 um over the spare types. The egress registers beyond the limit are the
+The 95th percentile of control stays at 8.1 to 8.8 um over the spare
+types. The egress registers beyond the limit are the
 object output's registers in the soft blockage north of the cost matrix
 (section Port registers at the pins).
 
@@ -1071,9 +1071,10 @@ of hold time and up to 29.1 ps of skew (over all registers at FF in 3.0,
 run V5). That is about -9 ps at worst, which the cluster's delay cell
 covers. The clock report (``make clock-report``) prints, for each spare
 flop, its clock arrival and the range of arrivals of the gated registers
-within 20 um, and the largest gap over all spare flops. In run K7 the
-largest gap over the 298 spare flops is -22.8 ps at SS and -16.3 ps at FF,
-the spare flop being later than its gated neighbour. The release record of
+within 20 um, and the largest gap over all spare flops. In run A3 the
+largest gap over the 302 spare flops is 25.9 ps at SS, with the spare flop
+earlier than its gated neighbour, and 13.7 ps at FF, with the spare flop
+later. The release record of
 3.1 gives the table at FF.
 
 First bus stage
@@ -1084,9 +1085,9 @@ clocked 20 ps before the mean register arrival, as in 3.0, the earliest
 first-stage flops stood 31.6 ps from the mean at SS (run K2), over the
 port-register skew limit of 31.25 ps at 625 ps. In 3.1 the first stage is
 therefore clocked 16 ps before the mean (``bus_lead`` in
-``flow/cts_post.tcl``). In run K7 the port-register skew at 625 ps is
-19.8 ps at SS and 14.1 ps at FF. The smaller lead costs hold buffers on the
-bus inputs, and run K7 has 1,156 of them beside 536 port buffers, against
+``flow/cts_post.tcl``). In run A3 the port-register skew at 625 ps is
+20.7 ps at SS and 11.0 ps at FF. The smaller lead costs hold buffers on the
+bus inputs, and run A3 has 1,171 of them beside 543 port buffers, against
 732 in 3.0 (run H9).
 
 Port registers at the pins
@@ -1135,7 +1136,7 @@ pins. The east edge does not leave that room. The cost matrix
 (``u_assign.u_costs.u_mem``, 33.25 x 46.8 um at x = 221.63 to 254.88 um
 and y = 63.0 to 109.8 um) stands flush with the east edge against the whole
 ``obj_out_`` pin window (y = 62.8 to 110.0 um), so the object output's
-registers stand at the cost matrix's north and south corners. In run K7
+registers stand at the cost matrix's north and south corners. In run A3
 the slots lie at most 27.4 um from the mean of their pins, the farthest at
 those corners, and a median of 9.6 um. That is a constraint of the layout,
 and those port paths keep that much wire.
@@ -1171,9 +1172,9 @@ them beside the pins. The registers are not clocked early instead. In
 V5), set by the early first bus stage, which left 3.55 ps. In 3.1 it is
 19.6 ps (run V6), and clocking the box registers early was not tried.
 
-Run K7 has 222 hold buffers on these 67 inputs, beside 67 port buffers
+Run A3 has 212 hold buffers on these 67 inputs, beside 67 port buffers
 (``scripts/port_hold_buffers.py``). The 3.0 layout already had 137 there
-(run H9), so 3.1 adds 85, which the 90 to 150 of the area and power cover.
+(run H9), so A3 adds 75, which the 90 to 150 of the area and power cover.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1223,19 +1224,20 @@ Cost in area and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The planned figures below are derived from the 3.0 record (run V5) for the
-149 clusters of run K7, with their 298 spare flops, and 90 to 150 hold
-buffers. The last column gives the figures of run K7 that its build and its
-own checks measure, and the release record of 3.1 gives the rest.
+149 clusters of run K7, the 3.1 layout, with their 298 spare flops, and 90
+to 150 hold buffers. The last column gives the figures of run A3, the 3.2
+layout, that its build and its own checks measure, and the release record
+of 3.2 gives the rest.
 
 =======================================  ============================  ============================  ============================
-Figure                                   3.0 (run V5)                  3.1, derived                  3.1, run K7
+Figure                                   3.0 (run V5)                  3.1, derived                  3.2, run A3
 =======================================  ============================  ============================  ============================
 standard-cell area                       18,017.5 um2                  about 18,300 um2              in the release record
-design area and utilization, routed      31,512 um2, 74.0%             about 31,800 um2, 74.7%       32,112 um2, 75.4%
-final cells                              106,947                       109,272 to 109,332            111,104
-gated share                              95.10% (20,954 of 22,033)     93.83% (20,954 of 22,331)     93.83% (20,954 of 22,331)
-scan chains                              15 of 1,445, 1 of 1,446       16 of 1,463 to 1,464          16 of 1,463 or 1,464
-SLVT share, final netlist                17.76%                        about 17.38%                  13.56% (15,064 cells)
+design area and utilization, routed      31,512 um2, 74.0%             about 31,800 um2, 74.7%       32,184 um2, 75.6%
+final cells                              106,947                       109,272 to 109,332            110,878
+gated share                              95.10% (20,954 of 22,033)     93.83% (20,954 of 22,331)     93.81% (20,954 of 22,336)
+scan chains                              15 of 1,445, 1 of 1,446       16 of 1,463 to 1,464          16 of 1,464
+SLVT share, final netlist                17.76%                        about 17.38%                  15.69% (17,396 cells)
 power at TT, 1.6 GHz                     73.30 mW                      about 0.41 mW more            in the release record
 power at TT, 1.375 GHz                   68.58 mW                      about 0.36 mW more            in the release record
 =======================================  ============================  ============================  ============================
@@ -1248,31 +1250,31 @@ Utilization. The core is 252.72 x 168.48 = 42,578.3 um2 and the macros
 take 13,494.2 um2, so 3.0 routed at (18,017.5 + 13,494.2) / 42,578.3 =
 74.0%. The spares add 275.9 / 42,578.3 = 0.65 points and the hold buffers
 at most 0.03, which gives about 74.7%, within the floorplan check's 67% to
-76%. Run K7's design area after routing is 32,112 um2 in the flow's report
-(75.4%), 600 um2 more than 3.0's, of which the spares take 275.9 um2. The
-derivation leaves out the bus inputs' hold buffers, which rise with the
-smaller lead of the first bus stage from 732 in 3.0 (run H9) to 1,156 in
-run K7 (section First bus stage).
+76%. Run A3's design area after routing is 32,184 um2 in the flow's report
+(75.6%), 672 um2 more than 3.0's, of which its 151 clusters take 279.7 um2.
+The derivation leaves out the bus inputs' hold buffers, which rise with the
+smaller lead of the first bus stage from 732 in 3.0 (run H9) to 1,171 in
+run A3 (section First bus stage).
 
 Final cells. 106,947 + 2,235 spares + 90 to 150 hold buffers gives 109,272
-to 109,332. Run K7's final netlist holds 111,104 cells, 4,157 more than
-3.0's. Of these, 2,235 are spares and 509 are the hold buffers on the bus
-and box inputs beyond those of 3.0 (424 and 85).
+to 109,332. Run A3's final netlist holds 110,878 cells, 3,931 more than
+3.0's. Of these, 2,265 are spares and 514 are the hold buffers on the bus
+and box inputs beyond those of 3.0 (439 and 75).
 
 Gated share. The project's gated-share script counts every flop except the
 two bus stages (1,088 flops) and the two synchronizer flops. 3.0 has
 23,121 flops on the chains (15 x 1,445 + 1,446), so 22,033 are counted, of
 which 20,954 are gated. The 298 spare flops are ungated, which gives
-20,954 of 22,331, 93.83%, against the limit of 90%. Run K7's check gives
-the same.
+20,954 of 22,331, 93.83%, against the limit of 90%. Run A3's check, with
+its 302 spare flops, gives 20,954 of 22,336, 93.81%.
 
 Scan chains. 23,121 + 298 = 23,419 flops in 16 chains is 1,463.7 a chain,
-18 or 19 more than in 3.0. The 5% limit is then 73 flops. Run K7 has 16
-chains of 1,463 or 1,464 flops, 0.07% apart, and its scan flush passes.
+18 or 19 more than in 3.0. The 5% limit is then 73 flops. Run A3 has 16
+chains of 1,464 flops, and its scan flush passes.
 
 SLVT share. The spares and hold buffers are LVT, so 3.0's 18,994 SLVT
 cells (17.76% of 106,947) become 17.37% to 17.38% of 109,272 to 109,332.
-Run K7's final netlist has 15,064 SLVT cells of 111,104, 13.56%.
+Run A3's final netlist has 17,396 SLVT cells of 110,878, 15.69%.
 
 Power. The spare flops hold their state, D low, SE low and QN high, and
 only their clock switches. The kit's Liberty at TT (0.7 V) gives the
@@ -1320,7 +1322,7 @@ the measured cost.
 Making a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A change starts from the 3.1 routed database, which make rebuilds from the
+A change starts from the release's routed database, which make rebuilds from the
 release's RTL and scripts, and these stay as they are. The change is a
 script on that database, run by its own stage of the flow,
 ``make metal-eco``, outside CI, which takes the script from ``ECO_CHANGE``
