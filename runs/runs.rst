@@ -167,8 +167,20 @@ C15   0f0df74 with the stage   6       route      +14.1     0          +30.2 / +
 Y3    M1, whole sign-off at    6       final      stopped   n/a        n/a              0         0    not recorded    metal_trial_3.1.rst
       625 ps, stopped
 C16   9f3d585, clean clone     6       route      +14.1     0          +30.2 / +10.1    0         0    not recorded    metal_trial_3.1.rst
+A1    3.1, cost build takes    6       final      +11.2     0          +22.9 / +10.1    1         0    not recorded    release_3.2.rst
+      its own pairs' results
+A2    A1, M4 reserve 0.15      6       final      +4.3      0          +24.5 / +10.2    1         0    not recorded    release_3.2.rst
+A3    c6a2ca6                  6       final      +6.2      0          +28.0 / +10.1    0         0    32,184 (75.6%)  release_3.2.rst
+Y4    A3, sign-off checks      6       final      +9.8      0          +27.2 / +8.3     0         0    32,184 (75.6%)  release_3.2.rst
+      at 625 ps, recorded
+Y5    A3, sign-off checks      6       final      +111.8    0          +27.2 / +8.3     0         0    32,184 (75.6%)  release_3.2.rst
+      at 727 ps, recorded
+C17   557ed3d, clean clone     6       route      +6.2      0          +28.0 / +10.1    0         0    not recorded    release_3.2.rst
+V7    ce95335 (v3.2),          6       final      +9.8      0          +27.2 / +8.3     0         0    32,184 (75.6%)  release_3.2.rst
+      release run, 625 ps
+V7    same, at 727 ps          6       final      +111.8    0          +27.2 / +8.3     0         0    32,184 (75.6%)  release_3.2.rst
 ====  =======================  ======  =========  ========  =========  ===============  ========  ===  ==============  ========================
 
-W7, W8, V5, Y1, Y2 and V6 are timed by the sign-off, W8, Y2 and the second rows of V5 and V6 at 727 ps. K1 to K8 are the 3.1 layouts, timed by the flow after the routed timing ECO at 625 ps, and M1 the trial's stage timing of the changed layout at 625 ps. H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
+W7, W8, V5, Y1, Y2 and V6 are timed by the sign-off, W8, Y2 and the second rows of V5 and V6 at 727 ps. K1 to K8 are the 3.1 layouts, timed by the flow after the routed timing ECO at 625 ps, and M1 the trial's stage timing of the changed layout at 625 ps. A1 to A3 are the 3.2 layouts, timed in the same way, and Y4, Y5 and V7 are timed by the sign-off, Y5 and V7's second row at 727 ps. H0's placed and clock-tree rows are the triage's (``triage_3.0_place.rst``,
 ``triage_3.0_cts.rst``), with placement parasitics, and its routed row the
 timing ECO's report on the extracted layout.
